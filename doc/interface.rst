@@ -1,0 +1,310 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, cell format, registers and timing rules
+.. ----------------------------------------------------------------------------
+
+==============================
+Sandbar-FE interface
+==============================
+
+1 Overview
+==========
+
+Sandbar-FE is one slice of a fabric element chip. It receives 64-byte cells on 12 ingress links, keeps each
+link's cells in a shared buffer of ``BUFFER_CELLS`` slots, and forwards them on 12 egress links under
+stage-to-stage credit flow control, as described in "Flow Control in a Multi-Plane Multi-Stage Buffered
+Packet Switch" (Chao and Park), Section III. Link *e* is bidirectional at the fabric level: rx link *e* and
+tx link *e* connect to the same neighbor. Credit reports for tx link *e* arrive on rx link *e*, and the
+occupancy of buffer *e* is reported back on tx link *e*.
+
+This document states what is seen at the ports and registers. Every number that a testbench needs is given
+here once.
+
+2 Clocks and resets
+===================
+
+The block has two clocks and one reset for each. Both clocks come from one source and are synchronous.
+
+.. table:: Clocks and resets
+
+   ===========  ============================================================================
+   Port         Description
+   ===========  ============================================================================
+   clk          core clock, 1.1 GHz (909 ps)
+   axi_clk      AXI4-Lite clock, 550 MHz; its rising edges fall on every other rising edge of clk
+   rst_n        reset of the clk domain, active low, synchronous to clk
+   axi_rst_n    reset of the axi_clk domain, active low, synchronous to axi_clk
+   ===========  ============================================================================
+
+Each reset is registered at entry and distributed through a pipelined register tree, so a domain enters and
+leaves reset a few cycles after its pin. Let *r* be the first cycle of a domain's clock in which its reset pin
+is high again. Every register of the domain has left reset by cycle *r* + 4. A testbench must not rely on the
+exact cycle within that window.
+
+2.1 Reset of the clk domain alone
+---------------------------------
+
+While the clk domain is in reset:
+
+- rx beats are discarded. After the reset, an ingress port resumes at the first start beat from cycle *r* + 4 on.
+- tx_valid and tx_start are low and tx_data is zero.
+- s_axi_awready and s_axi_arready are low, so the AXI slave accepts no new address.
+
+The reset empties every queue, free list and credit count, clears every counter, returns the link registers
+to their reset values, and sets the no-credit flag of every egress link (section 6.4). The route tables are
+SRAM contents and keep their values.
+
+An AXI transfer accepted before the clk domain entered reset still completes. If the reset reached the
+clk domain before the access was done there, the response is SLVERR, and a route-table write may have
+changed one copy, both or neither, so software writes it again. Otherwise the response is the access's own.
+
+2.2 Reset of the axi_clk domain alone
+-------------------------------------
+
+While the axi_clk domain is in reset, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
+s_axi_rvalid are low. The reset drops the AXI handshake state and any response not yet delivered. Switching
+goes on with the configuration that the clk domain holds.
+
+An access that the clk domain had already started completes there, whole. After its own reset the AXI slave
+holds s_axi_awready and s_axi_arready low until the clk domain shows no access in progress, and it discards
+any completion of an access from before the reset. The first access accepted after the reset therefore
+returns its own data and response.
+
+3 Ports
+=======
+
+Vectors of the links are packed by link: link *i* of rx_data is bits 32\ *i* + 31 to 32\ *i*, and bit *i* of
+rx_start and rx_valid. Every input is sampled on the rising edge of its clock, and every output changes only
+after a rising edge of its clock.
+
+.. table:: Ports
+
+   ====================  =====  ==========  =========================================================
+   Port                  Dir    Clock       Description
+   ====================  =====  ==========  =========================================================
+   clk                   in     \-          core clock
+   axi_clk               in     \-          AXI4-Lite clock
+   rst_n                 in     clk         clk-domain reset, active low
+   axi_rst_n             in     axi_clk     axi_clk-domain reset, active low
+   rx_data[383:0]        in     clk         ingress beats, 32 bits a link
+   rx_start[11:0]        in     clk         beat 0 of a cell
+   rx_valid[11:0]        in     clk         beat present
+   tx_data[383:0]        out    clk         egress beats, 32 bits a link
+   tx_start[11:0]        out    clk         beat 0 of a cell
+   tx_valid[11:0]        out    clk         beat present
+   s_axi_aw*, s_axi_w*   \-     axi_clk     AXI4-Lite write address and data, 12-bit address
+   s_axi_b*              \-     axi_clk     AXI4-Lite write response
+   s_axi_ar*, s_axi_r*   \-     axi_clk     AXI4-Lite read address and data
+   cell_sync_in          in     clk         cell-time pulse from the west neighbor
+   cell_sync_out         out    clk         cell-time pulse to the east neighbor
+   scan_en               in     clk         scan shift enable, low in functional mode
+   test_mode             in     clk         test mode, low in functional mode
+   scan_in[15:0]         in     clk         scan chain inputs
+   scan_out[15:0]        out    clk         scan chain outputs
+   ====================  =====  ==========  =========================================================
+
+In functional mode scan_en and test_mode are low and scan_in is ignored.
+
+4 Cells
+=======
+
+4.1 Framing
+-----------
+
+A cell is 16 consecutive beats of 32 bits on one link. Beat 0 has start high, and valid is high on all 16 beats.
+The first three beats are the 12-byte header and the other 13 beats are the 52-byte payload. Between cells
+valid is low. A link carries at most one cell every 16 cycles.
+
+An ingress port checks the framing. A start beat inside a cell, or valid low inside a cell, is a framing
+error: the cell in progress is discarded, its slot is freed and RX_FRAMING counts it once. A start beat that
+caused the error begins a new cell. A beat with valid high and start low outside a cell is ignored.
+
+4.2 Header
+----------
+
+The header fields are given below. Bits marked free pass through the block unchanged, as does the payload.
+
+.. table:: Header fields
+
+   ======  =======  ============  =====================================================================
+   Beat    Bits     Field         Description
+   ======  =======  ============  =====================================================================
+   0       31       DATA          1 for a data cell, 0 for an idle cell
+   0       30       REPORT_VALID  1 when beats 1 and 2 carry a credit report
+   0       29:10    free
+   0       9:0      DEST          destination, index into the route table
+   1       31:0     REPORT[31:0]  occupancy of queues 0 to 7, queue *q* in bits 4\ *q* + 3 to 4\ *q*
+   2       15:0     REPORT[47:32] occupancy of queues 8 to 11
+   2       31:16    free
+   ======  =======  ============  =====================================================================
+
+An idle cell takes no buffer slot. Its report, if valid, is used and the cell is dropped.
+
+4.3 Ingress
+-----------
+
+For a data cell, the ingress port takes a free slot at beat 0 and looks up DEST in the route table. A data
+cell that finds the free list empty at beat 0 is discarded and counted in RX_NO_SLOT. A cell whose 16 beats
+arrive without a framing error is offered to the link selector. A data cell whose beat 15 is at the rx pins in
+cycle *c* is offered from cycle *c* + 3. When no other cell is offered, it is selected in cycle *c* + 3.
+
+A report is taken from every cell with REPORT_VALID set, data or idle, once its beat 2 has arrived, even if a
+framing error later discards the cell.
+
+4.4 Egress
+----------
+
+Every egress port sends its cells on the same cell-time boundary, so a cell's beat *k* is at the tx pins in
+the cycle of phase *k* of a cell time (section 7). A cell granted by the matcher in cell time *T* is sent in
+cell time *T* + 1.
+
+In every eighth cell time (a report cell time) egress port *e* sets REPORT_VALID and puts in REPORT the
+lengths of the 12 queues of buffer *e* (queue *q* holds the cells of buffer *e* bound for tx link *q*), as they
+stand at phase 0 of that cell time. In other cell times it clears REPORT_VALID and leaves REPORT as received.
+When no data cell is granted in a report cell time, the port sends an idle cell: DATA = 0, REPORT_VALID = 1,
+the report, and every other bit zero. In other cell times without a data cell, tx_valid stays low.
+
+Report cell times are those whose count since the clk-domain reset is a multiple of 8, the first cell time
+after the reset counting as 0.
+
+5 Route table
+=============
+
+The route table holds 1,024 entries of 16 bits, one for each DEST. Two copies are kept, one serving links 0 to
+5 and one serving links 6 to 11, and every AXI write goes to both.
+
+.. table:: Route entry
+
+   ======  =============  =====================================================================
+   Bits    Field          Description
+   ======  =============  =====================================================================
+   11:0    REACH          bit *e* set when tx link *e* leads toward DEST
+   15:12   DQUEUE         the queue that the cell will join in the downstream element
+   ======  =============  =====================================================================
+
+The table is not initialised by reset and must be written before traffic. A lookup and an AXI write of the
+same entry may meet. Their order is free: each lookup returns the whole old entry or the whole new one, and
+either copy may be updated first.
+
+6 Switching and credit
+======================
+
+6.1 Link selection
+------------------
+
+The link selector serves one offered cell a cycle, taking the ingress ports in round robin. For the cell of
+ingress *i*, with reach mask REACH and downstream queue DQUEUE:
+
+1. Tx link *e* is eligible when REACH bit *e* is set, queue (*i*, *e*) holds fewer than 15 cells, and
+   committed[*e*] is below BUF_SIZE[*e*] with the no-credit flag of *e* clear. A link whose CREDIT_EN is
+   clear needs only the first two conditions.
+2. The selector picks the first eligible link after the round-robin pointer of ingress *i*, moves the pointer
+   to it, charges committed[*e*] by one (unless CREDIT_EN[*e*] is clear) and appends the cell to queue
+   (*i*, *e*) with DQUEUE.
+3. When no link is eligible, it picks in the same way among the reachable links whose queue (*i*, *e*) holds
+   fewer than 15 cells, charges it and counts RX_OVERCOMMIT.
+4. When none remains, or REACH is zero, the cell is discarded, its slot freed and RX_DROPPED counts it.
+
+The queues of one buffer together hold at most ``BUFFER_CELLS`` cells, the free list's size.
+
+6.2 Credit tracking
+-------------------
+
+For each tx link *e* and downstream queue *q*, outstanding[*e*][*q*] counts the cells sent on *e* toward *q*
+that the last report from the neighbor did not count. committed[*e*] equals the cells queued here for *e*
+plus the sum of outstanding[*e*][*q*] over *q*.
+
+- A selection charges committed[*e*] by one.
+- A send moves a cell from queued to outstanding, so committed[*e*] is unchanged.
+- A report on rx link *e* sets outstanding[*e*][*q*] to the reported occupancy of *q* plus the cells sent
+  toward *q* in the last W[*e*] cell times, where W[*e*] is the link's credit window. committed[*e*] is
+  recomputed from these.
+
+A charge, a send and a report in the same cycle all take effect. A report whose beat 2 is at the rx pins in
+cycle *t* is used by every link selection in cycle *t* + 6 or later, and by no selection before *t* + 6. The
+matcher uses it from its first request step in cycle *t* + 6 or later.
+
+6.3 Matching
+------------
+
+The matcher runs once per cell time. Its request step falls 12 cycles before phase 0 of the next cell time
+(in phase 4, counted at the tx pins). Queue (*b*, *e*) requests tx link *e* when it holds a cell, the no-credit
+flag of *e* is clear, outstanding[*e*][*q*] of its head cell is below QUEUE_CAP[*e*], and the sum of
+outstanding[*e*][*q*] over *q* is below BUF_SIZE[*e*]. A link whose CREDIT_EN is clear needs only the first
+condition. Two iterations of grant and accept, with round-robin pointers, pair each buffer with at most one
+tx link and each tx link with at most one buffer. A cell selected in cycle *s* can be requested by a request
+step in cycle *s* + 2 or later. Cells of one queue leave in the order in which they were selected.
+
+A granted cell is read, sent in the next cell time, dequeued and counted as sent, and its slot is then freed.
+A cell is never sent twice and a slot is never freed twice.
+
+6.4 No-credit flag and credit enable
+------------------------------------
+
+A reset of the clk domain sets the no-credit flag of every tx link, because the neighbor's buffer may still be
+full. While the flag is set the link counts as full in the link selector and makes no request in the matcher.
+The first report received on rx link *e* after the reset clears the flag of tx link *e* and sets
+outstanding[*e*][*q*] to the reported occupancy.
+
+A link whose far end sends no reports, such as a traffic manager, has its CREDIT_EN bit cleared. Such a link
+is never held for credit and is not charged.
+
+7 Cell time and cell_sync
+=========================
+
+A cell time is 16 cycles of clk, numbered phase 0 to 15 as seen at the tx pins. cell_sync_in is a one-cycle
+pulse in the last cycle of each cell time, shared by the 16 slices of the chip.
+
+- cell_sync_in high at the pins in cycle *c* is copied to cell_sync_out in cycle *c* + 2.
+- If cycle *c* is phase 15, the pulse confirms the alignment.
+- Otherwise the pulse is counted in SYNC_ERRORS. The cell time in progress runs to its end, and the block then
+  waits with tx_valid low until the cycles *c* + 1 + 16\ *n* are phase 0. The new alignment holds by cycle
+  *c* + 33. No tx cell is cut short, and no cell in the buffers is lost.
+- Without cell_sync_in the cell-time counter runs free.
+
+8 Registers
+===========
+
+The AXI4-Lite slave takes 32-bit reads and writes at word addresses (the two low address bits are ignored).
+It handles one access at a time. A write needs both its address and its data. When a read and a write are
+both waiting, the order in which they are served is free. An unmapped address, or a write to a read-only
+register, returns SLVERR with no effect (read data zero). s_axi_wstrb selects the bytes written.
+
+.. table:: Register map
+
+   ==============  ===========  ====  ==========================================================
+   Address         Name         Acc   Description
+   ==============  ===========  ====  ==========================================================
+   0x000 + 4k      ROUTE[k]     RW    route entries 2k (bits 15:0) and 2k + 1 (bits 31:16), k = 0 to 511
+   0x800 + 4e      LINK_CFG[e]  RW    configuration of tx link e, e = 0 to 11
+   0x840 + 4e      LINK_STS[e]  RO    state of tx link e
+   0x900 + 4i      RX_CELLS[i]  RO    data cells accepted whole on rx link i
+   0x940 + 4i      RX_FRAMING   RO    framing errors on rx link i
+   0x980 + 4i      RX_NO_SLOT   RO    data cells discarded at beat 0 with the free list empty
+   0x9C0 + 4i      RX_DROPPED   RO    cells discarded by the link selector (no queue below 15, or no reach)
+   0xA00 + 4i      RX_OVERCOM   RO    cells placed by overcommit
+   0xA40 + 4e      TX_CELLS[e]  RO    data cells sent on tx link e
+   0xF00           INFO         RO    bits 7:0 BUFFER_CELLS, bits 15:8 number of links (12)
+   0xF04           SYNC_ERRORS  RO    cell_sync_in pulses at an unexpected phase
+   ==============  ===========  ====  ==========================================================
+
+The fields of LINK_CFG[e] are given below. Unlisted bits read as zero.
+
+.. table:: LINK_CFG fields
+
+   ======  =========  ==============  ========================================================
+   Bits    Field      Reset           Description
+   ======  =========  ==============  ========================================================
+   6:0     BUF_SIZE   BUFFER_CELLS    downstream buffer size, in cells
+   11:8    QUEUE_CAP  15              downstream queue cap, in cells
+   18:16   WINDOW     5               credit window W minus one (W = 1 to 8 cell times)
+   24      CREDIT_EN  1               credit flow control on this link
+   ======  =========  ==============  ========================================================
+
+LINK_STS[e] holds NO_CREDIT in bit 0 and committed[*e*] in bits 14:8.
+
+Counters are 32 bits, wrap, and are cleared by a reset of the clk domain. A counter read in the cycle of an
+increment returns the value before or after it, and the increment is never lost. RX_CELLS counts a cell when
+its beat 15 arrives whole, before the link selector places or drops it.
+
+Software never sets BUF_SIZE above the neighbor's BUFFER_CELLS. Every element of the fabric is built with the
+same BUFFER_CELLS.
