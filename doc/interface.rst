@@ -36,9 +36,9 @@ The block has two clocks and one reset for each. Both clocks come from one sourc
    ===========  ============================================================================
 
 Each reset is registered at entry and distributed through a pipelined register tree, so a domain enters and
-leaves reset a few cycles after its pin. Let *r* be the first cycle of a domain's clock in which its reset pin
-is high again. Every register of the domain has left reset by cycle *r* + 4. A testbench must not rely on the
-exact cycle within that window.
+leaves reset a few cycles after its pin. A reset pin must be held low for at least 4 cycles of its clock.
+Let *r* be the first cycle of a domain's clock in which its reset pin is high again. Every register of the
+domain has left reset by cycle *r* + 4. A testbench must not rely on the exact cycle within that window.
 
 2.1 Reset of the clk domain alone
 ---------------------------------
