@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# sandbar_fe.toml  Sign-off configuration of the flat block
+# ------------------------------------------------------------------------------
+
+include = "signoff/sandbar_fe.limits.toml"
+design  = "design.json"
+
+# axi_clk is divided from the source of clk outside the block, in fixed phase
+related_clocks = [["clk", "axi_clk"]]
+
+# -D outline=reduced judges the second delivery
+[vars]
+outline = "base"
+
+[files]
+synth = "build/$outline/1_synth.v"
+def   = "build/$outline/7_final.def"
+gds   = "build/$outline/7_final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sandbar_fe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sandbar_fe_shift.sdc"]
+
+# ==============================================================================
+# SRAM macros
+# ==============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.v"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_en", "scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched into 16 chains after placement"
