@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# netlist.tcl  Netlist of a layout stage for the equivalence check
+# ------------------------------------------------------------------------------
+
+foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(LIB_SLOW) {
+    read_liberty $lib
+}
+read_db $::env(EQCHECK_DB)
+
+# The RTL ties scan_out low, so the stitched outputs are taken off both sides
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+        $bterm disconnect
+        odb::dbBTerm_destroy $bterm
+    }
+}
+
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQCHECK_NETLIST)
