@@ -155,6 +155,11 @@ eqcheck: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/1_synth.v
 early: $(BUILD_DIR)/4_place.def
 	signoff run signoff/sandbar_fe.toml -D outline=$(OUTLINE) --early $<
 
+# Model checks of the credit protocol and the matcher pipeline, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR)

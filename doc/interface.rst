@@ -125,17 +125,17 @@ The header fields are given below. Bits marked free pass through the block uncha
 
 .. table:: Header fields
 
-   ======  =======  ============  =====================================================================
-   Beat    Bits     Field         Description
-   ======  =======  ============  =====================================================================
-   0       31       DATA          1 for a data cell, 0 for an idle cell
-   0       30       REPORT_VALID  1 when beats 1 and 2 carry a credit report
+   ======  =======  =============  =====================================================================
+   Beat    Bits     Field          Description
+   ======  =======  =============  =====================================================================
+   0       31       DATA           1 for a data cell, 0 for an idle cell
+   0       30       REPORT_VALID   1 when beats 1 and 2 carry a credit report
    0       29:10    free
-   0       9:0      DEST          destination, index into the route table
-   1       31:0     REPORT[31:0]  occupancy of queues 0 to 7, queue *q* in bits 4\ *q* + 3 to 4\ *q*
-   2       15:0     REPORT[47:32] occupancy of queues 8 to 11
+   0       9:0      DEST           destination, index into the route table
+   1       31:0     REPORT[31:0]   occupancy of queues 0 to 7, queue *q* in bits 4\ *q* + 3 to 4\ *q*
+   2       15:0     REPORT[47:32]  occupancy of queues 8 to 11
    2       31:16    free
-   ======  =======  ============  =====================================================================
+   ======  =======  =============  =====================================================================
 
 An idle cell takes no buffer slot. Its report, if valid, is used and the cell is dropped.
 
@@ -215,13 +215,20 @@ plus the sum of outstanding[*e*][*q*] over *q*.
 
 - A selection charges committed[*e*] by one.
 - A send moves a cell from queued to outstanding, so committed[*e*] is unchanged.
-- A report on rx link *e* sets outstanding[*e*][*q*] to the reported occupancy of *q* plus the cells sent
-  toward *q* in the last W[*e*] cell times, where W[*e*] is the link's credit window. committed[*e*] is
-  recomputed from these.
+- A report on rx link *e* sets outstanding[*e*][*q*] to the smaller of its present value and the reported
+  occupancy of *q* plus the cells sent toward *q* in the last W[*e*] cell times, the current one included.
+  W[*e*] is the link's credit window. committed[*e*] is recomputed from these. Both values count every cell
+  still on the link or queued downstream, so the smaller one is safe, and a report never raises a count
+  that a window longer than the round trip would count twice.
+- Every cell placed for *e*, by overcommit too, is charged, so committed[*e*] always equals the cells queued
+  here for *e* plus the outstanding counts.
 
-A charge, a send and a report in the same cycle all take effect. A report whose beat 2 is at the rx pins in
-cycle *t* is used by every link selection in cycle *t* + 6 or later, and by no selection before *t* + 6. The
-matcher uses it from its first request step in cycle *t* + 6 or later.
+A charge, a send and a report in the same cycle all take effect: each count becomes the report's value plus
+the send of that cycle, and committed[*e*] includes the charge of that cycle.
+
+A report whose beat 2 is at the rx pins in cycle *t* is used by every link selection in cycle *t* + 6 or
+later, and by no selection before *t* + 6. The matcher uses it from its first request step in cycle *t* + 6
+or later.
 
 6.3 Matching
 ------------
@@ -242,11 +249,17 @@ A cell is never sent twice and a slot is never freed twice.
 
 A reset of the clk domain sets the no-credit flag of every tx link, because the neighbor's buffer may still be
 full. While the flag is set the link counts as full in the link selector and makes no request in the matcher.
-The first report received on rx link *e* after the reset clears the flag of tx link *e* and sets
-outstanding[*e*][*q*] to the reported occupancy.
+Reports that arrive in the first W cell times after the reset ends are discarded, because cells sent just
+before the reset may still be on the link, missing from the neighbor's snapshot and from the cleared send
+history. The first report after that window clears the flag of tx link *e* and sets outstanding[*e*][*q*] to
+the reported occupancy. A link therefore sends no data cell in the W cell times after a reset.
+
+A report received while the clk domain is in reset, or on a link whose CREDIT_EN is clear, changes no count.
 
 A link whose far end sends no reports, such as a traffic manager, has its CREDIT_EN bit cleared. Such a link
-is never held for credit and is not charged.
+is never held for credit and is not charged. The no-credit flag holds a link only while its CREDIT_EN is set,
+and clearing CREDIT_EN does not clear the flag. Because a clk-domain reset returns CREDIT_EN to 1, software
+clears it again after each reset for such links, and they send nothing until it does.
 
 7 Cell time and cell_sync
 =========================
