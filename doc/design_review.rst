@@ -1,0 +1,82 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Findings of the plan review and their tests
+.. ----------------------------------------------------------------------------
+
+========================
+Sandbar-FE design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it.
+Each finding came with a failing case, and the plan was changed for each. The findings are listed below
+with the testbench run that covers each. The runs are selected by ``+test=NAME`` on the top-level testbench,
+tb/sandbar_fe_tb.sv, and their results are kept in the run records.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A link carries one flow into a downstream queue that drains a cell per cell time and reports every 8
+       cell times. Adding every cell sent since the previous report holds outstanding 8 above the occupancy, so
+       the link sends 7 or 8 cells per 8 cell times (88 to 94% of line rate).
+     - high
+     - A report adds only the cells sent in the last W cell times, from a send history per egress link. W is a
+       register per link, 1 to 8, reset to 6.
+     - ``circuit`` run, in which each ingress sends to one egress and one downstream queue at full load and
+       every link must carry one cell per cell time
+   * - R2
+     - With ``BUFFER_CELLS`` = 48 and the buffer size register reset to 64, a neighbor sends 15 + 15 + 15 + 15
+       + 4 cells toward four blocked queues. Cells 49 to 64 find no free slot and are lost or overwrite live
+       slots.
+     - high
+     - BUF_SIZE resets to ``BUFFER_CELLS``, every element uses the same ``BUFFER_CELLS``, a data cell that finds
+       the free list empty is discarded at beat 0 and counted, and idle cells take no slot.
+     - ``buffer_fill`` run, which fills a buffer to ``BUFFER_CELLS`` through blocked downstream queues,
+       checks that no cell is lost or overwritten, and counts the cells that find the free list empty
+   * - R3
+     - An output-stage egress feeds a traffic manager, which sends no reports. After 15 cells outstanding
+       stays at 15 and the egress never sends again, so the queues behind it back up through the fabric.
+     - medium
+     - A credit-enable bit per egress link, reset to enabled. When it is clear the link is never held for
+       credit and is not charged.
+     - ``circuit`` run, in which one egress has credit disabled and its far end sends no reports, and it
+       must still carry one cell per cell time
+   * - R4
+     - The downstream neighbor holds 64 cells from this link and is not reset. rst_n pulses, outstanding
+       returns to 0, and about six cells are sent into the full buffer before the first report arrives.
+     - high
+     - A reset of the clk domain sets a no-credit flag per egress link. The link counts as full and makes no
+       request until its first report, which sets outstanding to the reported occupancy.
+     - ``reset_core`` run, a clk-domain reset in mid-traffic with every downstream buffer full, in which
+       the reference model fails any cell sent while the no-credit flag is set
+   * - R5
+     - A dequeue read at phase 9 and a request step at phase 0 let a one-cell queue at outstanding 14 be
+       granted in T and again in T+1. A stale slot is sent and freed twice, and outstanding reaches 16.
+     - high
+     - Dequeue reads for cells granted in T-1 start in phases 0 to 3 of T, and every update is applied
+       before the request step, which is at phase 5 or later.
+     - ``credit_limit`` run, with single-cell queues at the credit limit, in which the reference model fails
+       a cell sent twice or without credit and the downstream model fails a queue above QUEUE_CAP
+   * - R6
+     - A route table read is handed to the clk domain and the AXI domain is reset for two cycles. A counter
+       read accepted in the first cycle after gets the route word as its data, or hangs.
+     - medium
+     - After its own reset the AXI slave holds awready and arready low until the clk domain shows no access
+       in progress, and it discards earlier completions.
+     - ``reset_axi`` run, which resets the AXI domain during a route table access and checks the data of a
+       counter read in the first cycle after the reset
+   * - R7
+     - A report at the pins two cycles before the request step reaches outstanding too late for it, and is
+       first used 18 or more cycles later. A check that holds every match to t+6 fails on 2 of 16 phases.
+     - medium
+     - The six-cycle rule binds link selections. The matcher uses a report from its first request step at or
+       after t+6.
+     - ``report_timing`` run, which checks both rules with a report at every phase of the cell time
