@@ -82,7 +82,7 @@ SETTINGS         = $(OUTLINE) $(BUFFER_CELLS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPI
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE) $(SDC_FUNC)
 PDN_INPUTS       = flow/pdn.tcl flow/outline.tcl
-PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl $(SDC_FUNC)
+PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC)
 PIN_TABLE        = flow/pin_order.csv
 
 # stamp(files): rewrites the stamp only when the digest of the files and
@@ -154,6 +154,21 @@ eqcheck: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/1_synth.v
 # Constraints and taps of the placed design at every mode and corner
 early: $(BUILD_DIR)/4_place.def
 	signoff run signoff/sandbar_fe.toml -D outline=$(OUTLINE) --early $<
+
+# Floorplan and scan targets of the placed design, and the same check seen to
+# fail on a layout with planted faults
+.PHONY: check-floorplan
+check-floorplan: $(BUILD_DIR)/4_place.def
+	python3 scripts/check_floorplan.py $<
+	status=0; python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(LOGS)/floorplan_bad.log || status=$$?; \
+	    test $$status -eq 1 || { echo "floorplan check passed a bad layout (exit $$status)"; exit 1; }
+
+# Sign-off of the sources: lock, design rules, testbench and mutants
+.PHONY: ci-signoff
+ci-signoff:
+	signoff run signoff/sandbar_fe.toml --only $(CI_CHECKS) --out build/ci/signoff_function
+
+CI_CHECKS ?= lock,design,bench
 
 # Model checks of the credit protocol and the matcher pipeline, outside CI
 .PHONY: model
