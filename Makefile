@@ -18,6 +18,15 @@ SHELL       = /bin/bash
 #   floorplan  flow/floorplan.tcl  1_synth.v        2_floorplan.odb
 #   pdn        flow/pdn.tcl        2_floorplan.odb  3_pdn.odb
 #   place      flow/place.tcl      3_pdn.odb        4_place.odb  4_place.def
+#   cts        flow/cts.tcl        4_place.odb      5_cts.odb    5_cts.def
+#   route      flow/route.tcl      5_cts.odb        6_route.odb  6_route.def
+#   final      flow/final.tcl      6_route.odb      7_final.odb  7_final.def
+#                                                   7_final.v    7_final_ss.spef
+#                                                   7_final_ff.spef
+#
+# The GDS is merged from 7_final.def by flow/merge_gds.py in KLayout, and
+# flow/views.tcl writes the hand-off views from 7_final.odb, one corner or
+# mode a session.
 #
 # floorplan.tcl sources flow/scan_swap.tcl once macros, pins and taps are in.
 # place.tcl sources flow/scan_stitch.tcl after a first global placement, then
@@ -84,6 +93,13 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan_s
 PDN_INPUTS       = flow/pdn.tcl flow/outline.tcl
 PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC)
 PIN_TABLE        = flow/pin_order.csv
+REPORT_INPUTS    = flow/stage_report.tcl flow/clock_report.tcl
+CTS_INPUTS       = flow/cts.tcl $(REPORT_INPUTS) $(SDC_FUNC)
+ROUTE_INPUTS     = flow/route.tcl $(REPORT_INPUTS) $(SDC_FUNC)
+FINAL_INPUTS     = flow/final.tcl flow/picture.tcl flow/congestion.tcl $(REPORT_INPUTS) \
+                   signoff/sandbar_fe.limits.toml $(SDC_FUNC)
+GDS_INPUTS       = flow/merge_gds.py
+VIEWS_INPUTS     = flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 # stamp(files): rewrites the stamp only when the digest of the files and
 # settings changes
@@ -138,6 +154,67 @@ $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def &: $(STAMPS)/4_place
 	$(call run_layout,flow/place.tcl,4_place)
 
 # ==============================================================================
+# Back end: clock trees, routing, GDS and hand-off views
+# ==============================================================================
+
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export SC_GDS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+VIEWS = $(addprefix $(BUILD_DIR)/views/,sandbar_fe_ss.lib sandbar_fe_ff.lib sandbar_fe.lef \
+                                         sandbar_fe_func.sdc sandbar_fe_shift.sdc)
+
+.PHONY: cts route final views
+cts:   $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
+views: $(VIEWS)
+
+$(STAMPS)/5_cts: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(CTS_INPUTS))
+
+$(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/5_cts.def &: $(STAMPS)/5_cts
+	$(call run_layout,flow/cts.tcl,5_cts)
+
+$(STAMPS)/6_route: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(ROUTE_INPUTS))
+
+$(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.def &: $(STAMPS)/6_route
+	$(call run_layout,flow/route.tcl,6_route)
+
+$(STAMPS)/7_final: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(FINAL_INPUTS))
+
+$(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.v &: $(STAMPS)/7_final
+	$(call run_layout,flow/final.tcl,7_final)
+
+$(STAMPS)/7_final_gds: $(BUILD_DIR)/7_final.def FORCE
+	$(call stamp,$< $(GDS_INPUTS))
+
+$(BUILD_DIR)/7_final.gds: $(STAMPS)/7_final_gds
+	$(call run_gds_merge,$(BUILD_DIR)/7_final.def,$@)
+
+$(STAMPS)/views: $(BUILD_DIR)/7_final.odb FORCE
+	$(call stamp,$< $(VIEWS_INPUTS))
+
+$(VIEWS) &: $(STAMPS)/views
+	$(call run_view,slow,func)
+	$(call run_view,fast,func)
+	$(call run_view,slow,shift)
+
+# Sign-off of the routed block: the command, then the project's own scripts.
+# SIGNOFF_OWN lists the make targets of those scripts, which run first.
+# Sign-off reads the layout from build/$outline, so the build folder is
+# passed as that variable.
+SIGNOFF_OWN ?=
+SIGNOFF_OUT ?= build/signoff/$(OUTLINE)
+
+.PHONY: signoff signoff-run
+signoff: $(SIGNOFF_OWN) signoff-run
+
+signoff-run: $(BUILD_DIR)/7_final.gds $(VIEWS)
+	signoff run signoff/sandbar_fe.toml -D outline=$(patsubst build/%,%,$(BUILD_DIR)) --out $(SIGNOFF_OUT)
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
@@ -169,6 +246,75 @@ ci-signoff:
 	signoff run signoff/sandbar_fe.toml --only $(CI_CHECKS) --out build/ci/signoff_function
 
 CI_CHECKS ?= lock,design,bench
+
+# ==============================================================================
+# Own checks: scan shift, four-state reset, targets
+# ==============================================================================
+
+include tools/checks.mk
+
+CELL_MODELS  = $(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                   $(foreach flavor,R L SL,$(BUILD_DIR)/cell_models/$(group)_$(flavor).v))
+MACRO_MODELS = $(foreach macro,$(MACROS),model/macros/$(macro).v)
+
+$(CELL_MODELS) &: scripts/cell_models.sh
+	scripts/cell_models.sh $(BUILD_DIR)/cell_models
+
+# Stage whose layout the scan and target checks read
+CHECK_STAGE ?= 4_place
+
+# Scan shift through every chain, and the same run seen to fail on a swapped
+# hop in the chain file and on a cut chain
+.PHONY: scan-sim scan-sim-bad
+SCAN_DIR     = $(BUILD_DIR)/scan_sim
+SCAN_NETLIST = $(SCAN_DIR)/$(CHECK_STAGE).v
+SCAN_SOURCES = tests/scan/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+SCAN_CASES   = scan_swapped_hop scan_cut_chain
+
+$(SCAN_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE).odb
+	$(call write_layout_netlist,$<,$@)
+
+scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
+	python3 scripts/scan_table.py --chains $(BUILD_DIR)/scan_chains.tsv --netlist $< --out $(SCAN_DIR)/chains \
+	    > $(SCAN_DIR)/table.log || { cat $(SCAN_DIR)/table.log; exit 1; }
+	$(call simulate,$(SCAN_DIR)/chains/run.log,scan_shift_tb,$(SCAN_DIR)/chains/netlist.v $(SCAN_SOURCES),$(SCAN_DIR)/chains,,scan shift: all)
+
+scan-sim-bad: $(addprefix scan-case-,$(SCAN_CASES))
+
+scan-case-%: tests/cases/%.txt $(SCAN_NETLIST) $(CELL_MODELS)
+	python3 scripts/scan_table.py --chains $(BUILD_DIR)/scan_chains.tsv --netlist $(SCAN_NETLIST) \
+	    --faults $< --out $(SCAN_DIR)/$* > $(SCAN_DIR)/$*.log || { cat $(SCAN_DIR)/$*.log; exit 1; }
+	@grep '^fault' $(SCAN_DIR)/$*.log
+	$(call simulate_failing,$(SCAN_DIR)/$*/run.log,scan_shift_tb,$(SCAN_DIR)/$*/netlist.v $(SCAN_SOURCES),$(SCAN_DIR)/$*,,scan shift: [0-9]* checks failed)
+
+# No control output unknown after reset, in the RTL and the synthesized
+# netlist, and the RTL run seen to fail with one register left out of reset
+.PHONY: xcheck xcheck-bad
+XCHECK_DIR     = $(BUILD_DIR)/xcheck
+XCHECK_SOURCES = tests/xcheck/xcheck_tb.sv $(MACRO_MODELS)
+
+xcheck: $(BUILD_DIR)/1_synth.v $(CELL_MODELS)
+	$(call simulate,$(XCHECK_DIR)/rtl.log,xcheck_tb,$(XCHECK_SOURCES) $(RTL_FILES) $(BUILD_DIR)/cell_models/SEQ_R.v,,BUFFER_CELLS=$(BUFFER_CELLS),xcheck: control outputs known)
+	$(call simulate,$(XCHECK_DIR)/netlist.log,xcheck_tb,$(XCHECK_SOURCES) $< $(CELL_MODELS),,,xcheck: control outputs known)
+
+xcheck-bad: $(CELL_MODELS)
+	rm -rf $(XCHECK_DIR)/bad
+	mkdir -p $(XCHECK_DIR)/bad
+	cp --parents $(RTL_FILES) $(XCHECK_DIR)/bad
+	patch -s -p1 -d $(XCHECK_DIR)/bad < tests/cases/xcheck_bvalid_no_reset.patch
+	$(call simulate_failing,$(XCHECK_DIR)/bad/rtl.log,xcheck_tb,$(XCHECK_SOURCES) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) $(BUILD_DIR)/cell_models/SEQ_R.v,,BUFFER_CELLS=$(BUFFER_CELLS),xcheck: [0-9]* checks failed)
+
+# SLVT share and utilization of the layout, and the same check seen to fail
+# on a placement with too many SLVT cells
+.PHONY: check-targets check-targets-bad
+check-targets: $(BUILD_DIR)/$(CHECK_STAGE).def
+	python3 scripts/check_targets.py $<
+
+check-targets-bad:
+	@mkdir -p $(BUILD_DIR)/targets
+	status=0; python3 scripts/check_targets.py tests/cases/targets_slvt_bad.def > $(BUILD_DIR)/targets/bad.log || status=$$?; \
+	    grep '^FAIL' $(BUILD_DIR)/targets/bad.log; \
+	    test $$status -eq 1 || { cat $(BUILD_DIR)/targets/bad.log; echo "target check passed a bad placement (exit $$status)"; exit 1; }
 
 # Model checks of the credit protocol and the matcher pipeline, outside CI
 .PHONY: model
