@@ -34,7 +34,7 @@ SHELL       = /bin/bash
 
 export OUTLINE      ?= base
 export BUILD_DIR    ?= build/$(OUTLINE)
-export BUFFER_CELLS ?= 64
+export BUFFER_CELLS ?= 48
 export THREADS      ?= 4
 
 export FLOW_HOME    ?= /opt/orfs/flow

@@ -178,10 +178,11 @@ The route table holds 1,024 entries of 16 bits, one for each DEST. Two copies ar
    Bits    Field          Description
    ======  =============  =====================================================================
    11:0    REACH          bit *e* set when tx link *e* leads toward DEST
-   15:12   DQUEUE         the queue that the cell will join in the downstream element
+   15:12   DQUEUE         the queue that the cell will join in the downstream element (0 to 11)
    ======  =============  =====================================================================
 
-The table is not initialised by reset and must be written before traffic. A lookup and an AXI write of the
+The table is not initialised by reset and must be written before traffic. A DQUEUE of 12 to 15 names no
+queue: such a cell is held only by the link's total (BUF_SIZE) and has no outstanding count of its own. A lookup and an AXI write of the
 same entry may meet. Their order is free: each lookup returns the whole old entry or the whole new one, and
 either copy may be updated first.
 
@@ -216,10 +217,12 @@ plus the sum of outstanding[*e*][*q*] over *q*.
 - A selection charges committed[*e*] by one.
 - A send moves a cell from queued to outstanding, so committed[*e*] is unchanged.
 - A report on rx link *e* sets outstanding[*e*][*q*] to the smaller of its present value and the reported
-  occupancy of *q* plus the cells sent toward *q* in the last W[*e*] cell times, the current one included.
-  W[*e*] is the link's credit window. committed[*e*] is recomputed from these. Both values count every cell
-  still on the link or queued downstream, so the smaller one is safe, and a report never raises a count
-  that a window longer than the round trip would count twice.
+  occupancy of *q* plus the cells sent toward *q* in the last W[*e*] cell times. These are counted back from
+  the cycle in which the report is first used (*t* + 6 below): the sends of that cell time up to that cycle
+  and those of the W[*e*] - 1 cell times before it. W[*e*] is the link's credit window. committed[*e*] is
+  recomputed from these. Both values count every cell still on the link or queued downstream, so the
+  smaller one is safe, and a report never raises a count that a window longer than the round trip would
+  count twice.
 - Every cell placed for *e*, by overcommit too, is charged, so committed[*e*] always equals the cells queued
   here for *e* plus the outstanding counts.
 
@@ -241,8 +244,12 @@ condition. Two iterations of grant and accept, with round-robin pointers, pair e
 tx link and each tx link with at most one buffer. A cell selected in cycle *s* can be requested by a request
 step in cycle *s* + 2 or later. Cells of one queue leave in the order in which they were selected.
 
-A granted cell is read, sent in the next cell time, dequeued and counted as sent, and its slot is then freed.
-A cell is never sent twice and a slot is never freed twice.
+A granted cell leaves its queue at phase 9 of its grant's cell time, is read, sent in the next cell time and
+counted as sent, and its slot is then freed. A freed slot can be taken by a cell whose beat 0 reaches the rx
+pins from phase 8 of the cell time in which the freed cell is sent. A cell is never sent twice and a slot is
+never freed twice. A data cell discarded for lack of a slot is still checked for framing.
+
+Changing CREDIT_EN of a link while cells are queued for it is not defined.
 
 6.4 No-credit flag and credit enable
 ------------------------------------
@@ -270,8 +277,10 @@ pulse in the last cycle of each cell time, shared by the 16 slices of the chip.
 - cell_sync_in high at the pins in cycle *c* is copied to cell_sync_out in cycle *c* + 2.
 - If cycle *c* is phase 15, the pulse confirms the alignment.
 - Otherwise the pulse is counted in SYNC_ERRORS. The cell time in progress runs to its end, and the block then
-  waits with tx_valid low until the cycles *c* + 1 + 16\ *n* are phase 0. The new alignment holds by cycle
-  *c* + 33. No tx cell is cut short, and no cell in the buffers is lost.
+  waits with tx_valid low until the cycles *c* + 1 + 16\ *n* are phase 0. A pulse in phase 12 to 14 comes
+  after the block has committed to the next cell time, so that cell time also runs before the wait. The new
+  alignment holds by cycle *c* + 33. No tx cell is cut short, and no cell in the buffers is lost.
+- The first pulse after a clk-domain reset counts as a sync error unless the reset ended in step with it.
 - Without cell_sync_in the cell-time counter runs free.
 
 8 Registers
@@ -313,7 +322,7 @@ The fields of LINK_CFG[e] are given below. Unlisted bits read as zero.
    24      CREDIT_EN  1               credit flow control on this link
    ======  =========  ==============  ========================================================
 
-LINK_STS[e] holds NO_CREDIT in bit 0 and committed[*e*] in bits 14:8.
+LINK_STS[e] holds NO_CREDIT in bit 0 and committed[*e*] in bits 14:8, which saturate at 127.
 
 Counters are 32 bits, wrap, and are cleared by a reset of the clk domain. A counter read in the cycle of an
 increment returns the value before or after it, and the increment is never lost. RX_CELLS counts a cell when

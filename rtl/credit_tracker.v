@@ -1,0 +1,303 @@
+// ----------------------------------------------------------------------------
+// credit_tracker.v  Outstanding and committed cells per egress link
+// ----------------------------------------------------------------------------
+
+module credit_tracker #(
+    parameter SEND_PHASE     = 14,
+    parameter SNAPSHOT_PHASE = 4
+) (
+    input              clk,
+    input              rst_n,
+    input  [3:0]       phase,
+    input              phase_valid,
+
+    input  [11:0]      report_valid,
+    input  [12*48-1:0] report,
+
+    input  [11:0]      grant_valid,
+    input  [12*12-1:0] grant_link,
+    input  [12*4-1:0]  grant_queue,
+
+    input  [11:0]      charge,
+
+    input  [12*7-1:0]  buffer_size,
+    input  [12*4-1:0]  queue_cap,
+    input  [12*3-1:0]  window,
+    input  [11:0]      credit_enable,
+
+    output [11:0]      select_ok,
+    output [11:0]      link_ok,
+    output [12*12-1:0] queue_ok,
+    output [11:0]      no_credit,
+    output [12*7-1:0]  committed_status
+);
+
+integer b;
+
+// entries 0 to last of a send history that went toward queue
+function [3:0] window_count;
+    input [8:0]  valid;
+    input [35:0] queues;
+    input [3:0]  last;
+    input [3:0]  queue;
+    integer k;
+    begin
+        window_count = 4'd0;
+        for (k = 0; k < 9; k = k + 1) begin
+            if (valid[k] & (k[3:0] <= last) & (queues[4*k +: 4] == queue)) begin
+                window_count = window_count + 4'd1;
+            end
+        end
+    end
+endfunction
+
+wire send_strobe  = phase_valid & (phase == SEND_PHASE[3:0]);
+wire shift_strobe = phase_valid & (phase == 4'd15);
+wire snap_strobe  = phase_valid & (phase == SNAPSHOT_PHASE[3:0]);
+
+
+// ----------------------------------------------------------------------------
+// Sends by egress link
+// ----------------------------------------------------------------------------
+
+// The queue managers hold each buffer's grant from the cycle after the grant
+// phase on, far from here, so the grants are turned into sends by link and
+// registered first. A send is counted once, in the send phase, and only on a
+// link with credit enabled.
+reg [11:0]     grant_hit;
+reg [12*4-1:0] grant_to;
+reg [11:0]     send_hit;
+reg [12*4-1:0] send_queue;
+
+always @* begin
+    grant_hit = 12'd0;
+    grant_to  = 48'd0;
+    for (b = 0; b < 12; b = b + 1) begin
+        grant_hit = grant_hit | (grant_link[12*b +: 12] & {12{grant_valid[b]}});
+    end
+    for (b = 0; b < 144; b = b + 1) begin
+        grant_to[4*(b%12) +: 4] = grant_to[4*(b%12) +: 4] | (grant_queue[4*(b/12) +: 4] & {4{grant_link[b]}});
+    end
+end
+
+always @(posedge clk) begin
+    send_hit   <= grant_hit;
+    send_queue <= grant_to;
+end
+
+genvar e;
+genvar q;
+generate
+    for (e = 0; e < 12; e = e + 1) begin : g_link
+        wire       enabled = credit_enable[e];
+        wire       send    = send_strobe & send_hit[e] & enabled;
+        wire [3:0] send_to = send_queue[4*e +: 4];
+        wire       tracked = send & (send_to < 4'd12);
+        wire [6:0] size    = buffer_size[7*e +: 7];
+        wire [3:0] cap     = queue_cap[4*e +: 4];
+        wire [3:0] last    = {1'b0, window[3*e +: 3]} + 4'd1;
+
+        reg  [59:0] outstanding;
+        reg  [47:0] recent;
+        reg  [7:0]  queued;
+        reg  [8:0]  committed;
+        reg         credit_wait;
+        reg         below_cap;
+        reg  [11:0] queue_below_cap;
+
+        // --------------------------------------------------------------------
+        // Send history
+        // --------------------------------------------------------------------
+
+        // Entry 0 is the current cell time. The shift at the end of phase 15
+        // opens a new entry, so stall cycles already belong to the next one.
+        reg [8:0]  history_valid;
+        reg [35:0] history_queue;
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                history_valid <= 9'd0;
+            end else if (shift_strobe) begin
+                history_valid <= {history_valid[7:0], 1'b0};
+            end else if (send_strobe) begin
+                history_valid[0] <= send;
+            end
+        end
+
+        always @(posedge clk) begin
+            if (shift_strobe) begin
+                history_queue <= {history_queue[31:0], 4'd0};
+            end else if (send_strobe) begin
+                history_queue[3:0] <= send_to;
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Sends in the window, by downstream queue
+        // --------------------------------------------------------------------
+
+        // A report counts the cells sent at the tx pins in the W cell times up
+        // to the one in which it is first used, six cycles after its beat 2.
+        // It is applied four cycles before that, when the counter, three
+        // cycles ahead of the pins, is one cycle short of that cell time.
+        // Entry k holds the grant of k cell times ago, sent one cell time
+        // later, so the report counts entries 0 to W, and 0 to W - 1 when the
+        // shift falls in its cycle.
+        //
+        // recent counts the entries 0 to window_last, which is W. A send
+        // enters at entry 0, and the shift moves entry window_last out. A new
+        // WINDOW is taken one entry a cycle outside those two phases, so each
+        // count moves by one at most, and a write of WINDOW is in force within
+        // nine cycles.
+        reg  [3:0] window_last;
+        wire       step        = ~shift_strobe & ~send_strobe;
+        wire       widen       = (window_last < last) & step;
+        wire       narrow      = (window_last > last) & step;
+        wire [3:0] edge_index  = widen ? window_last + 4'd1 : window_last;
+        wire       edge_valid  = history_valid[edge_index];
+        wire [3:0] edge_queue  = history_queue[4*edge_index +: 4];
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                window_last <= 4'd6;
+            end else if (widen) begin
+                window_last <= window_last + 4'd1;
+            end else if (narrow) begin
+                window_last <= window_last - 4'd1;
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Stage A: window counts and outstanding counts
+        // --------------------------------------------------------------------
+
+        for (q = 0; q < 12; q = q + 1) begin : g_queue
+            wire       sent_now   = send & (send_to == q);
+            wire       edge_here  = edge_valid & (edge_queue == q);
+            wire       gained     = sent_now | (widen & edge_here);
+            wire       lost       = (shift_strobe | narrow) & edge_here;
+            wire [3:0] in_window  = recent[4*q +: 4];
+            wire [4:0] occupancy  = {1'b0, report[48*e + 4*q +: 4]};
+            wire [4:0] current    = outstanding[5*q +: 5];
+            wire [3:0] counted    = in_window - {3'd0, shift_strobe & edge_here};
+            wire [4:0] reset_to   = occupancy + {1'b0, counted};
+            wire [4:0] count_from = report_valid[e] ? reset_to : current;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    recent[4*q +: 4] <= 4'd0;
+                end else begin
+                    recent[4*q +: 4] <= in_window + {{3{lost}}, gained | lost};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    outstanding[5*q +: 5] <= 5'd0;
+                end else begin
+                    outstanding[5*q +: 5] <= count_from + {4'd0, sent_now};
+                end
+            end
+
+            // Snapshot for the matcher three cycles before its request step,
+            // which so takes exactly the reports whose beat 2 reached the
+            // pins six or more cycles before it
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    queue_below_cap[q] <= 1'b0;
+                end else if (snap_strobe) begin
+                    queue_below_cap[q] <= current < {1'b0, cap};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst_n & (window_last == last)) begin
+                    assert (in_window == window_count(history_valid, history_queue, window_last, q));
+                end
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Stages B and C: committed count from the new outstanding counts
+        // --------------------------------------------------------------------
+
+        // The sum is taken from the counts one cycle after stage A, with
+        // queued from the same cycle. The charges of that cycle and the next
+        // are added at landing, and that of the landing cycle last.
+        reg        sum_valid;
+        reg        partial_valid;
+        reg        land_valid;
+        reg [6:0]  partial0;
+        reg [6:0]  partial1;
+        reg [6:0]  partial2;
+        reg [8:0]  partial_queued;
+        reg [8:0]  land_committed;
+        reg [1:0]  charge_seen;
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                sum_valid     <= 1'b0;
+                partial_valid <= 1'b0;
+                land_valid    <= 1'b0;
+            end else begin
+                sum_valid     <= report_valid[e];
+                partial_valid <= sum_valid;
+                land_valid    <= partial_valid;
+            end
+        end
+
+        always @(posedge clk) begin
+            partial0       <= {2'd0, outstanding[4:0]}   + {2'd0, outstanding[9:5]}   + {2'd0, outstanding[14:10]};
+            partial1       <= {2'd0, outstanding[19:15]} + {2'd0, outstanding[24:20]} + {2'd0, outstanding[29:25]};
+            partial2       <= {2'd0, outstanding[34:30]} + {2'd0, outstanding[39:35]} + {2'd0, outstanding[44:40]};
+            partial_queued <= {4'd0, outstanding[49:45]} + {4'd0, outstanding[54:50]} + {4'd0, outstanding[59:55]} + {1'd0, queued};
+            land_committed <= {2'd0, partial0} + {2'd0, partial1} + {2'd0, partial2} + partial_queued;
+            charge_seen    <= {charge_seen[0], charge[e]};
+        end
+
+        // --------------------------------------------------------------------
+        // Stage D: landing, and the per-cycle counts
+        // --------------------------------------------------------------------
+
+        // A cell toward a downstream queue above 11 is counted in no
+        // outstanding count, so its send takes it out of committed.
+        wire [8:0] landed           = land_committed + {8'd0, charge_seen[1]} + {8'd0, charge_seen[0]};
+        wire [8:0] base_committed   = (land_valid ? landed : committed) - {8'd0, send & ~tracked};
+        wire       credit_wait_next = credit_wait & ~land_valid;
+        wire       fits_now         = base_committed < {2'd0, size};
+        wire       fits_after       = (base_committed + 9'd1) < {2'd0, size};
+        wire       open_now         = ~enabled | (~credit_wait_next & fits_now);
+        wire       open_after       = ~enabled | (~credit_wait_next & fits_after);
+
+        // The selector's charge arrives late in the cycle, so it only picks
+        // between two flags computed beforehand.
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                queued      <= 8'd0;
+                committed   <= 9'd0;
+                credit_wait <= 1'b1;
+                below_cap   <= 1'b0;
+            end else begin
+                queued      <= queued + {7'd0, charge[e]} - {7'd0, send};
+                committed   <= base_committed + {8'd0, charge[e]};
+                credit_wait <= credit_wait_next;
+                below_cap   <= charge[e] ? open_after : open_now;
+            end
+        end
+
+        // --------------------------------------------------------------------
+        // Outputs
+        // --------------------------------------------------------------------
+
+        // committed less queued is the sum of the outstanding counts
+        wire [8:0] outstanding_sum = committed - {1'b0, queued};
+
+        assign select_ok[e]               = below_cap;
+        assign link_ok[e]                 = ~enabled | (~credit_wait & (outstanding_sum < {2'd0, size}));
+        assign queue_ok[12*e +: 12]       = queue_below_cap | {12{~enabled}};
+        assign no_credit[e]               = credit_wait;
+        assign committed_status[7*e +: 7] = (committed[8:7] != 2'd0) ? 7'h7F : committed[6:0];
+    end
+endgenerate
+
+endmodule
