@@ -316,6 +316,14 @@ check-targets-bad:
 	    grep '^FAIL' $(BUILD_DIR)/targets/bad.log; \
 	    test $$status -eq 1 || { cat $(BUILD_DIR)/targets/bad.log; echo "target check passed a bad placement (exit $$status)"; exit 1; }
 
+# Small copies of the layout pictures for the README and run records
+# (ImageMagick's convert)
+PICTURE_STAGE ?= 4_place
+.PHONY: pictures
+pictures: $(BUILD_DIR)/$(PICTURE_STAGE).odb
+	mkdir -p doc/images
+	convert $(BUILD_DIR)/$(PICTURE_STAGE).png -resize 900x -colors 32 -strip doc/images/$(OUTLINE)_$(PICTURE_STAGE).png
+
 # Model checks of the credit protocol and the matcher pipeline, outside CI
 .PHONY: model
 model:

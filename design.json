@@ -22,24 +22,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "axi_clk", "period_ns": 1.818, "target_ns": 1.818}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "sandbar_fe_tb",
-    "files": ["model/sandbar_ref.sv", "tb/sandbar_fe_tb.sv"],
-    "inc": ["tb", "model"],
+    "files": [
+      "model/sandbar_ref.sv",
+      "tb/sandbar_fe_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=circuit",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=buffer_fill",
+      "+test=credit_limit",
+      "+test=report_timing",
+      "+test=framing",
+      "+test=cell_sync",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sandbar_ref.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/sandbar_fe_func.sdc"]},
-  "goal": {"figure": "bench_cells_per_cell_time", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Flow Control in a Multi-Plane Multi-Stage Buffered Packet Switch (Chao and Park)"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sandbar_fe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cells_per_cell_time",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Flow Control in a Multi-Plane Multi-Stage Buffered Packet Switch (Chao and Park)"
+    ]
+  }
 }
