@@ -80,19 +80,6 @@ function [3:0] next_index;
     end
 endfunction
 
-function [3:0] bit_index;
-    input [11:0] onehot;
-    integer k;
-    begin
-        bit_index = 4'd0;
-        for (k = 0; k < 12; k = k + 1) begin
-            if (onehot[k]) begin
-                bit_index = bit_index | k[3:0];
-            end
-        end
-    end
-endfunction
-
 // ----------------------------------------------------------------------------
 // Offer arbitration
 // ----------------------------------------------------------------------------
@@ -105,7 +92,6 @@ reg  [3:0]  ingress_pointer;
 wire [11:0] candidates   = pending | offer_valid;
 wire [11:0] ingress_mask = from_pointer(ingress_pointer);
 wire [11:0] chosen       = round_robin(candidates, ingress_mask);
-wire [3:0]  chosen_index = bit_index(chosen);
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -148,7 +134,6 @@ end
 
 reg        stage_valid;
 reg [11:0] stage_ingress;
-reg [3:0]  stage_index;
 reg [11:0] stage_open;
 reg [11:0] stage_mask;
 reg [5:0]  stage_slot;
@@ -164,7 +149,6 @@ end
 
 always @(posedge clk) begin
     stage_ingress <= chosen;
-    stage_index   <= chosen_index;
     stage_open    <= chosen_reach & ~chosen_full;
     stage_mask    <= from_pointer(chosen_start);
     stage_slot    <= chosen_slot;
@@ -190,7 +174,11 @@ always @(posedge clk) begin
     if (!rst_n) begin
         link_start <= 48'd0;
     end else if (stage_valid & any_open) begin
-        link_start[4*stage_index +: 4] <= next_index(selected);
+        for (i = 0; i < 12; i = i + 1) begin
+            if (stage_ingress[i]) begin
+                link_start[4*i +: 4] <= next_index(selected);
+            end
+        end
     end
 end
 

@@ -120,74 +120,68 @@ end
 // The second iteration offers only buffers and links that the first left
 // unmatched. Pointers move only on grants accepted in the first iteration.
 reg  [143:0] grant;
-reg  [143:0] grant_next;
-reg  [143:0] accept_next;
-reg  [11:0]  buffer_free;
-reg  [11:0]  link_free;
-reg  [11:0]  grant_column;
-reg  [11:0]  accept_column;
-reg  [11:0]  accept_row;
-reg  [47:0]  grant_pointer;
-reg  [47:0]  accept_pointer;
-reg  [47:0]  grant_pointer_next;
-reg  [47:0]  accept_pointer_next;
+wire [143:0] grant_next;
+wire [143:0] accept_next;
+wire [11:0]  buffer_free;
+wire [11:0]  link_free;
 
-always @* begin
-    for (b = 0; b < 12; b = b + 1) begin
-        buffer_free[b] = first_grant | (match[12*b +: 12] == 12'd0);
-    end
-    for (e = 0; e < 12; e = e + 1) begin
-        link_free[e] = 1'b1;
-        for (b = 0; b < 12; b = b + 1) begin
-            link_free[e] = link_free[e] & ~match[12*b+e];
-        end
-        link_free[e] = link_free[e] | first_grant;
-    end
-    for (e = 0; e < 12; e = e + 1) begin
-        for (b = 0; b < 12; b = b + 1) begin
-            grant_column[b] = request[12*b+e] & buffer_free[b] & link_free[e];
-        end
-        grant_column = round_robin(grant_column, grant_pointer[4*e +: 4]);
-        for (b = 0; b < 12; b = b + 1) begin
-            grant_next[12*b+e] = grant_column[b];
-        end
-    end
-end
+genvar row;
+genvar column;
 
-always @* begin
-    accept_pointer_next = accept_pointer;
-    grant_pointer_next  = grant_pointer;
-    for (b = 0; b < 12; b = b + 1) begin
-        accept_row = round_robin(grant[12*b +: 12], accept_pointer[4*b +: 4]);
-        accept_next[12*b +: 12] = accept_row;
-        if (accept_row != 12'd0) begin
-            accept_pointer_next[4*b +: 4] = next_pointer(accept_row);
+generate
+    for (row = 0; row < 12; row = row + 1) begin : g_buffer
+        reg  [3:0]  accept_pointer;
+        wire [11:0] accept_row = round_robin(grant[12*row +: 12], accept_pointer);
+
+        assign buffer_free[row]           = first_grant | (match[12*row +: 12] == 12'd0);
+        assign accept_next[12*row +: 12]  = accept_row;
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                accept_pointer <= 4'd0;
+            end else if (first_accept && accept_row != 12'd0) begin
+                accept_pointer <= next_pointer(accept_row);
+            end
         end
     end
-    for (e = 0; e < 12; e = e + 1) begin
-        for (b = 0; b < 12; b = b + 1) begin
-            accept_column[b] = accept_next[12*b+e];
+
+    for (column = 0; column < 12; column = column + 1) begin : g_link
+        reg  [3:0]  grant_pointer;
+        wire [11:0] matched;
+        wire [11:0] offered;
+        wire [11:0] accepted;
+        wire [11:0] granted;
+
+        for (row = 0; row < 12; row = row + 1) begin : g_bit
+            assign matched[row]                = match[12*row+column];
+            assign offered[row]                = request[12*row+column] & buffer_free[row];
+            assign accepted[row]               = accept_next[12*row+column];
+            assign grant_next[12*row+column]   = granted[row];
         end
-        if (accept_column != 12'd0) begin
-            grant_pointer_next[4*e +: 4] = next_pointer(accept_column);
+
+        assign link_free[column] = first_grant | (matched == 12'd0);
+        assign granted           = round_robin(offered & {12{link_free[column]}}, grant_pointer);
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                grant_pointer <= 4'd0;
+            end else if (first_accept && accepted != 12'd0) begin
+                grant_pointer <= next_pointer(accepted);
+            end
         end
     end
-end
+endgenerate
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        grant          <= 144'd0;
-        match          <= 144'd0;
-        grant_pointer  <= 48'd0;
-        accept_pointer <= 48'd0;
+        grant <= 144'd0;
+        match <= 144'd0;
     end else begin
         if (first_grant | last_grant) begin
             grant <= grant_next;
         end
         if (first_accept) begin
-            match          <= accept_next;
-            grant_pointer  <= grant_pointer_next;
-            accept_pointer <= accept_pointer_next;
+            match <= accept_next;
         end else if (last_accept) begin
             match <= match | accept_next;
         end

@@ -138,21 +138,29 @@ always @(posedge clk) begin
         fifo_read  <= 2'd0;
         fifo_write <= 2'd0;
     end else begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (fifo_pop && fifo_read == k[1:0]) begin
+                fifo_valid[k] <= 1'b0;
+            end
+            if (fifo_push && fifo_write == k[1:0]) begin
+                fifo_valid[k] <= 1'b1;
+            end
+        end
         if (fifo_pop) begin
-            fifo_valid[fifo_read] <= 1'b0;
-            fifo_read             <= fifo_read + 2'd1;
+            fifo_read <= fifo_read + 2'd1;
         end
         if (fifo_push) begin
-            fifo_valid[fifo_write] <= 1'b1;
-            fifo_write             <= fifo_write + 2'd1;
+            fifo_write <= fifo_write + 2'd1;
         end
     end
 end
 
 always @(posedge clk) begin
-    if (fifo_push) begin
-        fifo_address[8*fifo_write +: 8] <= link_address;
-        fifo_data[10*fifo_write +: 10]  <= link_data;
+    for (j = 0; j < 4; j = j + 1) begin
+        if (fifo_push && fifo_write == j[1:0]) begin
+            fifo_address[8*j +: 8] <= link_address;
+            fifo_data[10*j +: 10]  <= link_data;
+        end
     end
 end
 
