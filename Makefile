@@ -324,6 +324,28 @@ pictures: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	mkdir -p doc/images
 	convert $(BUILD_DIR)/$(PICTURE_STAGE).png -resize 900x -colors 32 -strip doc/images/$(OUTLINE)_$(PICTURE_STAGE).png
 
+# Every landing: the sources' sign-off, the flow through placement and the
+# checks of the placed design
+.PHONY: ci
+ci:
+	scripts/ci_checks.sh
+
+# Pins of the two outlines: south, east and west identical, north in order
+# and at the same distance from the moved edge; seen to fail on a moved pin
+PIN_STAGE ?= 4_place
+.PHONY: check-pins
+check-pins: build/base/$(PIN_STAGE).def build/reduced/$(PIN_STAGE).def
+	python3 scripts/compare_pins.py $^
+	status=0; python3 scripts/compare_pins.py tests/cases/pins_base.def tests/cases/pins_reduced_moved.def \
+	    > build/pins_bad.log || status=$$?; \
+	    test $$status -eq 1 || { cat build/pins_bad.log; echo "pin comparison passed moved pins (exit $$status)"; exit 1; }
+
+build/reduced/%.def:
+	$(MAKE) --no-print-directory OUTLINE=reduced $@
+
+build/base/%.def:
+	$(MAKE) --no-print-directory OUTLINE=base $@
+
 # Model checks of the credit protocol and the matcher pipeline, outside CI
 .PHONY: model
 model:

@@ -38,7 +38,8 @@ The block has two clocks and one reset for each. Both clocks come from one sourc
 Each reset is registered at entry and distributed through a pipelined register tree, so a domain enters and
 leaves reset a few cycles after its pin. A reset pin must be held low for at least 4 cycles of its clock.
 Let *r* be the first cycle of a domain's clock in which its reset pin is high again. Every register of the
-domain has left reset by cycle *r* + 4. A testbench must not rely on the exact cycle within that window.
+domain has left reset by cycle *r* + 4. Likewise every register is in reset by the fourth cycle in which the
+pin is low. A testbench must not rely on the exact cycle within either window.
 
 2.1 Reset of the clk domain alone
 ---------------------------------
@@ -161,7 +162,8 @@ In every eighth cell time (a report cell time) egress port *e* sets REPORT_VALID
 lengths of the 12 queues of buffer *e* (queue *q* holds the cells of buffer *e* bound for tx link *q*), as they
 stand at phase 0 of that cell time. In other cell times it clears REPORT_VALID and leaves REPORT as received.
 When no data cell is granted in a report cell time, the port sends an idle cell: DATA = 0, REPORT_VALID = 1,
-the report, and every other bit zero. In other cell times without a data cell, tx_valid stays low.
+the report, and every other bit zero. In other cell times without a data cell, tx_valid stays low. Whenever
+tx_valid is low, tx_start is low and tx_data is zero.
 
 Report cell times are those whose count since the clk-domain reset is a multiple of 8, the first cell time
 after the reset counting as 0.
