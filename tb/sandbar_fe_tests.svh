@@ -1,0 +1,1031 @@
+// ----------------------------------------------------------------------------
+// sandbar_fe_tests.svh  Testbench runs selected by +test
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Helpers for directed cells
+  // ==========================================================================
+
+  function automatic rx_job_t report_job(longint start_at, bit [47:0] report);
+    rx_job_t job;
+    job = tb_source::idle_job(start_at);
+    job.words[1]       = report[31:0];
+    job.words[2][15:0] = report[47:32];
+    job.fill_report    = 0;
+    return job;
+  endfunction
+
+  function automatic bit [47:0] one_queue(int queue, int cells);
+    bit [47:0] report;
+    report = '0;
+    report[4*queue +: 4] = 4'(cells);
+    return report;
+  endfunction
+
+  // Start cycle of a data cell whose selection falls in the given cycle
+  function automatic longint start_for_selection(longint selection);
+    return selection - OFFER_DELAY - (BEATS - 1);
+  endfunction
+
+  task automatic expect_counter(int base, int link, int unsigned expected, string what);
+    axi_result_t result;
+    axi_read(12'(base + 4 * link), result);
+    if (result.aborted) return;
+    if (result.resp !== RESP_OKAY || result.data !== expected)
+      fail($sformatf("%s[%0d] = %0d (response %b), expected %0d", what, link, result.data, result.resp, expected));
+    else begin
+      int link_index;
+      int kind;
+      kind = model.counter_of(12'(base + 4 * link), link_index);
+      model.counter_read(kind, link_index, result.data, result.accept, result.finish);
+    end
+  endtask
+
+  task automatic wait_sent(int unsigned tag, int limit_cell_times);
+    int waited;
+    waited = 0;
+    while (!(model.cells_by_tag.exists(tag) && model.cells_by_tag[tag].sent)) begin
+      next_cycle();
+      if (++waited > limit_cell_times * CELL_CYCLES) begin
+        fail($sformatf("tag %h never sent", tag));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Workload and throughput
+  // ==========================================================================
+
+  task automatic test_workload();
+    int uniform[$];
+    int mixed[$];
+    longint first_sent;
+    realtime window_start;
+    real rate;
+    watchdog_limit = 60000;
+    setup();
+    workload_routes(24, 1);
+    uniform = pool_dest;
+    pool_dest.delete();
+    workload_routes(24);
+    mixed = pool_dest;
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+
+    // uniform load over every link
+    pool_dest = uniform;
+    full_load(1);
+    wait_cell_times(60);
+    wait_until(future_phase(REQUEST_PHASE, 0));
+    first_sent   = model.data_sent;
+    window_start = $realtime;
+    wait_cell_times(400);
+    rate = real'(model.data_sent - first_sent) / 400.0;
+    $display("FIGURE cells_per_cell_time %0.3f", rate);
+    $display("FIGURE workload_start_ns %0d", longint'(window_start));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    if (rate < THROUGHPUT_GOAL)
+      fail($sformatf("full uniform load moved %0.3f cells per cell time, below %0.1f", rate, THROUGHPUT_GOAL));
+
+    // narrower reach masks
+    for (int link = 0; link < LINKS; link++) sources[link].destinations = mixed;
+    first_sent = model.data_sent;
+    wait_cell_times(150);
+    $display("mixed reach: %0.3f cells per cell time", real'(model.data_sent - first_sent) / 150.0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Circuit traffic
+  // ==========================================================================
+
+  task automatic test_circuit();
+    int egress_of[LINKS];
+    int circuit_dest[LINKS];
+    int open_link;
+    longint previous[LINKS];
+    int window;
+    window = 8 * 2 * REPORT_PERIOD;
+    watchdog_limit = 40000;
+    setup();
+    for (int link = 0; link < LINKS; link++) egress_of[link] = link;
+    egress_of.shuffle();
+    for (int link = 0; link < LINKS; link++)
+      circuit_dest[link] = add_route(12'(1) << egress_of[link], $urandom_range(LINKS - 1));
+    flush_routes(0);
+
+    // link toward a traffic manager
+    open_link = egress_of[3];
+    no_reports[open_link] = 1;
+    neighbors[open_link].checked = 0;
+    write_link_config(open_link, model.link_config_value(open_link) & ~(32'h1 << 24));
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+
+    // Each neighbor forwards a flow at line rate, so its reports show no occupancy and
+    // outstanding after a report is exactly the sends of the last W cell times.
+    for (int link = 0; link < LINKS; link++) begin
+      neighbors[link].pass_through = 1;
+      sources[link].destinations = '{circuit_dest[link]};
+      sources[link].full_load = 1;
+    end
+
+    // reports in every phase
+    for (int round = 0; round < 2; round++) begin
+      int phases[$];
+      for (int phase = 4 * round; phase < 4 * round + LINKS; phase++) phases.push_back(phase);
+      phases.shuffle();
+      for (int link = 0; link < LINKS; link++) sources[link].slot_phase = phases[link];
+      wait_cell_times(40);
+
+      wait_until(future_phase(REQUEST_PHASE, 0));
+      for (int link = 0; link < LINKS; link++) previous[link] = model.sent_on[link];
+      wait_cell_times(window);
+      for (int link = 0; link < LINKS; link++) begin
+        longint count;
+        count = model.sent_on[link] - previous[link];
+        $display("round %0d, tx %0d (rx report phase %0d): %0d cells in %0d cell times%s", round, link,
+                 (sources[link].slot_phase + 2) % CELL_CYCLES, count, window, link == open_link ? " (credit off)" : "");
+        if (count != window)
+          fail($sformatf("circuit traffic: tx %0d sent %0d cells in %0d cell times, expected one per cell time",
+                         link, count, window));
+      end
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Reset of the clk domain
+  // ==========================================================================
+
+  task automatic core_reset_episode(int kind, int spare_word, int delay);
+    axi_result_t pre;
+    axi_result_t queued;
+    axi_result_t post;
+    longint mark;
+    bit [31:0] info;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    mark = axi_last_accept;
+    info = {16'h0, 8'(LINKS), 8'(buffer_cells)};
+    old_word = {route_shadow[2*spare_word+1], route_shadow[2*spare_word]};
+    new_word = {4'd9, 12'($urandom()), 4'd7, 12'($urandom())};
+
+    // Kind 0 reads INFO and kind 1 writes a route word. Kind 2 sends the write data only
+    // once the clk domain is in reset, so the write cannot be done and must get SLVERR.
+    // Kind 3 queues an INFO read behind a route write when the reset comes.
+    hold_write_data = (kind == 2);
+    if (kind == 2) mark = axi_last_address;
+    if (kind == 3) mark = axi_last_read;
+    queued.aborted = 0;
+    queued.resp    = RESP_OKAY;
+    queued.data    = info;
+    fork
+      begin
+        if (kind == 0) axi_read(INFO_ADDR, pre);
+        else axi_write(12'(ROUTE_BASE + 4 * spare_word), new_word, 4'hF, pre, (kind == 2) ? 1 : -1);
+      end
+      begin
+        if (kind == 3) begin
+          longint write_mark;
+          write_mark = axi_last_accept;
+          while (axi_last_accept == write_mark) next_cycle();
+          axi_read(INFO_ADDR, queued);
+        end
+      end
+      begin
+        if (kind == 2) while (axi_last_address == mark) next_cycle();
+        else if (kind == 3) while (axi_last_read == mark) next_cycle();
+        else while (axi_last_accept == mark) next_cycle();
+        wait_cycles(delay);
+        // neighbors stay full
+        for (int link = 0; link < LINKS; link++) begin
+          sources[link].stop();
+          sources[link].report_every = 0;
+          neighbors[link].fill(neighbors[link].buf_size);
+          neighbors[link].drain_every = 0;
+        end
+        clk_reset_request = 1;
+        wait_cycles(2 * RESET_ENTRY);
+        hold_write_data = 0;
+        wait_cycles(24 - 2 * RESET_ENTRY);
+      end
+    join
+
+    if (verbose > 0)
+      $display("clk-domain reset episode %0d: earlier access response %b, queued read response %b", kind,
+               pre.resp, queued.resp);
+
+    // access across the reset
+    if (pre.aborted) fail("access accepted before the clk-domain reset did not complete");
+    else if (pre.resp !== RESP_SLVERR && pre.resp !== RESP_OKAY)
+      fail($sformatf("access across the clk-domain reset: response %b", pre.resp));
+    else if (kind == 0 && pre.resp === RESP_OKAY && pre.data !== info)
+      fail($sformatf("INFO read across the clk-domain reset gave %h with OKAY", pre.data));
+    else if (kind == 2 && pre.resp !== RESP_SLVERR)
+      fail($sformatf("write whose data came during the clk-domain reset: response %b, expected SLVERR", pre.resp));
+    if (queued.aborted || (queued.resp !== RESP_SLVERR && queued.resp !== RESP_OKAY) ||
+        (queued.resp === RESP_OKAY && queued.data !== info))
+      fail($sformatf("INFO read queued across the clk-domain reset: %h, response %b", queued.data, queued.resp));
+
+    // access right after the reset
+    clk_reset_request = 0;
+    axi_read(12'(ROUTE_BASE + 4 * (pin_dest[0] / 2)), post);
+    if (post.resp !== RESP_OKAY ||
+        post.data !== {route_shadow[pin_dest[0] | 1], route_shadow[pin_dest[0] & ~1]})
+      fail($sformatf("route word read right after the clk-domain reset: %h (response %b), expected %h",
+                     post.data, post.resp, {route_shadow[pin_dest[0] | 1], route_shadow[pin_dest[0] & ~1]}));
+    expect_read(12'(LINK_CFG_BASE + 4 * 5), model.link_config_value(5), "LINK_CFG after reset");
+    read_register(12'(RX_CELLS_BASE + 4 * 2), post.data);
+    read_register(12'(TX_CELLS_BASE + 4 * 7), post.data);
+    for (int link = 0; link < LINKS; link++) read_register(12'(LINK_STS_BASE + 4 * link), post.data);
+    write_register(12'(LINK_CFG_BASE + 4 * 5), model.link_config_value(5), 4'hF);
+
+    // route word after the reset
+    if (kind != 0) begin
+      axi_result_t check;
+      axi_read(12'(ROUTE_BASE + 4 * spare_word), check);
+      if (pre.resp === RESP_OKAY && check.data !== new_word)
+        fail($sformatf("route write answered OKAY across the clk-domain reset, but the word reads %h, expected %h",
+                       check.data, new_word));
+      else if (check.data !== new_word && check.data !== old_word)
+        fail($sformatf("route word after a write cut by the clk-domain reset reads %h, expected %h or %h",
+                       check.data, old_word, new_word));
+      program_route_word(spare_word, new_word);
+      expect_read(12'(ROUTE_BASE + 4 * spare_word), new_word, "route word written again");
+    end
+
+    wait_aligned();
+    for (int link = 0; link < LINKS; link++) begin
+      sources[link].report_every = REPORT_PERIOD;
+      sources[link].slots_since_report = REPORT_PERIOD - 1 - $urandom_range(3);
+    end
+    full_load(1);
+    wait_cell_times(2 * REPORT_PERIOD);
+    for (int link = 0; link < LINKS; link++) neighbors[link].drain_every = 1;
+    wait_cell_times(4 * REPORT_PERIOD);
+  endtask
+
+  task automatic test_reset_core();
+    int spare;
+    watchdog_limit = 60000;
+    setup();
+    workload_routes(24);
+    spare = spare_word();
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+    full_load(1);
+    wait_cell_times(60);
+    core_reset_episode(0, spare, 0);
+    core_reset_episode(1, spare, 0);
+    core_reset_episode(2, spare, 1);
+    core_reset_episode(3, spare, 0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Reset of the axi_clk domain
+  // ==========================================================================
+
+  task automatic axi_reset_episode(int kind, int delay, int spare_word, int length);
+    axi_result_t pre;
+    axi_result_t post;
+    longint mark;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    mark = axi_last_accept;
+    old_word = {route_shadow[2*spare_word+1], route_shadow[2*spare_word]};
+    new_word = {4'(1 + $urandom_range(14)), 12'($urandom()), 4'(1 + $urandom_range(14)), 12'($urandom())};
+    fork
+      begin
+        if (kind == 0) axi_read(12'(ROUTE_BASE + 4 * spare_word), pre);
+        else axi_write(12'(ROUTE_BASE + 4 * spare_word), new_word, 4'hF, pre);
+      end
+      begin
+        while (axi_last_accept == mark) next_cycle();
+        repeat (delay) axi_tick();
+        axi_reset_request = 1;
+        repeat (length) axi_tick();
+        axi_reset_request = 0;
+      end
+    join
+
+    // counter read right after the reset
+    begin
+      int link_index;
+      axi_read(12'(RX_CELLS_BASE + 4 * 6), post);
+      if (verbose > 0)
+        $display("axi_clk reset episode %0d/%0d: earlier access %s, reset released in %0d, counter read accepted in %0d",
+                 kind, delay, pre.aborted ? "cut" : "completed", axi_reset_release, post.accept);
+      if (!post.aborted) begin
+        if (post.resp !== RESP_OKAY) fail($sformatf("counter read after the axi_clk reset: response %b", post.resp));
+        else if (post.data == old_word || post.data == new_word)
+          fail($sformatf("counter read after the axi_clk reset returned the route word %h", post.data));
+        else model.counter_read(COUNT_RX_CELLS, 6, post.data, post.accept, post.finish);
+      end
+    end
+    read_register(12'(TX_CELLS_BASE + 4 * 1), post.data);
+    expect_read(INFO_ADDR, {16'h0, 8'(LINKS), 8'(buffer_cells)}, "INFO after axi_clk reset");
+
+    // route word after the reset
+    begin
+      axi_result_t check;
+      axi_read(12'(ROUTE_BASE + 4 * spare_word), check);
+      if (check.resp !== RESP_OKAY || (check.data !== old_word && check.data !== new_word))
+        fail($sformatf("route word after the axi_clk reset is %h, expected %h or %h", check.data, old_word, new_word));
+      route_shadow[2*spare_word]   = check.data[15:0];
+      route_shadow[2*spare_word+1] = check.data[31:16];
+    end
+    wait_cell_times(4);
+  endtask
+
+  task automatic test_reset_axi();
+    int spare;
+    watchdog_limit = 60000;
+    setup();
+    workload_routes(24);
+    spare = spare_word();
+    route_shadow[2 * spare]     = 16'hA5C3;
+    route_shadow[2 * spare + 1] = 16'h5A3C;
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+    full_load(1);
+    wait_cell_times(20);
+    for (int delay = 0; delay < 6; delay++) axi_reset_episode(delay % 2, delay, spare, 2);
+    axi_reset_episode(0, 1, spare, 12);
+    axi_reset_episode(1, 0, spare, 12);
+    wait_cell_times(10);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Full buffer and empty free list
+  // ==========================================================================
+
+  task automatic release_one(int link, int dqueue);
+    neighbors[link].remove(dqueue, 1);
+    wait_cell_times(3 * REPORT_PERIOD);
+  endtask
+
+  task automatic test_buffer_fill();
+    int targets[$];
+    int counts[$];
+    int left;
+    int unsigned no_slot;
+    rx_job_t job;
+    no_slot = 0;
+    watchdog_limit = 60000;
+    setup();
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+
+    // downstream queues held at cap
+    left = buffer_cells;
+    for (int link = 1; left > 0; link++) begin
+      int part;
+      int dqueue;
+      part = (left > LOCAL_QUEUE_CAP) ? LOCAL_QUEUE_CAP : left;
+      dqueue = route_shadow[pin_dest[link]][15:12];
+      targets.push_back(link);
+      counts.push_back(part);
+      neighbors[link].preload(dqueue, RESET_QUEUE_CAP);
+      neighbors[link].block(dqueue);
+      left -= part;
+    end
+    wait_cell_times(2 * REPORT_PERIOD + 2);
+
+    foreach (targets[k])
+      for (int n = 0; n < counts[k]; n++) sources[0].push(tb_source::data_job(pin_dest[targets[k]], -1));
+    wait_cell_times(buffer_cells + 8);
+    if (model.live[0].items.size() != buffer_cells)
+      fail($sformatf("model holds %0d cells of buffer 0, expected %0d", model.live[0].items.size(), buffer_cells));
+
+    // one cell too many
+    job = tb_source::data_job(pin_dest[targets[targets.size()-1]], -1);
+    job.fill_report = 1;
+    job.words[0][REPORT_VALID_BIT] = 1'b1;
+    sources[0].push(job);
+    no_slot++;
+    wait_cell_times(4);
+    expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
+
+    // slot freed by a send
+    release_one(targets[0], route_shadow[pin_dest[targets[0]]][15:12]);
+    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    wait_cell_times(4);
+    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    no_slot++;
+    wait_cell_times(4);
+    expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
+
+    // slot freed by a framing error
+    release_one(targets[0], route_shadow[pin_dest[targets[0]]][15:12]);
+    job = tb_source::data_job(pin_dest[targets[targets.size()-1]], -1);
+    job.length = 9;
+    sources[0].push(job);
+    wait_cell_times(3);
+    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    wait_cell_times(4);
+    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    no_slot++;
+    wait_cell_times(4);
+    expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
+    expect_counter(RX_FRAMING_BASE, 0, 1, "RX_FRAMING");
+
+    // slot freed by a drop
+    release_one(targets[1], route_shadow[pin_dest[targets[1]]][15:12]);
+    sources[0].push(tb_source::data_job(none_dest, -1));
+    wait_cell_times(3);
+    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    wait_cell_times(4);
+    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    no_slot++;
+    wait_cell_times(4);
+    expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
+    expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED");
+
+    // release everything
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Queues at the credit limit
+  // ==========================================================================
+
+  // A burst of sends fills the send history; a report in the cell time of the last send then
+  // leaves outstanding at its occupancy plus W. A following cell is held at the queue cap and
+  // granted one below it, whatever W is.
+  task automatic window_trials(int link, int rx);
+    int windows[3];
+    int dqueue;
+    windows = '{2, 6, 8};
+    dqueue = route_shadow[pin_dest[link]][15:12];
+    sources[link].report_every = 0;
+    foreach (windows[w])
+      for (int hold = 1; hold >= 0; hold--) begin
+        int occupancy;
+        int unsigned tags[$];
+        longint report_cycle;
+        rx_job_t job, probe;
+        occupancy = hold ? RESET_QUEUE_CAP - windows[w] : RESET_QUEUE_CAP - 2 - windows[w];
+        write_link_config(link, (model.link_config_value(link) & ~32'h0007_0000) | (32'(windows[w] - 1) << 16));
+        neighbors[link].empty();
+        sources[link].push(report_job(future_phase(0, 2 * CELL_CYCLES), '0));
+        wait_cell_times(REPORT_PERIOD + 2);
+
+        for (int k = 0; k < 10; k++) begin
+          job = tb_source::data_job(pin_dest[link], -1);
+          tags.push_back(job.words[3]);
+          sources[rx].push(job);
+        end
+        wait_sent(tags[0], 8);
+        report_cycle = model.cells_by_tag[tags[0]].sent_cycle + 9 * CELL_CYCLES + 6;
+        sources[link].push(report_job(report_cycle - 2, one_queue(dqueue, occupancy)));
+        probe = tb_source::data_job(pin_dest[link], start_for_selection(report_cycle + 2 * CELL_CYCLES));
+        sources[rx].push(probe);
+        wait_sent(tags[9], 12);
+        neighbors[link].empty();
+        neighbors[link].preload(dqueue, occupancy);
+        wait_until(report_cycle + 5 * CELL_CYCLES);
+        if (model.cells_by_tag.exists(probe.words[3]) && model.cells_by_tag[probe.words[3]].sent == hold)
+          fail($sformatf("W = %0d, occupancy %0d reported after %0d sends in a row: the next cell was %s",
+                         windows[w], occupancy, tags.size(), hold ? "sent" : "held"));
+
+        neighbors[link].empty();
+        sources[link].push(report_job(future_phase(0, CELL_CYCLES), '0));
+        wait_sent(probe.words[3], 6);
+      end
+    write_link_config(link, (model.link_config_value(link) & ~32'h0007_0000) | (32'(RESET_WINDOW) << 16));
+    sources[link].report_every = REPORT_PERIOD;
+  endtask
+
+  task automatic test_credit_limit();
+    int to_two, to_seven, to_nine, to_all;
+    watchdog_limit = 60000;
+    setup();
+    to_two   = add_route(12'h004, 5);
+    to_seven = add_route(12'h080, 3);
+    to_nine  = add_route(12'h200, 9);
+    to_all   = add_route(12'h284, 5);
+    flush_routes(0);
+
+    // The neighbors answer within two cell times, so short windows are safe on links 7 and 9.
+    write_link_config(7, (model.link_config_value(7) & ~32'h0007_0F00) | (32'd1 << 16) | (32'd1 << 8));
+    write_link_config(9, (model.link_config_value(9) & ~32'h0007_0F7F) | (32'd2 << 16) | (32'd2 << 8) | 32'd3);
+    start_reports();
+    sources[2].report_every = 2;
+    sources[7].report_every = 1;
+    sources[9].report_every = 2;
+    neighbors[2].preload(5, 13);
+    neighbors[2].drain_every = 3;
+    neighbors[7].drain_every = 2;
+    neighbors[9].drain_every = 2;
+    wait_cell_times(2 * REPORT_PERIOD);
+    window_trials(4, 5);
+
+    for (int link = 0; link < LINKS; link++) begin
+      sources[link].destinations = '{to_two, to_seven, to_nine, to_all};
+      sources[link].load_percent = 6;
+      sources[link].full_load    = 1;
+    end
+    wait_cell_times(300);
+
+    // overload toward links 2 and 9
+    for (int link = 0; link < LINKS; link++) begin
+      sources[link].destinations = '{to_two, to_nine};
+      sources[link].load_percent = 40;
+    end
+    wait_cell_times(20);
+    for (int link = 0; link < LINKS; link++) begin
+      sources[link].destinations = '{to_two, to_seven, to_nine, to_all};
+      sources[link].load_percent = 6;
+    end
+    wait_cell_times(150);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Report timing
+  // ==========================================================================
+
+  // Compares one counter with the value read last time plus an expected step
+  task automatic expect_counter_step(int base, int link, ref int unsigned last[LINKS], input int unsigned step,
+                                     input string what);
+    axi_result_t result;
+    int link_index;
+    int kind;
+    axi_read(12'(base + 4 * link), result);
+    if (result.aborted) return;
+    kind = model.counter_of(12'(base + 4 * link), link_index);
+    model.counter_read(kind, link_index, result.data, result.accept, result.finish);
+    if (result.resp !== RESP_OKAY || result.data - last[link] !== step)
+      fail($sformatf("%s: counter %h rose by %0d (response %b), expected %0d", what, base + 4 * link,
+                     result.data - last[link], result.resp, step));
+    last[link] = result.data;
+  endtask
+
+  task automatic test_report_timing();
+    int unsigned overcommits[LINKS];
+    watchdog_limit = 90000;
+    setup();
+    flush_routes(0);
+
+    for (int link = 0; link < LINKS; link++) begin
+      write_link_config(link, (model.link_config_value(link) & ~32'h7F) | 32'd4);
+      sources[link].report_every = 0;
+      overcommits[link] = 0;
+    end
+
+    // every phase, links turning round
+    for (int phase = 0; phase < CELL_CYCLES; phase++) begin
+      int select_link;
+      int match_link;
+      int request_link;
+      int early_rx;
+      int late_rx;
+      int match_rx;
+      int request_rx;
+      longint report_cycle;
+      longint request_select;
+      longint step;
+      rx_job_t early, late, held, lone;
+      select_link = phase % LINKS;
+      match_link = (phase + 1) % LINKS;
+      request_link = (phase + 2) % LINKS;
+      early_rx = (phase + 3) % LINKS;
+      late_rx = (phase + 4) % LINKS;
+      match_rx = (phase + 5) % LINKS;
+      request_rx = (phase + 6) % LINKS;
+      report_cycle = future_phase(phase, 5 * CELL_CYCLES);
+
+      // full reports, then free ones
+      neighbors[select_link].empty();
+      neighbors[select_link].preload(0, 4);
+      sources[select_link].push(report_job(report_cycle - 2 - 3 * CELL_CYCLES, one_queue(0, 4)));
+      neighbors[match_link].empty();
+      neighbors[match_link].preload(0, 4);
+      sources[match_link].push(report_job(report_cycle - 2 - 3 * CELL_CYCLES, one_queue(0, 4)));
+      neighbors[request_link].empty();
+      sources[request_link].push(report_job(report_cycle - 2 - 3 * CELL_CYCLES, '0));
+
+      // held cell for the matcher
+      held = tb_source::data_job(pin_dest[match_link], report_cycle - 2 * CELL_CYCLES);
+      sources[match_rx].push(held);
+
+      sources[select_link].push(report_job(report_cycle - 2, '0));
+      sources[match_link].push(report_job(report_cycle - 2, '0));
+
+      // cells selected at t+5 and t+6
+      early = tb_source::data_job(pin_dest[select_link], start_for_selection(report_cycle + REPORT_DELAY - 1));
+      late  = tb_source::data_job(pin_dest[select_link], start_for_selection(report_cycle + REPORT_DELAY));
+      sources[early_rx].push(early);
+      sources[late_rx].push(late);
+
+      // lone cell for the request step
+      request_select = report_cycle + 9;
+      while (model.phase_of(request_select) != (phase + 7) % CELL_CYCLES) request_select++;
+      lone = tb_source::data_job(pin_dest[request_link], start_for_selection(request_select));
+      sources[request_rx].push(lone);
+
+      // neighbors drain
+      wait_until(report_cycle - 2 - CELL_CYCLES / 2);
+      neighbors[select_link].empty();
+      neighbors[match_link].empty();
+
+      // held cell released at t+6
+      wait_sent(held.words[3], 12);
+      step = report_cycle + REPORT_DELAY;
+      while (model.phase_of(step) != REQUEST_PHASE) step++;
+      if (model.cells_by_tag[held.words[3]].sent_cycle != step + CELL_CYCLES - REQUEST_PHASE)
+        fail($sformatf("phase %0d: report on rx %0d with beat 2 in %0d released the held cell in the cell time from %0d, expected %0d",
+                       phase, match_link, report_cycle, model.cells_by_tag[held.words[3]].sent_cycle,
+                       step + CELL_CYCLES - REQUEST_PHASE));
+
+      wait_sent(lone.words[3], 12);
+      step = request_select + REQUEST_AFTER_SELECT;
+      while (model.phase_of(step) != REQUEST_PHASE) step++;
+      if (model.cells_by_tag[lone.words[3]].sent_cycle != step + CELL_CYCLES - REQUEST_PHASE)
+        fail($sformatf("phase %0d: cell from rx %0d selected in %0d sent in the cell time from %0d, expected %0d",
+                       phase, request_rx, request_select, model.cells_by_tag[lone.words[3]].sent_cycle,
+                       step + CELL_CYCLES - REQUEST_PHASE));
+
+      wait_sent(early.words[3], 12);
+      wait_sent(late.words[3], 12);
+      expect_counter_step(RX_OVERCOM_BASE, early_rx, overcommits, 1,
+                          $sformatf("phase %0d: cell from rx %0d selected at t+5 after a report on rx %0d", phase, early_rx, select_link));
+      expect_counter_step(RX_OVERCOM_BASE, late_rx, overcommits, 0,
+                          $sformatf("phase %0d: cell from rx %0d selected at t+6 after a report on rx %0d", phase, late_rx, select_link));
+      expect_counter_step(RX_OVERCOM_BASE, match_rx, overcommits, 1,
+                          $sformatf("phase %0d: held cell from rx %0d", phase, match_rx));
+      wait_cell_times(REPORT_PERIOD);
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Framing, drops and arbitration
+  // ==========================================================================
+
+  // Six cells offered in one cycle are selected one a cycle in round-robin order of their ingress
+  // ports, and the first three make the next request step. The pointer is unknown at first, so
+  // every pointer that explains the batches so far is kept.
+  task automatic arbitration_trials(int free_links[$]);
+    int batches[6][6];
+    bit [LINKS-1:0] pointers;
+    batches = '{'{0, 1, 2, 3, 4, 5}, '{3, 4, 5, 6, 7, 8}, '{6, 7, 8, 9, 10, 11},
+                '{9, 10, 11, 0, 1, 2}, '{1, 3, 5, 7, 9, 11}, '{0, 2, 4, 6, 8, 10}};
+    pointers = '1;
+    for (int batch = 0; batch < 6; batch++) begin
+      longint step;
+      longint offer;
+      int unsigned tags[6];
+      bit [LINKS-1:0] early;
+      bit [LINKS-1:0] next_pointers;
+      step  = future_phase(REQUEST_PHASE, 3 * CELL_CYCLES);
+      offer = step - REQUEST_AFTER_SELECT - 2;
+      for (int member = 0; member < 6; member++) begin
+        rx_job_t job;
+        job = tb_source::data_job(pin_dest[free_links[member]], start_for_selection(offer));
+        tags[member] = job.words[3];
+        sources[batches[batch][member]].push(job);
+      end
+      wait_until(step + 2 * CELL_CYCLES);
+      early = '0;
+      for (int member = 0; member < 6; member++)
+        if (model.cells_by_tag.exists(tags[member]) && model.cells_by_tag[tags[member]].sent &&
+            model.cells_by_tag[tags[member]].sent_cycle == step + CELL_CYCLES - REQUEST_PHASE)
+          early[batches[batch][member]] = 1;
+      if ($countones(early) != 3)
+        fail($sformatf("six cells offered in cycle %0d: %0d made the request step in %0d, expected 3 (rx %b)",
+                       offer, $countones(early), step, early));
+      next_pointers = '0;
+      for (int pointer = 0; pointer < LINKS; pointer++) begin
+        bit [LINKS-1:0] expected;
+        int served;
+        int last;
+        if (!pointers[pointer]) continue;
+        expected = '0;
+        served = 0;
+        last = pointer;
+        for (int step_count = 1; step_count <= LINKS; step_count++) begin
+          int port;
+          port = (pointer + step_count) % LINKS;
+          for (int member = 0; member < 6; member++)
+            if (batches[batch][member] == port) begin
+              if (served < 3) expected[port] = 1;
+              served++;
+              last = port;
+            end
+        end
+        if (expected == early) next_pointers[last] = 1;
+      end
+      if (next_pointers == 0)
+        fail($sformatf("ingress ports %b were not served in round robin: early %b", pointers, early));
+      pointers = (next_pointers == 0) ? '1 : next_pointers;
+      wait_cell_times(4);
+    end
+  endtask
+
+  task automatic test_framing();
+    localparam int QUIET_LINK  = 10;
+    localparam int FULL_LINK   = 8;
+    localparam int CROWD_LINK  = 11;
+    int unsigned framing[LINKS];
+    int unsigned dropped[LINKS];
+    int unsigned overcom[LINKS];
+    int crowd[4] = '{0, 1, 2, 4};
+    int unsigned crowd_before = 0;
+    int unsigned crowd_after = 0;
+    axi_result_t result;
+    rx_job_t job;
+    watchdog_limit = 60000;
+    setup();
+    workload_routes(16);
+    flush_routes(0);
+    no_reports[QUIET_LINK] = 1;
+    start_reports();
+    for (int link = 0; link < LINKS; link++) begin
+      framing[link] = 0;
+      dropped[link] = 0;
+      overcom[link] = 0;
+    end
+    wait_cell_times(2 * REPORT_PERIOD);
+
+    // reports in cut idle cells
+    job = tb_source::idle_job(-1);
+    job.length = 2;
+    sources[QUIET_LINK].push(job);
+    framing[QUIET_LINK]++;
+    wait_cell_times(4);
+    expect_read(12'(LINK_STS_BASE + 4 * QUIET_LINK), 32'h1, "LINK_STS after a report cut at beat 2");
+    job = tb_source::idle_job(-1);
+    job.length = 5;
+    sources[QUIET_LINK].push(job);
+    framing[QUIET_LINK]++;
+    wait_cell_times(4);
+    read_register(12'(LINK_STS_BASE + 4 * QUIET_LINK), result.data);
+    if (result.data[0] !== 1'b0) fail("a report cut after beat 2 did not clear NO_CREDIT");
+    no_reports[QUIET_LINK] = 0;
+    sources[QUIET_LINK].report_every = REPORT_PERIOD;
+
+    // data cells cut at every beat
+    for (int beat = 1; beat < BEATS; beat++) begin
+      int link;
+      link = beat % LINKS;
+      job = tb_source::data_job(pool_dest[$urandom_range(pool_dest.size() - 1)], -1);
+      job.length = beat;
+      sources[link].push(job);
+      framing[link]++;
+      job = tb_source::data_job(pool_dest[$urandom_range(pool_dest.size() - 1)], -1);
+      job.length  = beat;
+      job.restart = 1;
+      sources[(link + 5) % LINKS].push(job);
+      sources[(link + 5) % LINKS].push(tb_source::data_job(pool_dest[$urandom_range(pool_dest.size() - 1)], -1));
+      framing[(link + 5) % LINKS]++;
+      sources[(link + 3) % LINKS].push(tb_source::stray_job(-1, 1 + $urandom_range(6)));
+      sources[(link + 3) % LINKS].push(tb_source::data_job(pool_dest[$urandom_range(pool_dest.size() - 1)], -1));
+      wait_cell_times(2);
+    end
+    job = tb_source::idle_job(-1);
+    job.length  = 7;
+    job.restart = 1;
+    sources[9].push(job);
+    sources[9].push(tb_source::data_job(pin_dest[3], -1));
+    framing[9]++;
+    wait_cell_times(8);
+    for (int link = 0; link < LINKS; link++) expect_counter(RX_FRAMING_BASE, link, framing[link], "RX_FRAMING");
+
+    // cells without a route
+    for (int k = 0; k < 6; k++) begin
+      sources[k * 2].push(tb_source::data_job(none_dest, -1));
+      dropped[k * 2]++;
+    end
+    wait_cell_times(4);
+
+    // overcommit, then drop
+    write_link_config(FULL_LINK, (model.link_config_value(FULL_LINK) & ~32'h7F) | 32'd2);
+    neighbors[FULL_LINK].preload(0, 2);
+    neighbors[FULL_LINK].block(0);
+    wait_cell_times(2 * REPORT_PERIOD + 2);
+    for (int k = 0; k < LOCAL_QUEUE_CAP + 5; k++) sources[3].push(tb_source::data_job(pin_dest[FULL_LINK], -1));
+    overcom[3] += LOCAL_QUEUE_CAP;
+    dropped[3] += 5;
+    wait_cell_times(LOCAL_QUEUE_CAP + 10);
+    expect_counter(RX_OVERCOM_BASE, 3, overcom[3], "RX_OVERCOM");
+    for (int link = 0; link < LINKS; link++) expect_counter(RX_DROPPED_BASE, link, dropped[link], "RX_DROPPED");
+
+    // four offers, room for one
+    write_link_config(CROWD_LINK, (model.link_config_value(CROWD_LINK) & ~32'h7F) | 32'd3);
+    neighbors[CROWD_LINK].preload(0, 2);
+    neighbors[CROWD_LINK].block(0);
+    wait_cell_times(2 * REPORT_PERIOD + 2);
+    foreach (crowd[k]) begin
+      axi_read(12'(RX_OVERCOM_BASE + 4 * crowd[k]), result);
+      crowd_before += result.data;
+    end
+    begin
+      longint selection;
+      selection = future_phase(9, 4 * CELL_CYCLES);
+      foreach (crowd[k]) sources[crowd[k]].push(tb_source::data_job(pin_dest[CROWD_LINK], start_for_selection(selection)));
+    end
+    wait_cell_times(8);
+    foreach (crowd[k]) begin
+      axi_read(12'(RX_OVERCOM_BASE + 4 * crowd[k]), result);
+      crowd_after += result.data;
+    end
+    if (crowd_after - crowd_before != 3)
+      fail($sformatf("four crowded offers with room for one gave %0d overcommits, expected 3",
+                     crowd_after - crowd_before));
+
+    arbitration_trials('{0, 1, 2, 3, 4, 5, 6, 7, 9, 10});
+
+    // background traffic
+    for (int link = 0; link < LINKS; link++) begin
+      sources[link].destinations = pool_dest;
+      sources[link].load_percent = 50;
+      sources[link].full_load    = 1;
+    end
+    wait_cell_times(60);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Cell-time sync
+  // ==========================================================================
+
+  task automatic test_cell_sync();
+    int phases[6];
+    phases = '{3, 8, 14, 0, 11, 6};
+    watchdog_limit = 60000;
+    setup();
+    workload_routes(16);
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+    full_load(1);
+    wait_cell_times(30);
+    sync_enabled = 0;
+    wait_cell_times(30);
+    sync_enabled = 1;
+    wait_cell_times(10);
+    expect_read(SYNC_ERRORS_ADDR, 32'h0, "SYNC_ERRORS with pulses in phase 15");
+
+    foreach (phases[k]) begin
+      longint pulse;
+      pulse = future_phase(phases[k], 3 * CELL_CYCLES);
+      sync_hold_until  = pulse + SYNC_SETTLE + CELL_CYCLES;
+      sync_force_cycle = pulse;
+      wait_until(pulse + SYNC_SETTLE + 6 * CELL_CYCLES);
+    end
+    expect_read(SYNC_ERRORS_ADDR, 32'($size(phases)), "SYNC_ERRORS after misplaced pulses");
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic test_registers();
+    localparam int QUIET_LINK = 11;
+    int unmapped[] = '{'h830, 'h83C, 'h870, 'h8FC, 'h930, 'h970, 'h9B0, 'h9F0, 'hA30, 'hA70, 'hB00, 'hE00,
+                       'hEFC, 'hF08, 'hFFC};
+    int read_only[] = '{'h840, 'h86C, 'h900, 'h944, 'h988, 'h9C8, 'hA0C, 'hA50, 'hF00, 'hF04};
+    int moving;
+    int spare;
+    bit [31:0] value;
+    axi_result_t write_result;
+    axi_result_t read_result;
+    watchdog_limit = 80000;
+    setup();
+    workload_routes(16);
+    moving = add_route(12'h010, 3);
+    spare  = spare_word();
+    flush_routes(1);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+
+    // register map after reset
+    for (int link = 0; link < LINKS; link++) begin
+      read_register(12'(LINK_STS_BASE   + 4 * link), value);
+      read_register(12'(RX_CELLS_BASE   + 4 * link), value);
+      read_register(12'(RX_FRAMING_BASE + 4 * link), value);
+      read_register(12'(RX_NO_SLOT_BASE + 4 * link), value);
+      read_register(12'(RX_DROPPED_BASE + 4 * link), value);
+      read_register(12'(RX_OVERCOM_BASE + 4 * link), value);
+      read_register(12'(TX_CELLS_BASE   + 4 * link), value);
+    end
+    expect_read(SYNC_ERRORS_ADDR, 32'h0, "SYNC_ERRORS");
+    for (int low = 1; low < 4; low++)
+      expect_read(12'(INFO_ADDR + low), {16'h0, 8'(LINKS), 8'(buffer_cells)}, "INFO with low address bits");
+
+    // unmapped and read-only addresses
+    foreach (unmapped[k]) begin
+      expect_slverr_read(12'(unmapped[k]));
+      write_register(12'(unmapped[k]), $urandom(), 4'hF, RESP_SLVERR);
+    end
+    foreach (read_only[k]) write_register(12'(read_only[k]), $urandom(), 4'hF, RESP_SLVERR);
+    expect_read(INFO_ADDR, {16'h0, 8'(LINKS), 8'(buffer_cells)}, "INFO after a refused write");
+    expect_read(SYNC_ERRORS_ADDR, 32'h0, "SYNC_ERRORS after a refused write");
+    for (int link = 0; link < LINKS; link++)
+      expect_read(12'(LINK_CFG_BASE + 4 * link), model.link_config_value(link), "LINK_CFG after refused writes");
+
+    // LINK_CFG fields and strobes
+    write_link_config(QUIET_LINK, 32'hFFFF_FFFF);
+    expect_read(12'(LINK_CFG_BASE + 4 * QUIET_LINK), LINK_CFG_MASK, "LINK_CFG unlisted bits");
+    write_link_config(QUIET_LINK, 32'h0000_0000);
+    expect_read(12'(LINK_CFG_BASE + 4 * QUIET_LINK), 32'h0, "LINK_CFG cleared");
+    for (int lane = 0; lane < 4; lane++) begin
+      write_link_config(QUIET_LINK, $urandom(), 4'(1 << lane));
+      expect_read(12'(LINK_CFG_BASE + 4 * QUIET_LINK), model.link_config_value(QUIET_LINK), "LINK_CFG byte strobe");
+    end
+    write_link_config(QUIET_LINK, $urandom(), 4'h0);
+    expect_read(12'(LINK_CFG_BASE + 4 * QUIET_LINK), model.link_config_value(QUIET_LINK), "LINK_CFG zero strobe");
+    value = $urandom();
+    model.link_config(QUIET_LINK, value & LINK_CFG_MASK);
+    write_register(12'(LINK_CFG_BASE + 4 * QUIET_LINK + 3), value, 4'hF);
+    expect_read(12'(LINK_CFG_BASE + 4 * QUIET_LINK), value & LINK_CFG_MASK, "LINK_CFG at an unaligned address");
+    write_link_config(QUIET_LINK, {7'h0, RESET_CREDIT_EN, 5'h0, 3'(RESET_WINDOW), 4'h0, 4'(RESET_QUEUE_CAP), 1'b0, 7'(buffer_cells)});
+    neighbors[QUIET_LINK].buf_size  = buffer_cells;
+    neighbors[QUIET_LINK].queue_cap = RESET_QUEUE_CAP;
+
+    // route word strobes
+    program_route_word(spare, $urandom());
+    for (int strobe = 1; strobe < 16; strobe++) begin
+      program_route_word(spare, $urandom(), 4'(strobe));
+      expect_read(12'(ROUTE_BASE + 4 * spare), {route_shadow[2*spare+1], route_shadow[2*spare]}, "route word strobe");
+    end
+
+    // read and write together
+    for (int round = 0; round < 4; round++) begin
+      bit [31:0] previous;
+      bit [31:0] updated;
+      previous = model.link_config_value(QUIET_LINK);
+      updated = (previous & ~32'h0F00) | (32'(1 + round) << 8);
+      model.link_config(QUIET_LINK, updated);
+      fork
+        axi_write(12'(LINK_CFG_BASE + 4 * QUIET_LINK), updated, 4'hF, write_result);
+        axi_read(12'(LINK_CFG_BASE + 4 * QUIET_LINK), read_result);
+      join
+      if (write_result.resp !== RESP_OKAY) fail("LINK_CFG write racing a read: response not OKAY");
+      if (read_result.resp !== RESP_OKAY || (read_result.data !== previous && read_result.data !== updated))
+        fail($sformatf("LINK_CFG read racing a write gave %h, expected %h or %h", read_result.data, previous, updated));
+    end
+    write_link_config(QUIET_LINK, {7'h0, RESET_CREDIT_EN, 5'h0, 3'(RESET_WINDOW), 4'h0, 4'(RESET_QUEUE_CAP), 1'b0, 7'(buffer_cells)});
+    begin
+      bit [31:0] previous;
+      bit [31:0] updated;
+      previous = {route_shadow[2*spare+1], route_shadow[2*spare]};
+      updated = ~previous;
+      fork
+        program_route_word(spare, updated);
+        axi_read(12'(ROUTE_BASE + 4 * spare), read_result);
+      join
+      if (read_result.resp !== RESP_OKAY || (read_result.data !== previous && read_result.data !== updated))
+        fail($sformatf("route read racing a write gave %h, expected %h or %h", read_result.data, previous, updated));
+    end
+
+    // route writes under traffic
+    sources[2].destinations = '{moving};
+    sources[9].destinations = '{moving};
+    sources[2].full_load = 1;
+    sources[9].full_load = 1;
+    for (int link = 0; link < LINKS; link++)
+      if (link != 2 && link != 9) begin
+        sources[link].destinations      = pool_dest;
+        sources[link].first_destination = pin_dest[(link + 1) % LINKS];
+        sources[link].load_percent      = 40;
+        sources[link].full_load         = 1;
+      end
+    wait_cell_times(10);
+    for (int round = 0; round < 12; round++) begin
+      int word;
+      bit [15:0] entry;
+      bit [31:0] merged;
+      bit [31:0] setting;
+      word = moving / 2;
+      entry = entry_value((round % 2 == 0) ? 12'h100 : 12'h010, 3);
+      merged = (moving % 2) ? {entry, route_shadow[2*word]} : {route_shadow[2*word+1], entry};
+      program_route_word(word, merged);
+      read_register(12'(RX_CELLS_BASE + 4 * 2), value);
+      read_register(12'(TX_CELLS_BASE + 4 * 4), value);
+      read_register(12'(RX_CELLS_BASE + 4 * 9), value);
+      read_register(12'(TX_CELLS_BASE + 4 * 8), value);
+
+      // LINK_CFG of a busy link
+      setting = model.link_config_value(6);
+      setting[11:8]  = (round % 2 == 0) ? 4'd8 : 4'(RESET_QUEUE_CAP);
+      setting[6:0]   = (round % 3 == 0) ? 7'd40 : 7'(buffer_cells);
+      setting[18:16] = (round % 4 == 1) ? 3'd3 : 3'(RESET_WINDOW);
+      write_link_config_live(6, setting);
+      expect_read(12'(LINK_CFG_BASE + 4 * 6), setting & LINK_CFG_MASK, "LINK_CFG written during traffic");
+      read_register(12'(LINK_STS_BASE + 4 * 6), value);
+      wait_cycles($urandom_range(40));
+    end
+    wait_cell_times(10);
+    finish_run();
+  endtask
