@@ -152,13 +152,19 @@ end
 // ----------------------------------------------------------------------------
 
 // The next free slot is found a cycle ahead. A slot freed in one cycle can be
-// taken from the second cycle after it.
+// taken from the second cycle after it. Both outcomes of a take are searched
+// from registered state, so the late take only selects between them.
 reg  [BUFFER_CELLS-1:0] free_map;
 wire [BUFFER_CELLS-1:0] take_bit    = slot_take ? slot_bit(free_slot) : {BUFFER_CELLS{1'b0}};
 wire [BUFFER_CELLS-1:0] discard_bit = discard_valid ? slot_bit(discard_slot) : {BUFFER_CELLS{1'b0}};
 wire [BUFFER_CELLS-1:0] drop_bit    = drop_valid ? slot_bit(drop_slot) : {BUFFER_CELLS{1'b0}};
 wire [BUFFER_CELLS-1:0] read_bit    = read_last ? slot_bit(grant_slot) : {BUFFER_CELLS{1'b0}};
 wire [BUFFER_CELLS-1:0] remaining   = free_map & ~take_bit;
+wire [BUFFER_CELLS-1:0] after_take  = free_map & ~slot_bit(free_slot);
+wire [5:0]              first_kept  = first_free(free_map);
+wire [5:0]              first_after = first_free(after_take);
+wire                    any_kept    = free_map != {BUFFER_CELLS{1'b0}};
+wire                    any_after   = after_take != {BUFFER_CELLS{1'b0}};
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -167,8 +173,8 @@ always @(posedge clk) begin
         free_slot      <= 6'd0;
     end else begin
         free_map       <= remaining | discard_bit | drop_bit | read_bit;
-        slot_available <= remaining != {BUFFER_CELLS{1'b0}};
-        free_slot      <= first_free(remaining);
+        slot_available <= slot_take ? any_after : any_kept;
+        free_slot      <= slot_take ? first_after : first_kept;
     end
 end
 

@@ -51,9 +51,13 @@ function [3:0] window_count;
     end
 endfunction
 
-wire send_strobe  = phase_valid & (phase == SEND_PHASE[3:0]);
-wire shift_strobe = phase_valid & (phase == 4'd15);
-wire snap_strobe  = phase_valid & (phase == SNAPSHOT_PHASE[3:0]);
+// Each strobe is decoded from the phase before it and registered in every
+// link, which takes the phase decode and its fan-out off the landing paths.
+// Stall cycles come only after phase 15, so a phase P above 0 always follows
+// phase P-1 directly.
+wire send_strobe_next  = phase_valid & (phase == SEND_PHASE[3:0] - 4'd1);
+wire shift_strobe_next = phase_valid & (phase == 4'd14);
+wire snap_strobe_next  = phase_valid & (phase == SNAPSHOT_PHASE[3:0] - 4'd1);
 
 
 // ----------------------------------------------------------------------------
@@ -89,12 +93,37 @@ genvar e;
 genvar q;
 generate
     for (e = 0; e < 12; e = e + 1) begin : g_link
-        wire       enabled = credit_enable[e];
+        reg        send_strobe;
+        reg        shift_strobe;
+        reg        snap_strobe;
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                send_strobe  <= 1'b0;
+                shift_strobe <= 1'b0;
+                snap_strobe  <= 1'b0;
+            end else begin
+                send_strobe  <= send_strobe_next;
+                shift_strobe <= shift_strobe_next;
+                snap_strobe  <= snap_strobe_next;
+            end
+        end
+
+        // Local copies of the link's settings, a cycle behind the register
+        // block, so that its wires to this unit get a cycle of their own
+        reg        enabled;
+        reg  [6:0] size;
+        reg  [3:0] cap;
+
+        always @(posedge clk) begin
+            enabled <= credit_enable[e];
+            size    <= buffer_size[7*e +: 7];
+            cap     <= queue_cap[4*e +: 4];
+        end
+
         wire       send    = send_strobe & send_hit[e] & enabled;
         wire [3:0] send_to = send_queue[4*e +: 4];
         wire       tracked = send & (send_to < 4'd12);
-        wire [6:0] size    = buffer_size[7*e +: 7];
-        wire [3:0] cap     = queue_cap[4*e +: 4];
         wire [3:0] last    = {1'b0, window[3*e +: 3]} + 4'd1;
 
         reg  [59:0] outstanding;
@@ -262,10 +291,30 @@ generate
         // A cell toward a downstream queue above 11 is counted in no
         // outstanding count, so its send takes it out of committed.
         wire [8:0] landed           = land_committed + {8'd0, charge_seen[1]} + {8'd0, charge_seen[0]};
-        wire [8:0] base_committed   = (land_valid ? landed : committed) - {8'd0, send & ~tracked};
+        wire       taken_out        = send & ~tracked;
+        wire [8:0] base_committed   = (land_valid ? landed : committed) - {8'd0, taken_out};
         wire       credit_wait_next = credit_wait & ~land_valid;
-        wire       fits_now         = base_committed < {2'd0, size};
-        wire       fits_after       = (base_committed + 9'd1) < {2'd0, size};
+
+        // Every count that the charges and sends of this cycle can make is
+        // compared with the size from registers alone, and the late bits only
+        // select a result. Offsets run from -1 (a send) to +3.
+        wire [8:0] size_wide = {2'd0, size};
+        wire [4:0] land_fits;
+        wire [2:0] hold_fits;
+
+        assign land_fits[0] = (land_committed - 9'd1) < size_wide;
+        assign land_fits[1] = land_committed < size_wide;
+        assign land_fits[2] = (land_committed + 9'd1) < size_wide;
+        assign land_fits[3] = (land_committed + 9'd2) < size_wide;
+        assign land_fits[4] = (land_committed + 9'd3) < size_wide;
+        assign hold_fits[0] = (committed - 9'd1) < size_wide;
+        assign hold_fits[1] = committed < size_wide;
+        assign hold_fits[2] = (committed + 9'd1) < size_wide;
+
+        wire [2:0] land_index = 3'd1 + {2'd0, charge_seen[1]} + {2'd0, charge_seen[0]} - {2'd0, taken_out};
+        wire [1:0] hold_index = 2'd1 - {1'b0, taken_out};
+        wire       fits_now   = land_valid ? land_fits[land_index] : hold_fits[hold_index];
+        wire       fits_after = land_valid ? land_fits[land_index + 3'd1] : hold_fits[hold_index + 2'd1];
         wire       open_now         = ~enabled | (~credit_wait_next & fits_now);
         wire       open_after       = ~enabled | (~credit_wait_next & fits_after);
 

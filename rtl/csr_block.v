@@ -61,17 +61,28 @@ integer g;
 // Address decode
 // ----------------------------------------------------------------------------
 
-// The request fields are stable from the request edge until the answer, so
-// the decode is registered every cycle and is ready when the request is seen.
-wire [5:0] block       = csr_address[9:4];
-wire [3:0] index       = csr_address[3:0];
+// The request fields are stable from the request edge until the answer. They
+// are registered here first, because they come from axi_clk registers with one
+// core cycle to cross, and decoded from that copy a cycle later. An access
+// starts once the request has been seen for two cycles, when the decode is
+// ready.
+reg  [9:0] address_held;
+reg        write_held;
+
+always @(posedge clk) begin
+    address_held <= csr_address;
+    write_held   <= csr_write;
+end
+
+wire [5:0] block       = address_held[9:4];
+wire [3:0] index       = address_held[3:0];
 wire       index_valid = index < 4'd12;
 
-wire       is_route = ~csr_address[9];
+wire       is_route = ~address_held[9];
 wire       is_cfg   = (block == 6'h20) & index_valid;
 wire       is_sts   = (block == 6'h21) & index_valid;
-wire       is_info  = csr_address == 10'h3C0;
-wire       is_sync  = csr_address == 10'h3C1;
+wire       is_info  = address_held == 10'h3C0;
+wire       is_sync  = address_held == 10'h3C1;
 reg  [5:0] is_count;
 
 always @* begin
@@ -99,7 +110,7 @@ always @(posedge clk) begin
     decode_info  <= is_info;
     decode_sync  <= is_sync;
     decode_count <= is_count;
-    decode_error <= ~is_mapped | (csr_write & ~is_writable);
+    decode_error <= ~is_mapped | (write_held & ~is_writable);
     for (e = 0; e < 12; e = e + 1) begin
         decode_link[e] <= index == e[3:0];
     end
@@ -112,6 +123,7 @@ end
 // request_seen has no reset, so that after a reset of this domain a request
 // from before it is seen as still raised and is never started.
 reg        request_seen;
+reg        request_decoded;
 reg [1:0]  state;
 reg        done;
 reg        reset_pending;
@@ -121,7 +133,7 @@ reg        high_done_seen;
 reg [31:0] read_data;
 reg [31:0] gather_value;
 
-wire start         = (state == STATE_IDLE) & request_seen;
+wire start         = (state == STATE_IDLE) & request_seen & request_decoded;
 wire finish_now    = start & (decode_error | (csr_write & ~decode_route));
 wire cfg_write     = start & decode_cfg & csr_write;
 wire low_done_all  = low_done_seen | access_done_low;
@@ -133,7 +145,8 @@ wire answer        = finish_now | (state == STATE_GATHER) | route_done;
 // cycle after this block leaves reset, so the slave stops taking addresses
 // before any register behind it is reset.
 always @(posedge clk) begin
-    request_seen  <= csr_request;
+    request_seen    <= csr_request;
+    request_decoded <= request_seen;
     reset_pending <= ~rst_n_early | (reset_pending & rst_n);
     reset_hold    <= ~rst_n;
 end

@@ -18,4 +18,6 @@ and taps. A record of each run stands beside this table.
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
    1    first synthesis, sizing         60fa1b3  synthesis   estimate     \-         \-        \-     \-          11,418 (64), 11,262 (48)
    2    first full placement            405c7d3  placement   -10.4        -29.2      not run   0      not run     13,481
+   3    RTL long paths, before          c0c6aa0  placement   -82.5        -134.6     not run   \-     not run     13,580
+   3    RTL long paths, after           see 03   placement   -4.1         -5.8       not run   \-     not run     13,803
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
