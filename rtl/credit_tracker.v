@@ -126,6 +126,26 @@ generate
         wire       tracked = send & (send_to < 4'd12);
         wire [3:0] last    = {1'b0, window[3*e +: 3]} + 4'd1;
 
+        // --------------------------------------------------------------------
+        // Reports used
+        // --------------------------------------------------------------------
+
+        // Reports of the first W cell times after a reset are dropped, since
+        // cells sent just before it may still be on the link and missing from
+        // both the neighbor's snapshot and the cleared send history. A link
+        // with credit off takes no report.
+        reg  [3:0] quiet_left;
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                quiet_left <= last;
+            end else if (shift_strobe && quiet_left != 4'd0) begin
+                quiet_left <= quiet_left - 4'd1;
+            end
+        end
+
+        wire report_taken = report_valid[e] & enabled & (quiet_left == 4'd0);
+
         reg  [59:0] outstanding;
         reg  [47:0] recent;
         reg  [7:0]  queued;
@@ -210,7 +230,8 @@ generate
             wire [4:0] current    = outstanding[5*q +: 5];
             wire [3:0] counted    = in_window - {3'd0, shift_strobe & edge_here};
             wire [4:0] reset_to   = occupancy + {1'b0, counted};
-            wire [4:0] count_from = report_valid[e] ? reset_to : current;
+            wire [4:0] kept_to    = (reset_to < current) ? reset_to : current;
+            wire [4:0] count_from = ~report_taken ? current : (credit_wait ? reset_to : kept_to);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -269,7 +290,7 @@ generate
                 partial_valid <= 1'b0;
                 land_valid    <= 1'b0;
             end else begin
-                sum_valid     <= report_valid[e];
+                sum_valid     <= report_taken;
                 partial_valid <= sum_valid;
                 land_valid    <= partial_valid;
             end
