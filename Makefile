@@ -341,10 +341,10 @@ check-pins: build/base/$(PIN_STAGE).def build/reduced/$(PIN_STAGE).def
 	    test $$status -eq 1 || { cat build/pins_bad.log; echo "pin comparison passed moved pins (exit $$status)"; exit 1; }
 
 build/reduced/%.def:
-	$(MAKE) --no-print-directory OUTLINE=reduced $@
+	$(MAKE) --no-print-directory OUTLINE=reduced BUILD_DIR=build/reduced $@
 
 build/base/%.def:
-	$(MAKE) --no-print-directory OUTLINE=base $@
+	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/base $@
 
 # Model checks of the credit protocol and the matcher pipeline, outside CI
 .PHONY: model

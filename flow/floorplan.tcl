@@ -122,6 +122,11 @@ if {$gap_width < 0} {
 }
 puts "macro row: [format %.2f $fixed_width] um of macros and channels, gap [format %.2f $gap_width] um"
 
+# The pockets under the shorter descriptor SRAMs and their channels are
+# closed to placement too: logic there is walled in by macros on three sides
+# and reaches the rest only over them, which overflowed global routing.
+set row_depth [expr {double([[$macro(buffer,0) getMaster] getHeight]) / $dbu}]
+
 set x $core_llx
 set channels {}
 foreach item $macro_row {
@@ -130,6 +135,9 @@ foreach item $macro_row {
     channel {
       lassign $item kind width height
       lappend channels [list $x [expr {$core_ury - $height}] [expr {$x + $width}] $core_ury]
+      if {$height < $row_depth} {
+        lappend channels [list $x [expr {$core_ury - $row_depth}] [expr {$x + $width}] [expr {$core_ury - $height}]]
+      }
       set x [expr {$x + $width}]
     }
     gap {
@@ -146,6 +154,9 @@ foreach item $macro_row {
           -location [list [format %.3f $x] [format %.3f [expr {$top - $height}]]]
         $inst setPlacementStatus LOCKED
         set top [expr {$top - $height}]
+      }
+      if {$top > $core_ury - $row_depth} {
+        lappend channels [list $x [expr {$core_ury - $row_depth}] [expr {$x + $width}] $top]
       }
       set x [expr {$x + $width}]
     }

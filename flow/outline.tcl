@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Sizing inputs
-# cell_area is the standard-cell area of the synthesized netlist once its
-# flops are replaced by scan flops (11,450 um2 and 1,385 um2), without taps or
-# fill. It is fixed at RTL freeze, and the outline with it.
-set cell_area        12835.0
+# cell_area is the standard-cell area measured at placement, scan flops and
+# repair buffers in, taps and fill out (14,088 um2, run 4). It is fixed at RTL
+# freeze, and the outline with it.
+set cell_area        14088.4
 set macro_area       19312.0
 set utilization      0.42
 set aspect           2.3
