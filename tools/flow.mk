@@ -38,6 +38,21 @@ define run_layout_check
 	@grep '^check_place' $(LOGS)/$(2).log
 endef
 
+# run_view(corner, mode): hand-off views of one corner or mode, read as
+# sign-off reads the constraints, without FLOW_SCAN_FREE
+define run_view
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl \
+	    > $(LOGS)/views_$(2)_$(1).log 2>&1 || { tail -20 $(LOGS)/views_$(2)_$(1).log; exit 1; }
+endef
+
+# run_gds_merge(def, gds): cell layouts merged into the routed DEF by
+# KLayout; the SRAMs have no layout in the kit and stay empty cells
+define run_gds_merge
+	MERGE_DEF=$(1) MERGE_GDS=$(2) MERGE_TOP=sandbar_fe MERGE_EMPTY='$(subst $() ,|,$(MACROS))' \
+	    klayout -zz -r flow/merge_gds.py > $(LOGS)/7_final_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_final_gds.log; exit 1; }
+endef
+
 # ==============================================================================
 # Equivalence
 # ==============================================================================
