@@ -300,9 +300,11 @@ while {[llength $loads] > $limit} {
     set next  {}
     set group 0
     foreach members [scan_split $loads $limit] {
+        # The net takes a name of its own: a written netlist may not give a
+        # cell and a net one name
         set name   "scan_en_tree_${level}_$group"
         set buffer [odb::dbInst_create $block $master $name]
-        set net    [odb::dbNet_create $block $name]
+        set net    [odb::dbNet_create $block ${name}_out]
         set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
         $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
