@@ -323,6 +323,10 @@ PICTURE_STAGE ?= 4_place
 pictures: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	mkdir -p doc/images
 	convert $(BUILD_DIR)/$(PICTURE_STAGE).png -resize 900x -colors 32 -strip doc/images/$(OUTLINE)_$(PICTURE_STAGE).png
+	if [ -f $(BUILD_DIR)/$(PICTURE_STAGE)_congestion.png ]; then \
+	    convert $(BUILD_DIR)/$(PICTURE_STAGE)_congestion.png -resize 900x -colors 32 -strip \
+	        doc/images/$(OUTLINE)_$(PICTURE_STAGE)_congestion.png; \
+	fi
 
 # Every landing: the sources' sign-off, the flow through placement and the
 # checks of the placed design

@@ -80,3 +80,57 @@ tb/sandbar_fe_tb.sv, and their results are kept in the run records.
      - The six-cycle rule binds link selections. The matcher uses a report from its first request step at or
        after t+6.
      - ``report_timing`` run, which checks both rules with a report at every phase of the cell time
+
+2 Later findings
+================
+
+The protocol models of the credit link and the matcher pipeline, and the first testbench runs, found the
+cases below after the plan was fixed. Each changed the interface specification, and each counterexample is a
+testbench case.
+
+.. list-table:: Later findings
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Cells sent just before a clk-domain reset are still on the link when the neighbor takes its snapshot.
+       The first report after the reset misses them, and the link overruns the downstream queue.
+     - high
+     - Reports of the first W cell times after the reset are dropped; the first report after that window
+       clears the no-credit flag.
+     - ``reset_core`` run; model run ``link_first_report``
+   * - M2
+     - With W longer than the round trip, a report adds cells that the snapshot already counted and raises
+       outstanding above the cap between the request step and the send.
+     - medium
+     - A report keeps the smaller of the present count and occupancy plus recent sends.
+     - ``credit_limit`` and ``circuit`` runs; model runs ``link_report_raises``, ``match_report_raises``
+   * - M3
+     - A no-credit flag that also held a link with credit off would stop a link facing a traffic manager for
+       good after a reset.
+     - medium
+     - The flag holds a link only while CREDIT_EN is set.
+     - ``circuit`` run (a link with credit off); model run ``link_flag_when_disabled``
+   * - M4
+     - An enqueue write between a buffer's dequeue read and the update phase reads a stale next pointer, and
+       the enqueued cell is lost.
+     - high
+     - Descriptor writes drain before the dequeue reads of the next cell time, with an assertion on every
+       read that meets a pending write.
+     - RTL assertion in the queue manager, active in every run; model run ``match_enqueue_early``
+   * - M5
+     - Counting the credit window back from the report's arrival rather than its first use holds a one-flow
+       link once per report period when its reports arrive in phase 15.
+     - medium
+     - The window is counted back from the cycle of first use.
+     - ``circuit`` run, with reports in every phase
+   * - M6
+     - A cell_sync_in pulse in phase 12 to 14 arrives after the block has committed to the next cell time.
+     - low
+     - That cell time also runs before the wait; the specification says so.
+     - ``cell_sync`` run

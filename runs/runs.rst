@@ -19,5 +19,8 @@ and taps. A record of each run stands beside this table.
    1    first synthesis, sizing         60fa1b3  synthesis   estimate     \-         \-        \-     \-          11,418 (64), 11,262 (48)
    2    first full placement            405c7d3  placement   -10.4        -29.2      not run   0      not run     13,481
    3    RTL long paths, before          c0c6aa0  placement   -82.5        -134.6     not run   \-     not run     13,580
-   3    RTL long paths, after           see 03   placement   -4.1         -5.8       not run   \-     not run     13,803
+   3    RTL long paths, after           9a2d20e  placement   -4.1         -5.8       not run   \-     not run     13,803
+   4    first route, old outline        95c4b24  global rt.  +19.0 (CTS)  0          -1.7 FF   2,276  not run     14,523
+   4    outline from placement          95c4b24  global rt.  +16.8 (CTS)  0          -19.0 FF  1,620  not run     14,850
+   4    outline from placement          d73c44c  final       +22.1        0          +6.1 FF   0      1 + 3,115   14,692
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
