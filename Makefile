@@ -205,7 +205,7 @@ $(VIEWS) &: $(STAMPS)/views
 # SIGNOFF_OWN lists the make targets of those scripts, which run first.
 # Sign-off reads the layout from build/$outline, so the build folder is
 # passed as that variable.
-SIGNOFF_OWN ?=
+SIGNOFF_OWN ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad check-pins
 SIGNOFF_OUT ?= build/signoff/$(OUTLINE)
 
 .PHONY: signoff signoff-run
@@ -344,10 +344,10 @@ check-pins: build/base/$(PIN_STAGE).def build/reduced/$(PIN_STAGE).def
 	    > build/pins_bad.log || status=$$?; \
 	    test $$status -eq 1 || { cat build/pins_bad.log; echo "pin comparison passed moved pins (exit $$status)"; exit 1; }
 
-build/reduced/%.def:
+build/reduced/%.def: FORCE
 	$(MAKE) --no-print-directory OUTLINE=reduced BUILD_DIR=build/reduced $@
 
-build/base/%.def:
+build/base/%.def: FORCE
 	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/base $@
 
 # Model checks of the credit protocol and the matcher pipeline, outside CI

@@ -45,9 +45,12 @@ detailed_placement
 # leaf buffer of its own, hung on the register tree, and balances it with
 # the registers at the slow corner.
 # The skew bound keeps the port registers near the mean arrival, which the
-# port budgets count from.
+# port budgets count from. The tree is built of LVT buffers of one family:
+# left to choose, the builder took RVT, which gave 330 ps of insertion
+# against 255 ps in LVT, and more hold cells for the derates on it.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30
+clock_tree_synthesis -max_skew 30 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -41,14 +41,20 @@ report_stage $build/6_global.rpt
 # Repair on global routes
 # ----------------------------------------------------------------------------
 # Hold keeps 10 ps in hand, since a block's hold reads some 5 ps worse in
-# flat timing at the chip than alone. The hold cells are the kit's delay
-# cells, which are weak drivers, so the design rules are repaired again
-# after them.
+# flat timing at the chip than alone
 global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
-repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_global_congestion.rpt
+estimate_parasitics -global_routing
+
+# The hold cells are the kit's delay cells, which drive weakly, so the
+# design rules are repaired again on their updated routes, with a fifth of
+# each slew limit in hand for what detailed routing adds
+global_route -start_incremental
+repair_design -slew_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_global_congestion.rpt
 estimate_parasitics -global_routing

@@ -54,3 +54,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched into 16 chains after placement"
+
+# ==============================================================================
+# Structure
+# ==============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "accesses are 32-bit words, so the two low address bits are ignored, as the interface states"
