@@ -21,13 +21,17 @@ package sandbar_ref_pkg;
   localparam int          REPORT_PERIOD      = 8;         // interface, 4.4 Egress
   localparam bit [31:0]   IDLE_BEAT0         = 32'h4000_0000; // interface, 4.4 Egress
   localparam int          ROUTE_ENTRIES      = 1024;      // interface, 5 Route table
+  localparam int          NAMED_QUEUES       = 12;        // interface, 5 Route table
   localparam int          LOCAL_QUEUE_CAP    = 15;        // interface, 6.1 Link selection
   localparam int          REPORT_DELAY       = 6;         // interface, 6.2 Credit tracking
   localparam int          REQUEST_PHASE      = 4;         // interface, 6.3 Matching
   localparam int          REQUEST_AFTER_SELECT = 2;       // interface, 6.3 Matching
+  localparam int          LEAVE_PHASE        = 9;         // interface, 6.3 Matching
+  localparam int          SLOT_FREE_PHASE    = 8;         // interface, 6.3 Matching
   localparam int          CELL_CYCLES        = 16;        // interface, 7 Cell time and cell_sync
   localparam int          SYNC_OUT_DELAY     = 2;         // interface, 7 Cell time and cell_sync
   localparam int          SYNC_SETTLE        = 33;        // interface, 7 Cell time and cell_sync
+  localparam int          COMMITTED_PHASE    = 12;        // interface, 7 Cell time and cell_sync
   localparam int          ROUTE_BASE         = 'h000;     // interface, 8 Registers
   localparam int          LINK_CFG_BASE      = 'h800;     // interface, 8 Registers
   localparam int          LINK_STS_BASE      = 'h840;     // interface, 8 Registers
@@ -45,13 +49,12 @@ package sandbar_ref_pkg;
   localparam bit          RESET_CREDIT_EN    = 1'b1;      // interface, 8 Registers
   localparam bit [1:0]    RESP_OKAY          = 2'b00;     // interface, 8 Registers
   localparam bit [1:0]    RESP_SLVERR        = 2'b10;     // interface, 8 Registers
+  localparam int          COMMITTED_MAX      = 127;       // interface, 8 Registers
 
   // ==========================================================================
   // Model margins where the specification gives no cycle
   // ==========================================================================
 
-  // Reset entry is assumed as quick as the exit bound
-  localparam int          RESET_ENTRY        = RESET_SETTLE + 2;
   // A counter shows a pin event within one cell time
   localparam int          COUNTER_LAG        = CELL_CYCLES;
   // A slot is released within one cell time of its cause
@@ -286,6 +289,8 @@ package sandbar_ref_pkg;
     int          buf_size_prior[LINKS];
     int          queue_cap_prior[LINKS];
     int          window_prior[LINKS];
+    int          window_low[LINKS];
+    int          window_high[LINKS];
     bit [15:0]   route[ROUTE_ENTRIES];
     bit [15:0]   route_prior[ROUTE_ENTRIES];
     longint      route_change_from[ROUTE_ENTRIES];
@@ -310,11 +315,13 @@ package sandbar_ref_pkg;
     longint      next_start;
     bit          realigning;
     bit          start_optional;
+    longint      realign_start;
     longint      realign_deadline;
     longint      steps_trusted_from;
+    longint      early_pulse;
+    longint      skipped_starts[$];
 
     // ingress
-    bit          rx_enabled;
     bit          rx_in_cell[LINKS];
     int          rx_beat[LINKS];
     ref_cell     rx_cell[LINKS];
@@ -328,14 +335,14 @@ package sandbar_ref_pkg;
     cell_list    live[LINKS];
     int          pointer[LINKS];
     bit          no_credit[LINKS];
+    bit          flag_unknown[LINKS];
     int          out_low[LINKS][LINKS];
     int          out_high[LINKS][LINKS];
     send_history history[LINKS];
     longint      flag_changed[LINKS];
     longint      commit_changed[LINKS];
     bit [LINKS-1:0] grant_possible[LINKS];
-    int          dequeue_link[LINKS];
-    longint      dequeue_until[LINKS];
+    longint      leave_from;
 
     // egress
     int          tx_beat[LINKS];
@@ -348,7 +355,6 @@ package sandbar_ref_pkg;
 
     // cell_sync
     bit          sync_history[4];
-    longint      sync_valid_from;
 
     // counters
     int          event_kind[$];
@@ -412,8 +418,11 @@ package sandbar_ref_pkg;
       next_start         = NEVER;
       realigning         = 0;
       start_optional     = 0;
+      realign_start      = NEVER;
       steps_trusted_from = NEVER;
-      rx_enabled         = 0;
+      early_pulse        = NEVER;
+      leave_from         = NEVER;
+      skipped_starts.delete();
       selector_backlog   = 0;
       pending_reports.delete();
       foreach (pending_offers[k]) pending_offers[k].lost = 1;
@@ -424,6 +433,8 @@ package sandbar_ref_pkg;
         buf_size[link]       = buffer_cells;
         queue_cap[link]      = RESET_QUEUE_CAP;
         window[link]         = RESET_WINDOW;
+        window_low[link]     = RESET_WINDOW;
+        window_high[link]    = RESET_WINDOW;
         credit_en[link]      = RESET_CREDIT_EN;
         config_moving[link]  = 0;
         if (rx_cell[link] != null) rx_cell[link].lost = 1;
@@ -436,12 +447,11 @@ package sandbar_ref_pkg;
         holders[link].clear();
         pointer[link]        = -1;
         no_credit[link]      = 1;
+        flag_unknown[link]   = 0;
         history[link].clear();
         flag_changed[link]   = now;
         commit_changed[link] = now;
         grant_possible[link] = '0;
-        dequeue_link[link]   = -1;
-        dequeue_until[link]  = -1;
         tx_beat[link]        = -1;
         tx_cell[link]        = null;
         for (int queue = 0; queue < LINKS; queue++) begin
@@ -469,6 +479,8 @@ package sandbar_ref_pkg;
       queue_cap[link] = value[11:8];
       window[link]    = value[18:16];
       credit_en[link] = value[24];
+      if (window[link] < window_low[link])  window_low[link]  = window[link];
+      if (window[link] > window_high[link]) window_high[link] = window[link];
       commit_changed[link] = now;
       flag_changed[link]   = now;
     endfunction
@@ -597,7 +609,7 @@ package sandbar_ref_pkg;
       while (holders[ingress].items.size() > 0 && holders[ingress].items[0].release_late < now)
         holders[ingress].drop_first();
       for (int k = 0; k < holders[ingress].items.size(); k++) begin
-        if (holders[ingress].items[k].release_late >= now) high++;
+        if (holders[ingress].items[k].release_late > now) high++;
         if (holders[ingress].items[k].release_early > now) low++;
       end
     endfunction
@@ -736,11 +748,13 @@ package sandbar_ref_pkg;
       int queue_low[LINKS][LINKS], queue_high[LINKS][LINKS];
       int low, high;
       if (value & ~32'h0000_7F01) fail($sformatf("LINK_STS[%0d] = %h has unlisted bits set", link, value));
-      if (flag_changed[link] < accept - CELL_CYCLES && value[0] != no_credit[link])
+      if (flag_changed[link] < accept - CELL_CYCLES && !flag_unknown[link] && value[0] != no_credit[link])
         fail($sformatf("LINK_STS[%0d] NO_CREDIT = %0d, expected %0d", link, value[0], no_credit[link]));
       if (!credit_en[link] || commit_changed[link] >= accept - CELL_CYCLES) return;
       queue_bounds(queue_low, queue_high);
       committed_bounds(link, queue_low, queue_high, low, high);
+      if (low > COMMITTED_MAX)  low  = COMMITTED_MAX;
+      if (high > COMMITTED_MAX) high = COMMITTED_MAX;
       if (int'(value[14:8]) < low || int'(value[14:8]) > high)
         fail($sformatf("LINK_STS[%0d] committed = %0d, expected %0d to %0d", link, value[14:8], low, high));
     endfunction
@@ -748,6 +762,16 @@ package sandbar_ref_pkg;
     // ------------------------------------------------------------------------
     // Link selection
     // ------------------------------------------------------------------------
+
+    function bit unnamed_grant_possible(int link);
+      if (this_step == null || now < leave_from) return 0;
+      for (int k = 0; k < this_step.head_cell.size(); k++)
+        if (this_step.head_link[k] == link && grant_possible[this_step.head_buffer[k]][link] &&
+            this_step.head_credit[k] != IS_NO &&
+            (this_step.head_cell[k].dqueue < 0 || this_step.head_cell[k].dqueue >= NAMED_QUEUES))
+          return 1;
+      return 0;
+    endfunction
 
     function outcome_t pick(int start, bit [LINKS-1:0] reach, bit [LINKS-1:0] queue_ok,
                             bit [LINKS-1:0] credit_ok, bit entry_new);
@@ -822,13 +846,16 @@ package sandbar_ref_pkg;
       for (int link = 0; link < LINKS; link++) begin
         int low, high;
         committed_bounds(link, queue_low, queue_high, low, high);
+        // A granted cell whose DQUEUE names no queue leaves committed when it is counted as sent,
+        // which may come before the send that shows the model which cell it was.
+        if (unnamed_grant_possible(link) && low > 0) low--;
         committed_low[link]  = low;
         committed_high[link] = high;
       end
-      for (int link = 0; link < LINKS; link++) begin
-        if (grant_possible[ingress][link] && queue_low[ingress][link] > 0) queue_low[ingress][link]--;
-        if (dequeue_link[ingress] == link && dequeue_until[ingress] >= now) queue_high[ingress][link]++;
-      end
+      // A granted cell leaves its queue at phase 9, though the model learns which one only at its send.
+      if (now >= leave_from)
+        for (int link = 0; link < LINKS; link++)
+          if (grant_possible[ingress][link] && queue_low[ingress][link] > 0) queue_low[ingress][link]--;
 
       if (pointer[ingress] >= 0 && !loose) pointers.push_back(pointer[ingress]);
       else for (int start = 0; start < LINKS; start++) pointers.push_back(start);
@@ -844,9 +871,10 @@ package sandbar_ref_pkg;
           queue_ok[link]  = below(queue_low[ingress][link], queue_high[ingress][link], LOCAL_QUEUE_CAP);
           credit_ok[link] = IS_YES;
           if (credit_en[link]) begin
-            if (no_credit[link]) credit_ok[link] = IS_NO;
+            if (no_credit[link] && !flag_unknown[link]) credit_ok[link] = IS_NO;
             else credit_ok[link] = below_limit(committed_low[link], committed_high[link], buf_size[link],
                                                buf_size_prior[link], config_moving[link]);
+            if (flag_unknown[link] && credit_ok[link] == IS_YES) credit_ok[link] = IS_MAYBE;
           end
           if (reach[link] && verbose >= 3) begin
             outstanding_sum(link, low, high);
@@ -932,8 +960,8 @@ package sandbar_ref_pkg;
       end else if (item.drop_truth() == IS_MAYBE) begin
         release_slot(item, now, NEVER);
       end
-      note(2, $sformatf("select rx %0d tag %h dest %0d -> candidates %b vanish %0d pointer %0d%s",
-                        ingress, item.tag, item.words[0][DEST_BITS-1:0], item.candidates,
+      note(2, $sformatf("select rx %0d tag %h dest %0d (entry %h) -> candidates %b vanish %0d pointer %0d%s",
+                        ingress, item.tag, item.words[0][DEST_BITS-1:0], entries[entries.size()-1], item.candidates,
                         item.may_vanish, pointer[ingress], loose ? " (crowded)" : ""));
     endfunction
 
@@ -941,31 +969,95 @@ package sandbar_ref_pkg;
     // Credit reports
     // ------------------------------------------------------------------------
 
+    // Cell times that the design may have started where the model saw none
+    function int skipped_starts_in(longint first, longint last);
+      int count;
+      count = 0;
+      foreach (skipped_starts[k]) if (skipped_starts[k] >= first && skipped_starts[k] <= last) count++;
+      return count;
+    endfunction
+
+    // Reports of the first W cell times after a reset are dropped
+    function truth_t report_discarded(report_t report);
+      longint first_index;
+      longint last_index;
+      if (report.arrival_time < 0) return IS_YES;
+      first_index = report.arrival_time;
+      last_index  = first_index + skipped_starts_in(0, first_index);
+      if (last_index < window_low[report.link] + 1) return IS_YES;
+      if (first_index >= window_high[report.link] + 1) return IS_NO;
+      return IS_MAYBE;
+    endfunction
+
+    // The window ends with the cell time of the cycle of use, and in a realignment wait that
+    // cell time may be the one not yet begun.
+    function void recent_sends(int link, int queue, output int low, output int high);
+      int shortest;
+      int longest;
+      int shift;
+      shortest = window[link] + 1;
+      longest  = window[link] + 1;
+      if (config_moving[link] && window_prior[link] + 1 < shortest) shortest = window_prior[link] + 1;
+      if (config_moving[link] && window_prior[link] + 1 > longest)  longest  = window_prior[link] + 1;
+      shift = skipped_starts_in(cell_time - longest + 1, cell_time);
+      if (now - phase0 >= CELL_CYCLES) shift++;
+      low  = sends_since(link, queue, cell_time - shortest + 1 + shift);
+      high = sends_since(link, queue, cell_time - longest + 1);
+    endfunction
+
     function void apply_report(report_t report);
       int link;
-      int short_span;
-      int long_span;
+      truth_t dropped;
       link = report.link;
-      short_span = window[link] + 1;
-      long_span  = window[link] + 1;
-      if (config_moving[link] && window_prior[link] + 1 < short_span) short_span = window_prior[link] + 1;
-      if (config_moving[link] && window_prior[link] + 1 > long_span)  long_span  = window_prior[link] + 1;
+
+      // disabled link or first cell times after a reset
+      if (!credit_en[link]) begin
+        if (no_credit[link]) flag_unknown[link] = 1;
+        note(2, $sformatf("report on link %0d ignored, credit disabled", link));
+        return;
+      end
+      dropped = report_discarded(report);
+      if (dropped == IS_YES) begin
+        note(2, $sformatf("report on link %0d discarded after the reset", link));
+        return;
+      end
+
       for (int queue = 0; queue < LINKS; queue++) begin
         int occupancy;
+        int recent_low, recent_high;
+        int low, high;
         occupancy = report.occupancy[4*queue +: 4];
-        if (no_credit[link]) begin
-          out_low[link][queue]  = occupancy;
-          out_high[link][queue] = occupancy;
+        recent_sends(link, queue, recent_low, recent_high);
+        if (no_credit[link] && !flag_unknown[link]) begin
+          low  = occupancy;
+          high = occupancy;
         end else begin
-          out_low[link][queue]  = occupancy + sends_since(link, queue, cell_time - short_span + 1);
-          out_high[link][queue] = occupancy + sends_since(link, queue, report.arrival_time - long_span);
+          low  = (occupancy + recent_low  < out_low[link][queue])  ? occupancy + recent_low  : out_low[link][queue];
+          high = (occupancy + recent_high < out_high[link][queue]) ? occupancy + recent_high : out_high[link][queue];
+          if (flag_unknown[link]) begin
+            if (occupancy < low)  low  = occupancy;
+            if (occupancy > high) high = occupancy;
+          end
         end
+        if (dropped == IS_MAYBE) begin
+          if (out_low[link][queue] < low)   low  = out_low[link][queue];
+          if (out_high[link][queue] > high) high = out_high[link][queue];
+        end
+        out_low[link][queue]  = low;
+        out_high[link][queue] = high;
       end
-      if (no_credit[link]) flag_changed[link] = now;
-      no_credit[link]      = 0;
+
+      flag_changed[link] = now;
+      if (dropped == IS_MAYBE) begin
+        if (no_credit[link]) flag_unknown[link] = 1;
+      end else begin
+        no_credit[link]    = 0;
+        flag_unknown[link] = 0;
+      end
       commit_changed[link] = now;
       reports_applied++;
-      note(2, $sformatf("report on link %0d applied: %h", link, report.occupancy));
+      if (dropped == IS_MAYBE) note(2, $sformatf("report on link %0d applied or discarded: %h", link, report.occupancy));
+      else note(2, $sformatf("report on link %0d applied: %h", link, report.occupancy));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -978,16 +1070,22 @@ package sandbar_ref_pkg;
       int current_low, current_all;
       truth_t result;
       if (!credit_en[link]) return IS_YES;
-      if (no_credit[link]) return IS_NO;
+      if (no_credit[link] && !flag_unknown[link]) return IS_NO;
       if (dqueue < 0) return IS_MAYBE;
-      current_low = sends_since(link, dqueue, cell_time);
       current_all = 0;
-      for (int queue = 0; queue < LINKS; queue++) current_all += sends_since(link, queue, cell_time);
-      result = below_limit(out_low[link][dqueue] - current_low, out_high[link][dqueue], queue_cap[link],
-                           queue_cap_prior[link], config_moving[link]);
+      for (int queue = 0; queue < NAMED_QUEUES; queue++) current_all += sends_since(link, queue, cell_time);
+      // a DQUEUE that names no queue is held by BUF_SIZE alone
+      result = IS_YES;
+      if (dqueue < NAMED_QUEUES) begin
+        current_low = sends_since(link, dqueue, cell_time);
+        result = below_limit(out_low[link][dqueue] - current_low, out_high[link][dqueue], queue_cap[link],
+                             queue_cap_prior[link], config_moving[link]);
+      end
       outstanding_sum(link, low, high);
-      return truth_and(result, below_limit(low - current_all, high, buf_size[link], buf_size_prior[link],
-                                           config_moving[link]));
+      result = truth_and(result, below_limit(low - current_all, high, buf_size[link], buf_size_prior[link],
+                                             config_moving[link]));
+      if (flag_unknown[link] && result == IS_YES) result = IS_MAYBE;
+      return result;
     endfunction
 
     function void matcher_step();
@@ -1031,6 +1129,7 @@ package sandbar_ref_pkg;
         end
       end
       this_step = record;
+      leave_from = now + LEAVE_PHASE - REQUEST_PHASE;
       if (verbose >= 4)
         for (int buffer = 0; buffer < LINKS; buffer++)
           for (int link = 0; link < LINKS; link++)
@@ -1178,13 +1277,14 @@ package sandbar_ref_pkg;
       sent_now[link]  = item;
       data_sent++;
       sent_on[link]++;
-      release_slot(item, phase0 - (CELL_CYCLES - REQUEST_PHASE), phase0 + RELEASE_LAG);
+      release_slot(item, phase0 + SLOT_FREE_PHASE, phase0 + SLOT_FREE_PHASE);
       dqueue = item.dqueue;
-      out_low[link][dqueue]++;
-      out_high[link][dqueue]++;
-      history[link].add(cell_time, dqueue, 2 * REPORT_PERIOD + 4);
-      dequeue_link[item.ingress]  = link;
-      dequeue_until[item.ingress] = phase0 + CELL_CYCLES - 1;
+      // uncharged link, or a DQUEUE that names no queue
+      if (credit_en[link] && dqueue < NAMED_QUEUES) begin
+        out_low[link][dqueue]++;
+        out_high[link][dqueue]++;
+      end
+      if (credit_en[link]) history[link].add(cell_time, dqueue, 2 * REPORT_PERIOD + 4);
       begin
         longint saved;
         saved = now;
@@ -1221,8 +1321,6 @@ package sandbar_ref_pkg;
           end
       end
       for (int queue = 0; queue < LINKS; queue++)
-        if (sent_now[queue] != null && sent_now[queue].ingress == link) high[queue]++;
-      for (int queue = 0; queue < LINKS; queue++)
         if (int'(report[4*queue +: 4]) < low[queue] || int'(report[4*queue +: 4]) > high[queue])
           fail($sformatf("tx %0d report for queue (%0d,%0d) is %0d, expected %0d to %0d (report %h)",
                          link, link, queue, report[4*queue +: 4], low[queue], high[queue], report));
@@ -1249,15 +1347,24 @@ package sandbar_ref_pkg;
           steps_trusted_from = now + REQUEST_PHASE;
           if (tx_start != '1)
             fail($sformatf("first cell time after reset: tx_start %b, every link must send its report", tx_start));
+          judge_early_pulse();
         end else begin
           if (tx_valid != 0) fail($sformatf("tx_valid %b before the first cell time", tx_valid));
         end
       end else if (now == next_start) begin
         // After a misplaced cell_sync the first new phase 0 may pass without a cell time.
+        bit optional;
+        optional = start_optional;
         if (!start_optional || tx_start != 0) start_cell_time();
-        else next_start = now + CELL_CYCLES;
-        if (!start_optional) realigning = 0;
+        else begin
+          next_start = now + CELL_CYCLES;
+          skipped_starts.push_back(cell_time);
+        end
         start_optional = 0;
+        if (realign_start != NEVER) begin
+          next_start    = realign_start;
+          realign_start = NEVER;
+        end else if (!optional) realigning = 0;
       end
 
     endfunction
@@ -1494,22 +1601,62 @@ package sandbar_ref_pkg;
     // cell_sync
     // ------------------------------------------------------------------------
 
-    function void sync_cycle(bit sync_in, bit sync_out);
-      if (now >= sync_valid_from && sync_out != sync_history[SYNC_OUT_DELAY - 1])
-        fail($sformatf("cell_sync_out = %0d, cell_sync_in %0d cycles earlier was %0d", sync_out,
-                       SYNC_OUT_DELAY, sync_history[SYNC_OUT_DELAY - 1]));
-      for (int k = 3; k > 0; k--) sync_history[k] = sync_history[k-1];
-      sync_history[0] = sync_in;
-      if (!sync_in || !aligned || realigning) return;
-      if (int'(now - phase0) == CELL_CYCLES - 1) return;
+    // A pulse in phase 12 to 14 comes after the next cell time was committed, which then runs
+    // before the wait for the new alignment.
+    function void begin_realign(longint pulse);
+      int phase;
+      phase = int'(pulse - phase0);
       count_event(COUNT_SYNC_ERRORS, 0, null);
-      note(1, $sformatf("cell_sync_in at phase %0d: realign", now - phase0));
+      note(1, $sformatf("cell_sync_in at phase %0d: realign", phase));
       realigning         = 1;
-      start_optional     = 1;
-      next_start         = now + 1 + CELL_CYCLES;
       report_known       = 0;
-      realign_deadline   = now + SYNC_SETTLE + (REPORT_PERIOD + 1) * CELL_CYCLES;
-      steps_trusted_from = now + SYNC_SETTLE + 2 * CELL_CYCLES;
+      realign_deadline   = pulse + SYNC_SETTLE + (REPORT_PERIOD + 1) * CELL_CYCLES;
+      steps_trusted_from = pulse + SYNC_SETTLE + 2 * CELL_CYCLES;
+      if (phase >= COMMITTED_PHASE) begin
+        start_optional = 0;
+        realign_start  = pulse + SYNC_SETTLE;
+      end else begin
+        start_optional = 1;
+        next_start     = pulse + 1 + CELL_CYCLES;
+      end
+    endfunction
+
+    function void sync_cycle(bit sync_in);
+      if (!sync_in || realigning) return;
+      if (!aligned) begin
+        if (early_pulse == NEVER) early_pulse = now;
+        return;
+      end
+      if (int'(now - phase0) == CELL_CYCLES - 1) return;
+      begin_realign(now);
+    endfunction
+
+    // The first pulse after a reset, seen before the first cell time, is judged against it.
+    function void judge_early_pulse();
+      longint saved;
+      int phase;
+      if (early_pulse == NEVER) return;
+      phase = phase_of(early_pulse);
+      saved = now;
+      now = early_pulse;
+      if (phase != CELL_CYCLES - 1) begin
+        count_event(COUNT_SYNC_ERRORS, 0, null);
+        note(1, $sformatf("first cell_sync_in after the reset at phase %0d of the cell time before: realign", phase));
+        if (early_pulse < phase0 - CELL_CYCLES)
+          fail($sformatf("bench: cell_sync_in in %0d, more than a cell time before the first cell time in %0d",
+                         early_pulse, phase0));
+        else if (phase < COMMITTED_PHASE)
+          fail($sformatf("first cell time after the reset began in %0d, although cell_sync_in in %0d called for a wait",
+                         phase0, early_pulse));
+        realigning         = 1;
+        report_known       = 0;
+        start_optional     = 0;
+        next_start         = early_pulse + SYNC_SETTLE;
+        realign_deadline   = early_pulse + SYNC_SETTLE + (REPORT_PERIOD + 1) * CELL_CYCLES;
+        steps_trusted_from = early_pulse + SYNC_SETTLE + 2 * CELL_CYCLES;
+      end
+      now = saved;
+      early_pulse = NEVER;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1521,6 +1668,13 @@ package sandbar_ref_pkg;
                         bit [383:0] tx_data, bit [11:0] tx_start, bit [11:0] tx_valid,
                         bit sync_in, bit sync_out);
       now = cycle_index;
+
+      // cell_sync_out follows the pin through resets too
+      if (now > SYNC_OUT_DELAY && sync_out != sync_history[SYNC_OUT_DELAY - 1])
+        fail($sformatf("cell_sync_out = %0d, cell_sync_in %0d cycles earlier was %0d", sync_out,
+                       SYNC_OUT_DELAY, sync_history[SYNC_OUT_DELAY - 1]));
+      for (int k = 3; k > 0; k--) sync_history[k] = sync_history[k-1];
+      sync_history[0] = sync_in;
 
       // reset of the clk domain
       if (!rst_n && !reset_pin_low) begin
@@ -1535,21 +1689,21 @@ package sandbar_ref_pkg;
         reset_pin_low = 0;
         reset_release = now;
         reset_seen    = 1;
-        sync_valid_from = now + RESET_SETTLE + SYNC_OUT_DELAY + 1;
         note(1, "clk-domain reset released");
       end
       if (!reset_seen) return;
+
+      // tx_start low and tx_data zero whenever tx_valid is low
+      for (int link = 0; link < LINKS; link++)
+        if (!tx_valid[link] && (tx_start[link] || tx_data[32*link +: 32] != 0))
+          fail($sformatf("tx %0d valid low with start %0d and data %h", link, tx_start[link], tx_data[32*link +: 32]));
+
       if (reset_pin_low || now < reset_release + RESET_SETTLE) begin
-        if (now >= reset_assert + RESET_ENTRY && (reset_pin_low || now <= reset_release)) begin
+        if (now >= reset_assert + RESET_SETTLE && (reset_pin_low || now <= reset_release)) begin
           if (tx_valid != 0 || tx_start != 0 || tx_data != 0)
             fail($sformatf("tx not quiet in reset: valid %b start %b", tx_valid, tx_start));
         end
-        for (int k = 3; k >= 0; k--) sync_history[k] = 0;
         return;
-      end
-      if (!rx_enabled) begin
-        rx_enabled = 1;
-        sync_valid_from = now + SYNC_OUT_DELAY;
       end
 
       advance_cell_time(tx_start, tx_valid);
@@ -1577,16 +1731,13 @@ package sandbar_ref_pkg;
         if (selector_backlog > 0) selector_backlog--;
       end
 
-      for (int link = 0; link < LINKS; link++)
-        if (dequeue_until[link] < now) dequeue_link[link] = -1;
-
       egress_cycle(tx_data, tx_start, tx_valid);
       if (aligned && !report_known && now > realign_deadline) begin
         fail("no report cell time within eight cell times of the new alignment");
         report_known = 1;
       end
       ingress_cycle(rx_data, rx_start, rx_valid);
-      sync_cycle(sync_in, sync_out);
+      sync_cycle(sync_in);
     endfunction
 
     // ------------------------------------------------------------------------

@@ -92,7 +92,7 @@ class tb_neighbor;
   // A pass-through neighbor forwards each cell as it arrives and always reports zero.
   function void arrive(int queue, longint now);
     received++;
-    if (pass_through) return;
+    if (pass_through || queue >= NAMED_QUEUES) return;
     occupancy[queue]++;
     total++;
     arrivals.push_back(queue);

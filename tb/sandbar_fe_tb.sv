@@ -147,6 +147,8 @@ module sandbar_fe_tb;
   bit          sync_enabled;
   longint      sync_force_cycle;
   longint      sync_hold_until;
+  bit          sync_train;
+  longint      sync_train_phase0;
 
   int          buffer_cells;
   int          pin_dest[LINKS];
@@ -232,14 +234,15 @@ module sandbar_fe_tb;
     end
     axi_in_reset = !axi_rst_n;
 
-    // port quiet while its domain is in reset
-    if (clk_reset_assert > 0 && cycle >= clk_reset_assert + RESET_ENTRY &&
-        (cycle <= clk_reset_release || clk_reset_release < clk_reset_assert) && cycle > 2 * RESET_ENTRY) begin
+    // Port quiet while its domain is in reset. The readies move only on axi_clk edges, so they
+    // may follow the clk domain into reset one cycle later than its own registers.
+    if (clk_reset_assert > 0 && cycle >= clk_reset_assert + RESET_SETTLE + 1 &&
+        (cycle <= clk_reset_release || clk_reset_release < clk_reset_assert) && cycle > 4 * RESET_SETTLE) begin
       if (s_axi_awready !== 1'b0 || s_axi_arready !== 1'b0)
         fail("s_axi_awready or s_axi_arready high while the clk domain is in reset");
     end
-    if (axi_reset_assert > 0 && cycle >= axi_reset_assert + 2 * RESET_ENTRY &&
-        (cycle <= axi_reset_release || axi_reset_release < axi_reset_assert) && cycle > 4 * RESET_ENTRY) begin
+    if (axi_reset_assert > 0 && cycle >= axi_reset_assert + 2 * RESET_SETTLE &&
+        (cycle <= axi_reset_release || axi_reset_release < axi_reset_assert) && cycle > 4 * RESET_SETTLE) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
           s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
         fail("AXI handshake outputs high while the axi_clk domain is in reset");
@@ -261,6 +264,13 @@ module sandbar_fe_tb;
     if (sync_enabled && model.aligned && !model.realigning && phase == CELL_CYCLES - 1 && cycle >= sync_hold_until)
       sync_next = 1'b1;
     if (cycle == sync_force_cycle) sync_next = 1'b1;
+
+    // The chip's own train runs on through a reset of this slice, but leaves out the cycles
+    // in which the slice may or may not have left reset.
+    if (sync_train) begin
+      sync_next = ((cycle - sync_train_phase0) % CELL_CYCLES) == CELL_CYCLES - 1;
+      if (cycle >= clk_reset_release && cycle < clk_reset_release + RESET_SETTLE) sync_next = 1'b0;
+    end
 
     model.cycle(cycle, !clk_reset_request, rx_next, start_next, valid_next,
                 tx_data, tx_start, tx_valid, sync_next, cell_sync_out);
@@ -363,6 +373,9 @@ module sandbar_fe_tb;
     bit data_done    = 0;
     int waited       = 0;
     int delay        = $urandom_range(2);
+    int hold         = $urandom_range(1) ? $urandom_range(3, 1) : 0;
+    bit seen         = 0;
+    bit [1:0] seen_resp;
     if (order < 0) order = $urandom_range(2);
     result.aborted = 0;
     result.resp    = 2'bxx;
@@ -422,8 +435,11 @@ module sandbar_fe_tb;
     end
     if (config_link >= 0) model.link_config_begin(config_link, merge(model.link_config_value(config_link), data, strobe) & LINK_CFG_MASK);
     waited = 0;
+    // In some accesses bready waits for bvalid, which must then hold with its response.
     forever begin
       #(SETTLE_NS);
+      if (seen && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== seen_resp))
+        fail("s_axi_bvalid or s_axi_bresp changed before its handshake");
       if (s_axi_bvalid && s_axi_bready) begin
         result.resp   = s_axi_bresp;
         result.finish = cycle;
@@ -435,13 +451,22 @@ module sandbar_fe_tb;
         break;
       end
       if (s_axi_bvalid !== 1'b1 && s_axi_bvalid !== 1'b0) fail("s_axi_bvalid unknown");
+      if (s_axi_bvalid === 1'b1 && !seen) begin
+        seen      = 1;
+        seen_resp = s_axi_bresp;
+      end
       axi_tick();
       if (axi_in_reset) begin
         axi_release_pins();
         result.aborted = 1;
         return;
       end
-      if (delay > 0) delay--;
+      if (hold > 0) begin
+        if (seen) begin
+          hold--;
+          if (hold == 0) s_axi_bready = 1'b1;
+        end
+      end else if (delay > 0) delay--;
       else s_axi_bready = 1'b1;
       if (++waited > AXI_TIMEOUT) begin
         fail($sformatf("AXI write to %h: no response", address));
@@ -459,8 +484,13 @@ module sandbar_fe_tb;
   task automatic axi_read(input bit [11:0] address, output axi_result_t result);
     int waited;
     int delay;
+    int hold;
+    bit seen;
+    bit [33:0] seen_response;
     waited = 0;
     delay = $urandom_range(2);
+    hold = $urandom_range(1) ? $urandom_range(3, 1) : 0;
+    seen = 0;
     result.aborted = 0;
     result.resp    = 2'bxx;
     result.data    = 'x;
@@ -494,11 +524,17 @@ module sandbar_fe_tb;
     waited = 0;
     forever begin
       #(SETTLE_NS);
+      if (seen && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== seen_response))
+        fail("s_axi_rvalid, s_axi_rresp or s_axi_rdata changed before its handshake");
       if (s_axi_rvalid && s_axi_rready) begin
         result.data   = s_axi_rdata;
         result.resp   = s_axi_rresp;
         result.finish = cycle;
         break;
+      end
+      if (s_axi_rvalid === 1'b1 && !seen) begin
+        seen          = 1;
+        seen_response = {s_axi_rresp, s_axi_rdata};
       end
       axi_tick();
       if (axi_in_reset) begin
@@ -506,7 +542,12 @@ module sandbar_fe_tb;
         result.aborted = 1;
         return;
       end
-      if (delay > 0) delay--;
+      if (hold > 0) begin
+        if (seen) begin
+          hold--;
+          if (hold == 0) s_axi_rready = 1'b1;
+        end
+      end else if (delay > 0) delay--;
       else s_axi_rready = 1'b1;
       if (++waited > AXI_TIMEOUT) begin
         fail($sformatf("AXI read of %h: no response", address));
@@ -735,7 +776,8 @@ module sandbar_fe_tb;
         default: width = 3;
       endcase
       if (every_link) width = LINKS;
-      pool_dest.push_back(add_route(random_reach(width), $urandom_range(LINKS - 1)));
+      // a quarter of the DQUEUE values name no queue
+      pool_dest.push_back(add_route(random_reach(width), $urandom_range(15)));
     end
   endtask
 
@@ -819,6 +861,8 @@ module sandbar_fe_tb;
     sync_enabled      = 1;
     sync_force_cycle  = -1;
     sync_hold_until   = 0;
+    sync_train        = 0;
+    sync_train_phase0 = 0;
     axi_last_accept   = -1;
     axi_last_address  = -1;
     axi_last_read     = -1;

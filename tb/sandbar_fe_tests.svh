@@ -89,8 +89,11 @@
     if (rate < THROUGHPUT_GOAL)
       fail($sformatf("full uniform load moved %0.3f cells per cell time, below %0.1f", rate, THROUGHPUT_GOAL));
 
-    // narrower reach masks
+    // Narrower reach masks, and a QUEUE_CAP that binds, so that the DQUEUE of each head cell
+    // decides its request
     for (int link = 0; link < LINKS; link++) sources[link].destinations = mixed;
+    for (int link = 0; link < LINKS; link++)
+      write_link_config_live(link, (model.link_config_value(link) & ~32'h0F00) | 32'h0300);
     first_sent = model.data_sent;
     wait_cell_times(150);
     $display("mixed reach: %0.3f cells per cell time", real'(model.data_sent - first_sent) / 150.0);
@@ -105,6 +108,7 @@
     int egress_of[LINKS];
     int circuit_dest[LINKS];
     int open_link;
+    bit [31:0] status;
     longint previous[LINKS];
     int window;
     window = 8 * 2 * REPORT_PERIOD;
@@ -153,6 +157,31 @@
                          link, count, window));
       end
     end
+
+    // Setting CREDIT_EN again finds the no-credit flag still set from the reset, so the link
+    // holds what is queued for it, past a committed count of 127, until its first report.
+    for (int link = 0; link < LINKS; link++) sources[link].full_load = 0;
+    begin
+      int waited;
+      waited = 0;
+      while (model.certain_live_cells() > 0 && waited < DRAIN_TIMEOUT * CELL_CYCLES) begin
+        next_cycle();
+        waited++;
+      end
+    end
+    wait_cell_times(4);
+    write_link_config(open_link, model.link_config_value(open_link) | (32'h1 << 24));
+    wait_cell_times(2);
+    read_register(12'(LINK_STS_BASE + 4 * open_link), status);
+    if (status[0] !== 1'b1) fail($sformatf("LINK_STS[%0d] = %h after CREDIT_EN was set again, expected NO_CREDIT", open_link, status));
+    for (int link = 0; link < LINKS; link++)
+      for (int k = 0; k < 11; k++) sources[link].push(tb_source::data_job(circuit_dest[3], -1));
+    wait_cell_times(16);
+    read_register(12'(LINK_STS_BASE + 4 * open_link), status);
+    if (status !== 32'h0000_7F01)
+      fail($sformatf("LINK_STS[%0d] = %h with 132 cells held, expected NO_CREDIT and committed 127", open_link, status));
+    no_reports[open_link] = 0;
+    sources[open_link].report_every = REPORT_PERIOD;
     finish_run();
   endtask
 
@@ -208,9 +237,11 @@
           neighbors[link].drain_every = 0;
         end
         clk_reset_request = 1;
-        wait_cycles(2 * RESET_ENTRY);
+        wait_cycles(2 * RESET_SETTLE);
         hold_write_data = 0;
-        wait_cycles(24 - 2 * RESET_ENTRY);
+        // a report inside the reset
+        sources[kind].push(report_job(cycle + BEATS, '0));
+        wait_cycles(24 - 2 * RESET_SETTLE);
       end
     join
 
@@ -230,8 +261,28 @@
         (queued.resp === RESP_OKAY && queued.data !== info))
       fail($sformatf("INFO read queued across the clk-domain reset: %h, response %b", queued.data, queued.resp));
 
-    // access right after the reset
+    // Zero reports around the end of the first W cell times, of which only the last is used
     clk_reset_request = 0;
+    if (kind < 2)
+      fork
+        begin
+          int edges[4];
+          int shift;
+          shift = kind;
+          edges = '{2 * CELL_CYCLES + 7, (RESET_WINDOW + 1) * CELL_CYCLES - 4,
+                    (RESET_WINDOW + 1) * CELL_CYCLES - 1, (RESET_WINDOW + 1) * CELL_CYCLES};
+          wait_aligned();
+          foreach (edges[k]) begin
+            int link;
+            link = 3 * k + 1 + shift;
+            neighbors[link].empty();
+            sources[link].push(report_job(model.phase0 + edges[k] - 2, '0));
+            sources[(link + 6) % LINKS].push(tb_source::data_job(pin_dest[link], -1));
+          end
+        end
+      join_none
+
+    // access right after the reset
     axi_read(12'(ROUTE_BASE + 4 * (pin_dest[0] / 2)), post);
     if (post.resp !== RESP_OKAY ||
         post.data !== {route_shadow[pin_dest[0] | 1], route_shadow[pin_dest[0] & ~1]})
@@ -258,6 +309,7 @@
     end
 
     wait_aligned();
+
     for (int link = 0; link < LINKS; link++) begin
       sources[link].report_every = REPORT_PERIOD;
       sources[link].slots_since_report = REPORT_PERIOD - 1 - $urandom_range(3);
@@ -355,7 +407,7 @@
     wait_cell_times(2 * REPORT_PERIOD);
     full_load(1);
     wait_cell_times(20);
-    for (int delay = 0; delay < 6; delay++) axi_reset_episode(delay % 2, delay, spare, 2);
+    for (int delay = 0; delay < 6; delay++) axi_reset_episode(delay % 2, delay, spare, RESET_SETTLE + delay % 2);
     axi_reset_episode(0, 1, spare, 12);
     axi_reset_episode(1, 0, spare, 12);
     wait_cell_times(10);
@@ -366,38 +418,57 @@
   // Full buffer and empty free list
   // ==========================================================================
 
-  task automatic release_one(int link, int dqueue);
+  // Frees one place downstream of a held queue with a report at a set cycle, and gives the
+  // phase 0 of the cell time in which that queue then sends.
+  task automatic release_one(int link, int dqueue, output longint send_phase0);
+    longint report_cycle;
+    longint step;
+    sources[link].report_every = 0;
     neighbors[link].remove(dqueue, 1);
-    wait_cell_times(3 * REPORT_PERIOD);
+    report_cycle = future_phase(6, 2 * CELL_CYCLES);
+    sources[link].push(report_job(report_cycle - 2, neighbors[link].snapshot()));
+    step = report_cycle + REPORT_DELAY;
+    while (model.phase_of(step) != REQUEST_PHASE) step++;
+    send_phase0 = step + CELL_CYCLES - REQUEST_PHASE;
+    wait_until(send_phase0);
+    sources[link].report_every = REPORT_PERIOD;
   endtask
 
   task automatic test_buffer_fill();
     int targets[$];
     int counts[$];
     int left;
+    int last_dest;
     int unsigned no_slot;
+    longint send_phase0;
     rx_job_t job;
     no_slot = 0;
     watchdog_limit = 60000;
     setup();
     flush_routes(0);
-    start_reports();
-    wait_cell_times(2 * REPORT_PERIOD);
 
-    // downstream queues held at cap
+    // Downstream queues held at cap. Their neighbors report only once full, because no later
+    // report can raise an outstanding count.
     left = buffer_cells;
     for (int link = 1; left > 0; link++) begin
       int part;
-      int dqueue;
       part = (left > LOCAL_QUEUE_CAP) ? LOCAL_QUEUE_CAP : left;
-      dqueue = route_shadow[pin_dest[link]][15:12];
       targets.push_back(link);
       counts.push_back(part);
-      neighbors[link].preload(dqueue, RESET_QUEUE_CAP);
-      neighbors[link].block(dqueue);
+      no_reports[link] = 1;
       left -= part;
     end
+    start_reports();
+    foreach (targets[k]) begin
+      int dqueue;
+      dqueue = route_shadow[pin_dest[targets[k]]][15:12];
+      neighbors[targets[k]].preload(dqueue, RESET_QUEUE_CAP);
+      neighbors[targets[k]].block(dqueue);
+      no_reports[targets[k]] = 0;
+      sources[targets[k]].report_every = REPORT_PERIOD;
+    end
     wait_cell_times(2 * REPORT_PERIOD + 2);
+    last_dest = pin_dest[targets[targets.size()-1]];
 
     foreach (targets[k])
       for (int n = 0; n < counts[k]; n++) sources[0].push(tb_source::data_job(pin_dest[targets[k]], -1));
@@ -406,7 +477,7 @@
       fail($sformatf("model holds %0d cells of buffer 0, expected %0d", model.live[0].items.size(), buffer_cells));
 
     // one cell too many
-    job = tb_source::data_job(pin_dest[targets[targets.size()-1]], -1);
+    job = tb_source::data_job(last_dest, -1);
     job.fill_report = 1;
     job.words[0][REPORT_VALID_BIT] = 1'b1;
     sources[0].push(job);
@@ -414,40 +485,61 @@
     wait_cell_times(4);
     expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
 
-    // slot freed by a send
-    release_one(targets[0], route_shadow[pin_dest[targets[0]]][15:12]);
-    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    // slot freed by a send, offered one cycle before it is free
+    release_one(targets[0], route_shadow[pin_dest[targets[0]]][15:12], send_phase0);
+    sources[0].push(tb_source::data_job(last_dest, send_phase0 + SLOT_FREE_PHASE - 1));
+    no_slot++;
+    wait_cell_times(2);
+    sources[0].push(tb_source::data_job(last_dest, -1));
     wait_cell_times(4);
-    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    sources[0].push(tb_source::data_job(last_dest, -1));
+    no_slot++;
+    wait_cell_times(4);
+    expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
+
+    // slot freed by a send, offered in the first cycle it is free
+    release_one(targets[0], route_shadow[pin_dest[targets[0]]][15:12], send_phase0);
+    sources[0].push(tb_source::data_job(last_dest, send_phase0 + SLOT_FREE_PHASE));
+    wait_cell_times(2);
+    sources[0].push(tb_source::data_job(last_dest, -1));
     no_slot++;
     wait_cell_times(4);
     expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
 
     // slot freed by a framing error
-    release_one(targets[0], route_shadow[pin_dest[targets[0]]][15:12]);
-    job = tb_source::data_job(pin_dest[targets[targets.size()-1]], -1);
+    release_one(targets[0], route_shadow[pin_dest[targets[0]]][15:12], send_phase0);
+    wait_until(send_phase0 + SLOT_FREE_PHASE);
+    job = tb_source::data_job(last_dest, -1);
     job.length = 9;
     sources[0].push(job);
     wait_cell_times(3);
-    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    sources[0].push(tb_source::data_job(last_dest, -1));
     wait_cell_times(4);
-    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    sources[0].push(tb_source::data_job(last_dest, -1));
     no_slot++;
     wait_cell_times(4);
     expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
     expect_counter(RX_FRAMING_BASE, 0, 1, "RX_FRAMING");
 
     // slot freed by a drop
-    release_one(targets[1], route_shadow[pin_dest[targets[1]]][15:12]);
+    release_one(targets[1], route_shadow[pin_dest[targets[1]]][15:12], send_phase0);
+    wait_until(send_phase0 + SLOT_FREE_PHASE);
     sources[0].push(tb_source::data_job(none_dest, -1));
     wait_cell_times(3);
-    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    sources[0].push(tb_source::data_job(last_dest, -1));
     wait_cell_times(4);
-    sources[0].push(tb_source::data_job(pin_dest[targets[targets.size()-1]], -1));
+    sources[0].push(tb_source::data_job(last_dest, -1));
     no_slot++;
     wait_cell_times(4);
     expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
     expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED");
+
+    // Every other buffer filled to BUFFER_CELLS behind the held links, then one cell more
+    for (int link = 1; link < LINKS; link++)
+      for (int k = 0; k <= buffer_cells; k++)
+        sources[link].push(tb_source::data_job(pin_dest[targets[k % targets.size()]], -1));
+    wait_cell_times(buffer_cells + 6);
+    for (int link = 1; link < LINKS; link++) expect_counter(RX_NO_SLOT_BASE, link, 1, "RX_NO_SLOT");
 
     // release everything
     finish_run();
@@ -457,9 +549,9 @@
   // Queues at the credit limit
   // ==========================================================================
 
-  // A burst of sends fills the send history; a report in the cell time of the last send then
-  // leaves outstanding at its occupancy plus W. A following cell is held at the queue cap and
-  // granted one below it, whatever W is.
+  // A burst of 15 sends after a zero report takes outstanding to the queue cap. A report in the
+  // cell time of the last send then leaves the smaller of 15 and its occupancy plus W, so a
+  // following cell is held at an occupancy of 15 - W and sent at one below.
   task automatic window_trials(int link, int rx);
     int windows[3];
     int dqueue;
@@ -472,23 +564,23 @@
         int unsigned tags[$];
         longint report_cycle;
         rx_job_t job, probe;
-        occupancy = hold ? RESET_QUEUE_CAP - windows[w] : RESET_QUEUE_CAP - 2 - windows[w];
+        occupancy = hold ? RESET_QUEUE_CAP - windows[w] : RESET_QUEUE_CAP - 1 - windows[w];
         write_link_config(link, (model.link_config_value(link) & ~32'h0007_0000) | (32'(windows[w] - 1) << 16));
         neighbors[link].empty();
-        sources[link].push(report_job(future_phase(0, 2 * CELL_CYCLES), '0));
-        wait_cell_times(REPORT_PERIOD + 2);
+        sources[link].push(report_job(future_phase(0, (REPORT_PERIOD + 1) * CELL_CYCLES), '0));
+        wait_cell_times(2 * REPORT_PERIOD);
 
-        for (int k = 0; k < 10; k++) begin
+        for (int k = 0; k < RESET_QUEUE_CAP; k++) begin
           job = tb_source::data_job(pin_dest[link], -1);
           tags.push_back(job.words[3]);
           sources[rx].push(job);
         end
         wait_sent(tags[0], 8);
-        report_cycle = model.cells_by_tag[tags[0]].sent_cycle + 9 * CELL_CYCLES + 6;
+        report_cycle = model.cells_by_tag[tags[0]].sent_cycle + (RESET_QUEUE_CAP - 1) * CELL_CYCLES + 6;
         sources[link].push(report_job(report_cycle - 2, one_queue(dqueue, occupancy)));
         probe = tb_source::data_job(pin_dest[link], start_for_selection(report_cycle + 2 * CELL_CYCLES));
         sources[rx].push(probe);
-        wait_sent(tags[9], 12);
+        wait_sent(tags[RESET_QUEUE_CAP - 1], 20);
         neighbors[link].empty();
         neighbors[link].preload(dqueue, occupancy);
         wait_until(report_cycle + 5 * CELL_CYCLES);
@@ -505,14 +597,62 @@
   endtask
 
   task automatic test_credit_limit();
-    int to_two, to_seven, to_nine, to_all;
+    int to_two, to_seven, to_nine, to_all, to_nine_unnamed, to_all_unnamed, to_three;
+    longint report_cycle;
+    longint step;
+    bit [31:0] value;
+    bit [31:0] earlier;
+    int widths[8];
+    widths = '{1, 4, 3, 8, 2, 6, 5, 7};
     watchdog_limit = 60000;
     setup();
-    to_two   = add_route(12'h004, 5);
-    to_seven = add_route(12'h080, 3);
-    to_nine  = add_route(12'h200, 9);
-    to_all   = add_route(12'h284, 5);
+    to_two          = add_route(12'h004, 5);
+    to_seven        = add_route(12'h080, 3);
+    to_nine         = add_route(12'h200, 9);
+    to_all          = add_route(12'h284, 5);
+    to_nine_unnamed = add_route(12'h200, 13);
+    to_all_unnamed  = add_route(12'h284, 15);
+    to_three        = add_route(12'h008, 13);
     flush_routes(0);
+
+    // Credit window of every link at every width. Each link sends eight cells in a row, and a
+    // zero report in the cell time of the last leaves committed at W. Odd ingress ports feed
+    // the even links while the even ports carry their reports, then the other way round.
+    zero_reports('1, future_phase(6, CELL_CYCLES));
+    wait_cell_times(3);
+    foreach (widths[w]) begin
+      for (int link = 0; link < LINKS; link++)
+        write_link_config(link, (model.link_config_value(link) & ~32'h0007_0000) | (32'(widths[w] - 1) << 16));
+      for (int half = 0; half < 2; half++) begin
+        int unsigned first_tags[LINKS];
+        for (int link = half; link < LINKS; link += 2)
+          for (int k = 0; k < REPORT_PERIOD; k++) begin
+            rx_job_t job;
+            job = tb_source::data_job(pin_dest[link], -1);
+            if (k == 0) first_tags[link] = job.words[3];
+            sources[(link + 1) % LINKS].push(job);
+          end
+        for (int link = half; link < LINKS; link += 2) begin
+          wait_sent(first_tags[link], 4);
+          zero_reports(LINKS'(1) << link, model.cells_by_tag[first_tags[link]].sent_cycle +
+                                          (REPORT_PERIOD - 1) * CELL_CYCLES + 6);
+        end
+        wait_cell_times(REPORT_PERIOD + 2);
+        for (int link = half; link < LINKS; link += 2) begin
+          read_register(12'(LINK_STS_BASE + 4 * link), value);
+          if (value[14:8] != widths[w])
+            fail($sformatf("LINK_STS[%0d] committed %0d after eight sends and a report in the cell time of the last, W = %0d",
+                           link, value[14:8], widths[w]));
+        end
+      end
+      zero_reports('1, future_phase(6, CELL_CYCLES));
+      wait_cell_times(3);
+    end
+    for (int link = 0; link < LINKS; link++)
+      write_link_config(link, (model.link_config_value(link) & ~32'h0007_0000) | (32'(RESET_WINDOW) << 16));
+
+    no_reports[10] = 1;
+    no_reports[11] = 1;
 
     // The neighbors answer within two cell times, so short windows are safe on links 7 and 9.
     write_link_config(7, (model.link_config_value(7) & ~32'h0007_0F00) | (32'd1 << 16) | (32'd1 << 8));
@@ -528,8 +668,69 @@
     wait_cell_times(2 * REPORT_PERIOD);
     window_trials(4, 5);
 
+    // A report on a link with credit off changes no count. The six cells sent before it are
+    // older than the window, so a report taken would clear them.
+    sources[4].report_every = 0;
+    neighbors[4].empty();
+    neighbors[4].drain_every = 0;
+    for (int k = 0; k < 6; k++) sources[5].push(tb_source::data_job(pin_dest[4], -1));
+    wait_cell_times(2 * REPORT_PERIOD + 2);
+    read_register(12'(LINK_STS_BASE + 4 * 4), earlier);
+    write_link_config(4, model.link_config_value(4) & ~(32'h1 << 24));
+    sources[4].push(report_job(future_phase(0, CELL_CYCLES), '0));
+    wait_cell_times(3);
+    write_link_config(4, model.link_config_value(4) | (32'h1 << 24));
+    wait_cell_times(2);
+    read_register(12'(LINK_STS_BASE + 4 * 4), value);
+    if (value[14:8] != earlier[14:8] || earlier[14:8] < 7'd6)
+      fail($sformatf("LINK_STS[4] committed %0d after a report on the link with credit off, %0d before it",
+                     value[14:8], earlier[14:8]));
+    neighbors[4].empty();
+    neighbors[4].drain_every = 1;
+    sources[4].report_every = REPORT_PERIOD;
+
+    // A cell toward a DQUEUE that names no queue leaves committed at its send, whatever the
+    // phase of a report around it
+    sources[3].report_every = 0;
+    wait_cell_times(2);
+    for (int phase = 0; phase < CELL_CYCLES; phase++) begin
+      step = future_phase(REQUEST_PHASE, 3 * CELL_CYCLES);
+      sources[6].push(tb_source::data_job(to_three, start_for_selection(step - REQUEST_AFTER_SELECT)));
+      sources[3].push(report_job(step - REQUEST_PHASE + phase - 2, '0));
+      wait_until(step + 3 * CELL_CYCLES);
+      read_register(12'(LINK_STS_BASE + 4 * 3), value);
+      if (value[14:8] != 0)
+        fail($sformatf("LINK_STS[3] committed %0d after a cell toward DQUEUE 13 granted in %0d and a report in phase %0d",
+                       value[14:8], step, phase));
+    end
+    sources[3].report_every = REPORT_PERIOD;
+
+    // A granted cell leaves its queue at phase 9. Links 10 and 11, held by their no-credit
+    // flags, take 15 cells each, and one report frees both. A cell selected at phase 8 of the
+    // first grant then finds its queue full, and one selected at phase 10 does not.
+    for (int k = 0; k < LOCAL_QUEUE_CAP; k++) begin
+      sources[0].push(tb_source::data_job(pin_dest[10], -1));
+      sources[1].push(tb_source::data_job(pin_dest[11], -1));
+    end
+    wait_cell_times(LOCAL_QUEUE_CAP + 4);
+    report_cycle = future_phase(6, 2 * CELL_CYCLES);
+    sources[10].push(report_job(report_cycle - 2, '0));
+    sources[11].push(report_job(report_cycle - 2, '0));
+    step = report_cycle + REPORT_DELAY;
+    while (model.phase_of(step) != REQUEST_PHASE) step++;
+    sources[0].push(tb_source::data_job(pin_dest[10], start_for_selection(step + LEAVE_PHASE - REQUEST_PHASE - 1)));
+    sources[1].push(tb_source::data_job(pin_dest[11], start_for_selection(step + LEAVE_PHASE - REQUEST_PHASE + 1)));
+    wait_until(step + 2 * CELL_CYCLES);
+    expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED of a cell selected at phase 8 into a full queue");
+    expect_counter(RX_DROPPED_BASE, 1, 0, "RX_DROPPED of a cell selected at phase 10 after a grant");
+    no_reports[10] = 0;
+    no_reports[11] = 0;
+    sources[10].report_every = REPORT_PERIOD;
+    sources[11].report_every = REPORT_PERIOD;
+    wait_cell_times(2 * LOCAL_QUEUE_CAP);
+
     for (int link = 0; link < LINKS; link++) begin
-      sources[link].destinations = '{to_two, to_seven, to_nine, to_all};
+      sources[link].destinations = '{to_two, to_seven, to_nine, to_all, to_nine_unnamed, to_all_unnamed};
       sources[link].load_percent = 6;
       sources[link].full_load    = 1;
     end
@@ -537,12 +738,12 @@
 
     // overload toward links 2 and 9
     for (int link = 0; link < LINKS; link++) begin
-      sources[link].destinations = '{to_two, to_nine};
+      sources[link].destinations = '{to_two, to_nine, to_nine_unnamed};
       sources[link].load_percent = 40;
     end
     wait_cell_times(20);
     for (int link = 0; link < LINKS; link++) begin
-      sources[link].destinations = '{to_two, to_seven, to_nine, to_all};
+      sources[link].destinations = '{to_two, to_seven, to_nine, to_all, to_nine_unnamed, to_all_unnamed};
       sources[link].load_percent = 6;
     end
     wait_cell_times(150);
@@ -569,16 +770,144 @@
     last[link] = result.data;
   endtask
 
+  // Zero reports on a set of links, beat 2 in the given cycle
+  task automatic zero_reports(bit [LINKS-1:0] links, longint beat2);
+    for (int link = 0; link < LINKS; link++)
+      if (links[link]) begin
+        neighbors[link].empty();
+        sources[link].push(report_job(beat2 - 2, '0));
+      end
+  endtask
+
+  task automatic set_buffer_size(bit [LINKS-1:0] links, int cells);
+    for (int link = 0; link < LINKS; link++)
+      if (links[link]) write_link_config_live(link, (model.link_config_value(link) & ~32'h7F) | 32'(cells));
+  endtask
+
+  // The cells of one round-robin trial in the order sent. Each next one must come from the
+  // first member after the last one served, in ascending order with wrap, that still has cells.
+  task automatic check_rotation(int unsigned tags[$], int members[$], bit by_link, longint from_cycle,
+                                string what);
+    int unsigned order[$];
+    int left[$];
+    int last;
+    foreach (tags[k]) begin
+      if (!model.cells_by_tag.exists(tags[k]) || !model.cells_by_tag[tags[k]].sent) begin
+        fail($sformatf("%s: tag %h never sent", what, tags[k]));
+        return;
+      end
+      order.push_back(tags[k]);
+    end
+    order.sort() with (model.cells_by_tag[item].sent_cycle);
+    foreach (members[m]) left.push_back(0);
+    foreach (order[k])
+      foreach (members[m])
+        if ((by_link ? model.cells_by_tag[order[k]].egress : model.cells_by_tag[order[k]].ingress) == members[m])
+          left[m]++;
+    last = -1;
+    foreach (order[k]) begin
+      ref_cell item;
+      int served;
+      item = model.cells_by_tag[order[k]];
+      served = -1;
+      foreach (members[m]) if ((by_link ? item.egress : item.ingress) == members[m]) served = m;
+      if (last >= 0 && item.sent_cycle >= from_cycle) begin
+        int expected;
+        expected = last;
+        for (int step = 1; step <= members.size(); step++) begin
+          expected = (last + step) % members.size();
+          if (left[expected] > 0) break;
+        end
+        if (served != expected)
+          fail($sformatf("%s: cell time from %0d served %s %0d, expected %0d after %0d", what, item.sent_cycle,
+                         by_link ? "link" : "buffer", members[served], members[expected], members[last]));
+      end
+      left[served]--;
+      last = served;
+    end
+  endtask
+
   task automatic test_report_timing();
     int unsigned overcommits[LINKS];
+    int unsigned dropped[LINKS];
     watchdog_limit = 90000;
     setup();
     flush_routes(0);
-
     for (int link = 0; link < LINKS; link++) begin
-      write_link_config(link, (model.link_config_value(link) & ~32'h7F) | 32'd4);
       sources[link].report_every = 0;
       overcommits[link] = 0;
+      dropped[link] = 0;
+    end
+
+    // Full queues. Every link is held by its no-credit flag, so each buffer takes 15 cells
+    // for its next link by overcommit and drops the 16th.
+    for (int link = 0; link < LINKS; link++)
+      for (int k = 0; k <= LOCAL_QUEUE_CAP; k++) sources[link].push(tb_source::data_job(pin_dest[(link + 1) % LINKS], -1));
+    wait_cell_times(LOCAL_QUEUE_CAP + 4);
+    for (int link = 0; link < LINKS; link++) begin
+      expect_counter_step(RX_OVERCOM_BASE, link, overcommits, LOCAL_QUEUE_CAP, "overcommits into a held link");
+      expect_counter_step(RX_DROPPED_BASE, link, dropped, 1, "drop at a full queue");
+    end
+    zero_reports('1, future_phase(6, CELL_CYCLES));
+    wait_cell_times(LOCAL_QUEUE_CAP + REPORT_PERIOD + 4);
+    zero_reports('1, future_phase(6, CELL_CYCLES));
+    wait_cell_times(3);
+
+    // Grant round robin. Three neighboring buffers wait with four cells each for a link held
+    // at BUF_SIZE 0, and take turns once it is free.
+    for (int round = 0; round < 3; round++) begin
+      bit [LINKS-1:0] links;
+      int unsigned tags[4][$];
+      links = '0;
+      for (int j = 0; j < 4; j++) links[4 * round + j] = 1'b1;
+      set_buffer_size(links, 0);
+      for (int k = 0; k < 4; k++)
+        for (int buffer = 0; buffer < LINKS; buffer++) begin
+          rx_job_t job;
+          job = tb_source::data_job(pin_dest[4 * round + buffer / 3], -1);
+          tags[buffer / 3].push_back(job.words[3]);
+          sources[buffer].push(job);
+        end
+      wait_cell_times(6);
+      set_buffer_size(links, buffer_cells);
+      wait_cell_times(16);
+      for (int j = 0; j < 4; j++)
+        check_rotation(tags[j], '{3 * j, 3 * j + 1, 3 * j + 2}, 0, 0,
+                       $sformatf("grants of link %0d", 4 * round + j));
+      zero_reports(links, future_phase(6, (RESET_WINDOW + 2) * CELL_CYCLES));
+      wait_cell_times(RESET_WINDOW + 4);
+    end
+
+    // Accept round robin. With QUEUE_CAP 3, three sends hold each link. A buffer then queues two
+    // cells for each of three links, and reports on every link in one cycle free them together.
+    for (int link = 0; link < LINKS; link++)
+      write_link_config(link, (model.link_config_value(link) & ~32'h0F00) | 32'h0300);
+    for (int round = 0; round < 3; round++) begin
+      int unsigned tags[4][$];
+      for (int link = 0; link < LINKS; link++)
+        for (int k = 0; k < 3; k++) sources[link].push(tb_source::data_job(pin_dest[link], -1));
+      wait_cell_times(6);
+      for (int k = 0; k < 6; k++)
+        for (int j = 0; j < 4; j++) begin
+          rx_job_t job;
+          job = tb_source::data_job(pin_dest[3 * j + k % 3], -1);
+          tags[j].push_back(job.words[3]);
+          sources[4 * round + j].push(job);
+        end
+      wait_cell_times(8);
+      zero_reports('1, future_phase(6, CELL_CYCLES));
+      wait_cell_times(10);
+      for (int j = 0; j < 4; j++)
+        check_rotation(tags[j], '{3 * j, 3 * j + 1, 3 * j + 2}, 1, 0, $sformatf("accepts of buffer %0d", 4 * round + j));
+      zero_reports('1, future_phase(6, (RESET_WINDOW + 2) * CELL_CYCLES));
+      wait_cell_times(RESET_WINDOW + 4);
+    end
+
+    for (int link = 0; link < LINKS; link++) begin
+      bit [31:0] value;
+      write_link_config(link, (model.link_config_value(link) & ~32'h0F7F) | 32'h0F04);
+      read_register(12'(RX_OVERCOM_BASE + 4 * link), value);
+      overcommits[link] = value;
     end
 
     // every phase, links turning round
@@ -601,17 +930,22 @@
       late_rx = (phase + 4) % LINKS;
       match_rx = (phase + 5) % LINKS;
       request_rx = (phase + 6) % LINKS;
-      report_cycle = future_phase(phase, 5 * CELL_CYCLES);
+      report_cycle = future_phase(phase, 16 * CELL_CYCLES);
 
-      // full reports, then free ones
+      // Links filled by four sends each after a zero report, then a free report at t once the
+      // sends have left the window. A report can only lower a count, so the fill is sent.
       neighbors[select_link].empty();
-      neighbors[select_link].preload(0, 4);
-      sources[select_link].push(report_job(report_cycle - 2 - 3 * CELL_CYCLES, one_queue(0, 4)));
       neighbors[match_link].empty();
-      neighbors[match_link].preload(0, 4);
-      sources[match_link].push(report_job(report_cycle - 2 - 3 * CELL_CYCLES, one_queue(0, 4)));
       neighbors[request_link].empty();
+      sources[select_link].push(report_job(future_phase(0, CELL_CYCLES), '0));
+      sources[match_link].push(report_job(future_phase(0, CELL_CYCLES), '0));
       sources[request_link].push(report_job(report_cycle - 2 - 3 * CELL_CYCLES, '0));
+      for (int k = 0; k < 4; k++) begin
+        longint start;
+        start = future_phase(0, 3 * CELL_CYCLES) + (k / 2) * CELL_CYCLES + k % 2;
+        sources[(phase + 7 + k % 2) % LINKS].push(tb_source::data_job(pin_dest[select_link], start));
+        sources[(phase + 9 + k % 2) % LINKS].push(tb_source::data_job(pin_dest[match_link], start + 2));
+      end
 
       // held cell for the matcher
       held = tb_source::data_job(pin_dest[match_link], report_cycle - 2 * CELL_CYCLES);
@@ -663,6 +997,18 @@
       expect_counter_step(RX_OVERCOM_BASE, match_rx, overcommits, 1,
                           $sformatf("phase %0d: held cell from rx %0d", phase, match_rx));
       wait_cell_times(REPORT_PERIOD);
+    end
+
+    // Each buffer in turn has a cell selected in the last cycle before a report cell time,
+    // which its report must count.
+    for (int buffer = 0; buffer < LINKS; buffer++) begin
+      longint report_phase0;
+      int ahead;
+      ahead = 2;
+      while ((model.cell_time + ahead - model.report_base) % REPORT_PERIOD != 0) ahead++;
+      report_phase0 = model.phase0 + ahead * CELL_CYCLES;
+      sources[buffer].push(tb_source::data_job(pin_dest[8 + buffer % 4], start_for_selection(report_phase0 - 1)));
+      wait_until(report_phase0 + CELL_CYCLES);
     end
     finish_run();
   endtask
@@ -798,6 +1144,17 @@
     sources[9].push(tb_source::data_job(pin_dest[3], -1));
     framing[9]++;
     wait_cell_times(8);
+
+    // start beats in two cycles running, each taking a slot
+    for (int link = 0; link < LINKS; link++) begin
+      job = tb_source::data_job(pool_dest[$urandom_range(pool_dest.size() - 1)], -1);
+      job.length  = 1;
+      job.restart = 1;
+      sources[link].push(job);
+      sources[link].push(tb_source::data_job(pool_dest[$urandom_range(pool_dest.size() - 1)], -1));
+      framing[link]++;
+    end
+    wait_cell_times(4);
     for (int link = 0; link < LINKS; link++) expect_counter(RX_FRAMING_BASE, link, framing[link], "RX_FRAMING");
 
     // cells without a route
@@ -808,9 +1165,10 @@
     wait_cell_times(4);
 
     // overcommit, then drop
+    // The neighbor keeps what it gets, so two sends fill BUF_SIZE
     write_link_config(FULL_LINK, (model.link_config_value(FULL_LINK) & ~32'h7F) | 32'd2);
-    neighbors[FULL_LINK].preload(0, 2);
-    neighbors[FULL_LINK].block(0);
+    neighbors[FULL_LINK].drain_every = 0;
+    for (int k = 0; k < 2; k++) sources[5].push(tb_source::data_job(pin_dest[FULL_LINK], -1));
     wait_cell_times(2 * REPORT_PERIOD + 2);
     for (int k = 0; k < LOCAL_QUEUE_CAP + 5; k++) sources[3].push(tb_source::data_job(pin_dest[FULL_LINK], -1));
     overcom[3] += LOCAL_QUEUE_CAP;
@@ -821,8 +1179,8 @@
 
     // four offers, room for one
     write_link_config(CROWD_LINK, (model.link_config_value(CROWD_LINK) & ~32'h7F) | 32'd3);
-    neighbors[CROWD_LINK].preload(0, 2);
-    neighbors[CROWD_LINK].block(0);
+    neighbors[CROWD_LINK].drain_every = 0;
+    for (int k = 0; k < 2; k++) sources[5].push(tb_source::data_job(pin_dest[CROWD_LINK], -1));
     wait_cell_times(2 * REPORT_PERIOD + 2);
     foreach (crowd[k]) begin
       axi_read(12'(RX_OVERCOM_BASE + 4 * crowd[k]), result);
@@ -859,8 +1217,10 @@
   // ==========================================================================
 
   task automatic test_cell_sync();
-    int phases[6];
-    phases = '{3, 8, 14, 0, 11, 6};
+    int phases[8];
+    int offsets[5];
+    phases  = '{3, 8, 14, 0, 12, 11, 13, 6};
+    offsets = '{5, 4, 6, 9, 13};
     watchdog_limit = 60000;
     setup();
     workload_routes(16);
@@ -883,6 +1243,30 @@
       wait_until(pulse + SYNC_SETTLE + 6 * CELL_CYCLES);
     end
     expect_read(SYNC_ERRORS_ADDR, 32'($size(phases)), "SYNC_ERRORS after misplaced pulses");
+
+    // Short resets in mid-traffic under the chip's train, released so that its next pulse
+    // falls at a chosen distance from the release. The model judges whether the block left
+    // reset in step with it.
+    sync_train_phase0 = model.phase0;
+    sync_train = 1;
+    foreach (offsets[k]) begin
+      longint pulse;
+      longint release_cycle;
+      bit [31:0] value;
+      pulse = cycle + 4 * CELL_CYCLES;
+      while ((pulse - sync_train_phase0) % CELL_CYCLES != CELL_CYCLES - 1) pulse++;
+      release_cycle = pulse - offsets[k];
+      wait_until(release_cycle - RESET_SETTLE - k - 1);
+      clk_reset_request = 1;
+      wait_until(release_cycle - 1);
+      clk_reset_request = 0;
+      wait_aligned();
+      wait_cell_times(6);
+      read_register(SYNC_ERRORS_ADDR, value);
+      wait_cell_times(4);
+    end
+    sync_train = 0;
+    wait_cell_times(2 * REPORT_PERIOD);
     finish_run();
   endtask
 
@@ -933,6 +1317,26 @@
     expect_read(SYNC_ERRORS_ADDR, 32'h0, "SYNC_ERRORS after a refused write");
     for (int link = 0; link < LINKS; link++)
       expect_read(12'(LINK_CFG_BASE + 4 * link), model.link_config_value(link), "LINK_CFG after refused writes");
+
+    // LINK_CFG of every link, each field on its own
+    for (int field = 0; field < 4; field++)
+      for (int link = 0; link < LINKS; link++) begin
+        bit [31:0] setting;
+        setting = model.link_config_value(link);
+        case (field)
+          0:       setting[6:0]   = 7'($urandom_range(1, 126));
+          1:       setting[11:8]  = ~setting[11:8];
+          2:       setting[18:16] = ~setting[18:16];
+          default: setting[24]    = ~setting[24];
+        endcase
+        write_link_config(link, setting);
+        expect_read(12'(LINK_CFG_BASE + 4 * link), setting & LINK_CFG_MASK, "LINK_CFG field");
+      end
+    for (int link = 0; link < LINKS; link++) begin
+      write_link_config(link, {7'h0, RESET_CREDIT_EN, 5'h0, 3'(RESET_WINDOW), 4'h0, 4'(RESET_QUEUE_CAP), 1'b0, 7'(buffer_cells)});
+      neighbors[link].buf_size  = buffer_cells;
+      neighbors[link].queue_cap = RESET_QUEUE_CAP;
+    end
 
     // LINK_CFG fields and strobes
     write_link_config(QUIET_LINK, 32'hFFFF_FFFF);
@@ -987,6 +1391,39 @@
       join
       if (read_result.resp !== RESP_OKAY || (read_result.data !== previous && read_result.data !== updated))
         fail($sformatf("route read racing a write gave %h, expected %h or %h", read_result.data, previous, updated));
+    end
+
+    // Every address bit of both route copies: entries that differ from one base in one bit
+    // each lead to links of their own, and each is looked up from both halves.
+    begin
+      int base;
+      int walk[$];
+      base = -1;
+      for (int candidate = 0; candidate < ROUTE_ENTRIES && base < 0; candidate += 2) begin
+        bit free;
+        free = 1;
+        for (int bit_index = -1; bit_index < DEST_BITS; bit_index++) begin
+          int entry;
+          entry = (bit_index < 0) ? candidate : candidate ^ (1 << bit_index);
+          if (route_used[entry] || route_used[entry ^ 1]) free = 0;
+        end
+        if (free) base = candidate;
+      end
+      for (int bit_index = -1; bit_index < DEST_BITS; bit_index++) begin
+        int entry;
+        entry = (bit_index < 0) ? base : base ^ (1 << bit_index);
+        walk.push_back(entry);
+        route_used[entry] = 1;
+        route_used[entry ^ 1] = 1;
+        route_shadow[entry] = entry_value(12'(1) << (bit_index + 1), $urandom_range(LINKS - 1));
+        for (int k = free_words.size() - 1; k >= 0; k--) if (free_words[k] == entry / 2) free_words.delete(k);
+      end
+      foreach (walk[k]) program_route_word(walk[k] / 2, {route_shadow[walk[k] | 1], route_shadow[walk[k] & ~1]});
+      foreach (walk[k]) begin
+        sources[2].push(tb_source::data_job(walk[k], -1));
+        sources[8].push(tb_source::data_job(walk[k], -1));
+      end
+      wait_cell_times(walk.size() + 6);
     end
 
     // route writes under traffic
