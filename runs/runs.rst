@@ -23,5 +23,5 @@ and taps. A record of each run stands beside this table.
    4    first route, old outline        95c4b24  global rt.  +19.0 (CTS)  0          -1.7 FF   2,276  not run     14,523
    4    outline from placement          95c4b24  global rt.  +16.8 (CTS)  0          -19.0 FF  1,620  not run     14,850
    4    outline from placement          d73c44c  final       +22.1        0          +6.1 FF   0      1 + 3,115   14,692
-   5    whole sign-off, run 4 layout    d73c44c  sign-off    slack pass   slack pass hold pass \-     see 05      14,692
+   5    whole sign-off, run 4 layout    d73c44c  sign-off    met          met        met       \-     see 05      14,692
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
