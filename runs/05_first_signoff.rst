@@ -12,7 +12,7 @@ Run 5: first whole sign-off run
 The sign-off command was run whole (both modes, SS, TT and FF) on the routed base design of run 4 (commit
 d73c44c), with 8 cores. The testbench files changed while the run was going on, so the results of the
 checks that simulate (bench, gatesim, coverage, mutants) are of a testbench between two versions and are
-not taken as this run's figures; the committed testbench gives seven of ten runs passing (tb/pending).
+not taken as this run's figures; the committed testbench gives seven of ten runs passing (signoff/pending).
 
 2 Result
 ========

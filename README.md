@@ -20,7 +20,7 @@ The block is **not signed off**. The RTL, testbench, constraints and the whole f
 place, and the first whole sign-off run of the routed base design (run 5, commit d73c44c) is recorded in
 [runs/](runs/runs.rst). Setup and hold slack pass there in both modes at every corner, as do equivalence, the
 RTL comparison, LVS, the grid, power and static IR drop. Open are: three testbench runs that fail on
-differences between the design and the interface (listed in `tb/pending`), and with them gate-level
+differences between the design and the interface (listed in `signoff/pending`), and with them gate-level
 simulation, coverage and mutants; the supply grid's spacing markers on M8 and V8; two slew pins, repaired in
 the flow since; and the reduced outline past placement. RTL freeze has not been declared. Figures below come
 from the commits and runs named in each row.
