@@ -343,6 +343,7 @@ package sandbar_ref_pkg;
     longint      commit_changed[LINKS];
     bit [LINKS-1:0] grant_possible[LINKS];
     longint      leave_from;
+    int          current_sends[LINKS][NAMED_QUEUES];
 
     // egress
     int          tx_beat[LINKS];
@@ -763,14 +764,16 @@ package sandbar_ref_pkg;
     // Link selection
     // ------------------------------------------------------------------------
 
-    function bit unnamed_grant_possible(int link);
-      if (this_step == null || now < leave_from) return 0;
+    // links that may have granted a cell whose DQUEUE names no queue
+    function bit [LINKS-1:0] unnamed_grants();
+      bit [LINKS-1:0] links;
+      links = '0;
+      if (this_step == null || now < leave_from) return links;
       for (int k = 0; k < this_step.head_cell.size(); k++)
-        if (this_step.head_link[k] == link && grant_possible[this_step.head_buffer[k]][link] &&
-            this_step.head_credit[k] != IS_NO &&
+        if (grant_possible[this_step.head_buffer[k]][this_step.head_link[k]] && this_step.head_credit[k] != IS_NO &&
             (this_step.head_cell[k].dqueue < 0 || this_step.head_cell[k].dqueue >= NAMED_QUEUES))
-          return 1;
-      return 0;
+          links[this_step.head_link[k]] = 1;
+      return links;
     endfunction
 
     function outcome_t pick(int start, bit [LINKS-1:0] reach, bit [LINKS-1:0] queue_ok,
@@ -836,6 +839,7 @@ package sandbar_ref_pkg;
       bit news[$];
       int ingress = item.ingress;
       int pointers[$];
+      bit [LINKS-1:0] unnamed;
 
       item.select_cycle = now;
       item.selected     = 1;
@@ -843,12 +847,13 @@ package sandbar_ref_pkg;
       selections++;
       route_options(item, entries, news);
       queue_bounds(queue_low, queue_high);
+      unnamed = unnamed_grants();
       for (int link = 0; link < LINKS; link++) begin
         int low, high;
         committed_bounds(link, queue_low, queue_high, low, high);
         // A granted cell whose DQUEUE names no queue leaves committed when it is counted as sent,
         // which may come before the send that shows the model which cell it was.
-        if (unnamed_grant_possible(link) && low > 0) low--;
+        if (unnamed[link] && low > 0) low--;
         committed_low[link]  = low;
         committed_high[link] = high;
       end
@@ -1073,11 +1078,11 @@ package sandbar_ref_pkg;
       if (no_credit[link] && !flag_unknown[link]) return IS_NO;
       if (dqueue < 0) return IS_MAYBE;
       current_all = 0;
-      for (int queue = 0; queue < NAMED_QUEUES; queue++) current_all += sends_since(link, queue, cell_time);
+      for (int queue = 0; queue < NAMED_QUEUES; queue++) current_all += current_sends[link][queue];
       // a DQUEUE that names no queue is held by BUF_SIZE alone
       result = IS_YES;
       if (dqueue < NAMED_QUEUES) begin
-        current_low = sends_since(link, dqueue, cell_time);
+        current_low = current_sends[link][dqueue];
         result = below_limit(out_low[link][dqueue] - current_low, out_high[link][dqueue], queue_cap[link],
                              queue_cap_prior[link], config_moving[link]);
       end
@@ -1091,6 +1096,8 @@ package sandbar_ref_pkg;
     function void matcher_step();
       step_record record;
       record = new();
+      for (int link = 0; link < LINKS; link++)
+        for (int queue = 0; queue < NAMED_QUEUES; queue++) current_sends[link][queue] = sends_since(link, queue, cell_time);
       record.valid     = (now >= steps_trusted_from);
       record.cycle     = now;
       record.cell_time = cell_time;

@@ -162,6 +162,7 @@ class tb_source;
   int          beat;
   bit          full_load;
   int          load_percent;
+  int          cut_percent;
   int          slot_phase;
   int          report_every;
   int          slots_since_report;
@@ -178,6 +179,7 @@ class tb_source;
     beat               = 0;
     full_load          = 0;
     load_percent       = 100;
+    cut_percent        = 0;
     slot_phase         = link_index;
     report_every       = REPORT_PERIOD;
     slots_since_report = 0;
@@ -330,7 +332,17 @@ class tb_source;
       end
       job = data_job(destination, now);
       mark_report(job);
-      begin_job(job, now);
+      // A one-beat cell ahead of some cells gives start beats in two cycles running.
+      if ($urandom_range(99) < cut_percent) begin
+        rx_job_t cut;
+        cut = data_job(destination, now);
+        cut.length  = 1;
+        cut.restart = 1;
+        jobs.push_front(job);
+        begin_job(cut, now);
+      end else begin
+        begin_job(job, now);
+      end
       emit(data, start, valid);
       return;
     end

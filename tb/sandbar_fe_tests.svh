@@ -534,12 +534,25 @@
     expect_counter(RX_NO_SLOT_BASE, 0, no_slot, "RX_NO_SLOT");
     expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED");
 
-    // Every other buffer filled to BUFFER_CELLS behind the held links, then one cell more
+    // Every other buffer filled to BUFFER_CELLS behind the held links, then one cell more. Most
+    // cells follow a one-beat cell, whose slot is freed again, so that a take in the cycle after
+    // another meets every fill level.
     for (int link = 1; link < LINKS; link++)
-      for (int k = 0; k <= buffer_cells; k++)
+      for (int k = 0; k <= buffer_cells; k++) begin
+        if (k < buffer_cells - 2) begin
+          rx_job_t cut;
+          cut = tb_source::data_job(pin_dest[targets[k % targets.size()]], -1);
+          cut.length  = 1;
+          cut.restart = 1;
+          sources[link].push(cut);
+        end
         sources[link].push(tb_source::data_job(pin_dest[targets[k % targets.size()]], -1));
-    wait_cell_times(buffer_cells + 6);
-    for (int link = 1; link < LINKS; link++) expect_counter(RX_NO_SLOT_BASE, link, 1, "RX_NO_SLOT");
+      end
+    wait_cell_times(2 * buffer_cells + 6);
+    for (int link = 1; link < LINKS; link++) begin
+      expect_counter(RX_NO_SLOT_BASE, link, 1, "RX_NO_SLOT");
+      expect_counter(RX_FRAMING_BASE, link, buffer_cells - 2, "RX_FRAMING");
+    end
 
     // release everything
     finish_run();
@@ -705,9 +718,14 @@
     end
     sources[3].report_every = REPORT_PERIOD;
 
-    // A granted cell leaves its queue at phase 9. Links 10 and 11, held by their no-credit
-    // flags, take 15 cells each, and one report frees both. A cell selected at phase 8 of the
-    // first grant then finds its queue full, and one selected at phase 10 does not.
+    // A granted cell leaves its queue at phase 9. Links 10 and 11, held by one send each at
+    // QUEUE_CAP 1, take 15 cells each, and one report frees both. A cell selected at phase 8
+    // of the first grant then finds its queue full, and one selected at phase 10 does not.
+    write_link_config(10, (model.link_config_value(10) & ~32'h0F00) | 32'h0100);
+    write_link_config(11, (model.link_config_value(11) & ~32'h0F00) | 32'h0100);
+    sources[0].push(tb_source::data_job(pin_dest[10], -1));
+    sources[1].push(tb_source::data_job(pin_dest[11], -1));
+    wait_cell_times(4);
     for (int k = 0; k < LOCAL_QUEUE_CAP; k++) begin
       sources[0].push(tb_source::data_job(pin_dest[10], -1));
       sources[1].push(tb_source::data_job(pin_dest[11], -1));
@@ -723,6 +741,8 @@
     wait_until(step + 2 * CELL_CYCLES);
     expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED of a cell selected at phase 8 into a full queue");
     expect_counter(RX_DROPPED_BASE, 1, 0, "RX_DROPPED of a cell selected at phase 10 after a grant");
+    write_link_config_live(10, (model.link_config_value(10) & ~32'h0F00) | 32'h0F00);
+    write_link_config_live(11, (model.link_config_value(11) & ~32'h0F00) | 32'h0F00);
     no_reports[10] = 0;
     no_reports[11] = 0;
     sources[10].report_every = REPORT_PERIOD;
@@ -839,19 +859,35 @@
       dropped[link] = 0;
     end
 
-    // Full queues. Every link is held by its no-credit flag, so each buffer takes 15 cells
-    // for its next link by overcommit and drops the 16th.
-    for (int link = 0; link < LINKS; link++)
-      for (int k = 0; k <= LOCAL_QUEUE_CAP; k++) sources[link].push(tb_source::data_job(pin_dest[(link + 1) % LINKS], -1));
-    wait_cell_times(LOCAL_QUEUE_CAP + 4);
-    for (int link = 0; link < LINKS; link++) begin
-      expect_counter_step(RX_OVERCOM_BASE, link, overcommits, LOCAL_QUEUE_CAP, "overcommits into a held link");
-      expect_counter_step(RX_DROPPED_BASE, link, dropped, 1, "drop at a full queue");
+    // Full queues, three per buffer in each of four rounds, so that every buffer meets every
+    // link. The first round is held by the no-credit flags and later ones by BUF_SIZE 0. Each
+    // queue takes 15 cells by overcommit and drops the 16th. Two start beats in a row follow
+    // the first two cells of the first round, while those still hold the lowest slots.
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) set_buffer_size('1, 0);
+      for (int link = 0; link < LINKS; link++)
+        for (int k = 0; k < 3 * (LOCAL_QUEUE_CAP + 1); k++) begin
+          sources[link].push(tb_source::data_job(pin_dest[(link + 3 * round + 1 + k % 3) % LINKS], -1));
+          if (round == 0 && k == 1) begin
+            rx_job_t cut;
+            cut = tb_source::data_job(pin_dest[(link + 1) % LINKS], -1);
+            cut.length  = 1;
+            cut.restart = 1;
+            sources[link].push(cut);
+          end
+        end
+      wait_cell_times(3 * (LOCAL_QUEUE_CAP + 1) + 4);
+      for (int link = 0; link < LINKS; link++) begin
+        expect_counter_step(RX_OVERCOM_BASE, link, overcommits, 3 * LOCAL_QUEUE_CAP, "overcommits into held links");
+        expect_counter_step(RX_DROPPED_BASE, link, dropped, 3, "drops at full queues");
+      end
+      for (int link = 0; link < LINKS; link++) sources[link].report_every = 1;
+      if (round > 0) set_buffer_size('1, buffer_cells);
+      wait_cell_times(3 * LOCAL_QUEUE_CAP + 6);
+      for (int link = 0; link < LINKS; link++) sources[link].report_every = 0;
+      zero_reports('1, future_phase(6, (RESET_WINDOW + 2) * CELL_CYCLES));
+      wait_cell_times(RESET_WINDOW + 4);
     end
-    zero_reports('1, future_phase(6, CELL_CYCLES));
-    wait_cell_times(LOCAL_QUEUE_CAP + REPORT_PERIOD + 4);
-    zero_reports('1, future_phase(6, CELL_CYCLES));
-    wait_cell_times(3);
 
     // Grant round robin. Three neighboring buffers wait with four cells each for a link held
     // at BUF_SIZE 0, and take turns once it is free.
@@ -910,8 +946,10 @@
       overcommits[link] = value;
     end
 
-    // every phase, links turning round
-    for (int phase = 0; phase < CELL_CYCLES; phase++) begin
+    // Every phase, links turning round. The second pass over the links leaves out the cell at
+    // t+5, so that the report lands with no charge beside it.
+    for (int round = 0; round < 2 * LINKS; round++) begin
+      int phase;
       int select_link;
       int match_link;
       int request_link;
@@ -923,13 +961,14 @@
       longint request_select;
       longint step;
       rx_job_t early, late, held, lone;
-      select_link = phase % LINKS;
-      match_link = (phase + 1) % LINKS;
-      request_link = (phase + 2) % LINKS;
-      early_rx = (phase + 3) % LINKS;
-      late_rx = (phase + 4) % LINKS;
-      match_rx = (phase + 5) % LINKS;
-      request_rx = (phase + 6) % LINKS;
+      phase = round % CELL_CYCLES;
+      select_link = round % LINKS;
+      match_link = (round + 1) % LINKS;
+      request_link = (round + 2) % LINKS;
+      early_rx = (round + 3) % LINKS;
+      late_rx = (round + 4) % LINKS;
+      match_rx = (round + 5) % LINKS;
+      request_rx = (round + 6) % LINKS;
       report_cycle = future_phase(phase, 16 * CELL_CYCLES);
 
       // Links filled by four sends each after a zero report, then a free report at t once the
@@ -943,8 +982,8 @@
       for (int k = 0; k < 4; k++) begin
         longint start;
         start = future_phase(0, 3 * CELL_CYCLES) + (k / 2) * CELL_CYCLES + k % 2;
-        sources[(phase + 7 + k % 2) % LINKS].push(tb_source::data_job(pin_dest[select_link], start));
-        sources[(phase + 9 + k % 2) % LINKS].push(tb_source::data_job(pin_dest[match_link], start + 2));
+        sources[(round + 7 + k % 2) % LINKS].push(tb_source::data_job(pin_dest[select_link], start));
+        sources[(round + 9 + k % 2) % LINKS].push(tb_source::data_job(pin_dest[match_link], start + 2));
       end
 
       // held cell for the matcher
@@ -957,7 +996,7 @@
       // cells selected at t+5 and t+6
       early = tb_source::data_job(pin_dest[select_link], start_for_selection(report_cycle + REPORT_DELAY - 1));
       late  = tb_source::data_job(pin_dest[select_link], start_for_selection(report_cycle + REPORT_DELAY));
-      sources[early_rx].push(early);
+      if (round < LINKS) sources[early_rx].push(early);
       sources[late_rx].push(late);
 
       // lone cell for the request step
@@ -988,10 +1027,12 @@
                        phase, request_rx, request_select, model.cells_by_tag[lone.words[3]].sent_cycle,
                        step + CELL_CYCLES - REQUEST_PHASE));
 
-      wait_sent(early.words[3], 12);
+      if (round < LINKS) begin
+        wait_sent(early.words[3], 12);
+        expect_counter_step(RX_OVERCOM_BASE, early_rx, overcommits, 1,
+                            $sformatf("phase %0d: cell from rx %0d selected at t+5 after a report on rx %0d", phase, early_rx, select_link));
+      end
       wait_sent(late.words[3], 12);
-      expect_counter_step(RX_OVERCOM_BASE, early_rx, overcommits, 1,
-                          $sformatf("phase %0d: cell from rx %0d selected at t+5 after a report on rx %0d", phase, early_rx, select_link));
       expect_counter_step(RX_OVERCOM_BASE, late_rx, overcommits, 0,
                           $sformatf("phase %0d: cell from rx %0d selected at t+6 after a report on rx %0d", phase, late_rx, select_link));
       expect_counter_step(RX_OVERCOM_BASE, match_rx, overcommits, 1,
@@ -1202,10 +1243,11 @@
 
     arbitration_trials('{0, 1, 2, 3, 4, 5, 6, 7, 9, 10});
 
-    // background traffic
+    // background traffic, some of it behind one-beat cells
     for (int link = 0; link < LINKS; link++) begin
       sources[link].destinations = pool_dest;
       sources[link].load_percent = 50;
+      sources[link].cut_percent  = 15;
       sources[link].full_load    = 1;
     end
     wait_cell_times(60);
