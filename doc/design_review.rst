@@ -101,7 +101,7 @@ testbench case.
      - Cells sent just before a clk-domain reset are still on the link when the neighbor takes its snapshot.
        The first report after the reset misses them, and the link overruns the downstream queue.
      - high
-     - Reports of the first W cell times after the reset are dropped; the first report after that window
+     - Reports of the first 8 cell times after the reset are dropped; the first report after that window
        clears the no-credit flag.
      - ``reset_core`` run; model run ``link_first_report``
    * - M2

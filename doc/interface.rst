@@ -36,10 +36,10 @@ The block has two clocks and one reset for each. Both clocks come from one sourc
    ===========  ============================================================================
 
 Each reset is registered at entry and distributed through a pipelined register tree, so a domain enters and
-leaves reset a few cycles after its pin. A reset pin must be held low for at least 4 cycles of its clock.
-Let *r* be the first cycle of a domain's clock in which its reset pin is high again. Every register of the
-domain has left reset by cycle *r* + 4. Likewise every register is in reset by the fourth cycle in which the
-pin is low. A testbench must not rely on the exact cycle within either window.
+leaves reset a few cycles after its pin. A reset pin low for a single cycle of its clock resets the whole
+domain. Let *p* be the first cycle of a domain's clock in which its reset pin is low, and *r* the first cycle
+after *p* in which the pin is high again. Every register of the domain is in reset by cycle *p* + 3 and has
+left reset by cycle *r* + 4. A testbench must not rely on the exact cycle within either window.
 
 2.1 Reset of the clk domain alone
 ---------------------------------
@@ -54,9 +54,10 @@ The reset empties every queue, free list and credit count, clears every counter,
 to their reset values, and sets the no-credit flag of every egress link (section 6.4). The route tables are
 SRAM contents and keep their values.
 
-An AXI transfer accepted before the clk domain entered reset still completes. If the reset reached the
-clk domain before the access was done there, the response is SLVERR, and a route-table write may have
-changed one copy, both or neither, so software writes it again. Otherwise the response is the access's own.
+An AXI transfer accepted before the clk domain entered reset still completes, also when the reset lasted a
+single cycle of clk between two edges of axi_clk. If the reset reached the clk domain before the access was
+done there, the response is SLVERR, and a route-table write may have changed one copy, both or neither, so
+software writes it again. Otherwise the response is the access's own.
 
 2.2 Reset of the axi_clk domain alone
 -------------------------------------
@@ -246,8 +247,11 @@ condition. Two iterations of grant and accept, with round-robin pointers, pair e
 tx link and each tx link with at most one buffer. A cell selected in cycle *s* can be requested by a request
 step in cycle *s* + 2 or later. Cells of one queue leave in the order in which they were selected.
 
-A granted cell leaves its queue at phase 9 of its grant's cell time, is read, sent in the next cell time and
-counted as sent, and its slot is then freed. A freed slot can be taken by a cell whose beat 0 reaches the rx
+A granted cell leaves its queue in phase 9 of its grant's cell time: a selection in phase 11 of that cell
+time or later finds its place free, and one in phase 10 or earlier does not. The cell is then read, sent in
+the next cell time and counted as sent, and its slot is freed. A cell may join a queue in any cycle, also in
+the cycles in which the queue's last cell is granted and leaves. It then becomes the head, and the queue's
+order is kept. A freed slot can be taken by a cell whose beat 0 reaches the rx
 pins from phase 8 of the cell time in which the freed cell is sent. A cell is never sent twice and a slot is
 never freed twice. A data cell discarded for lack of a slot is still checked for framing.
 
@@ -258,10 +262,13 @@ Changing CREDIT_EN of a link while cells are queued for it is not defined.
 
 A reset of the clk domain sets the no-credit flag of every tx link, because the neighbor's buffer may still be
 full. While the flag is set the link counts as full in the link selector and makes no request in the matcher.
-Reports that arrive in the first W cell times after the reset ends are discarded, because cells sent just
-before the reset may still be on the link, missing from the neighbor's snapshot and from the cleared send
-history. The first report after that window clears the flag of tx link *e* and sets outstanding[*e*][*q*] to
-the reported occupancy. A link therefore sends no data cell in the W cell times after a reset.
+Reports whose beat 2 reaches the rx pins in cell times 0 to 7 after the reset (counted as in section 4.4)
+are discarded, because cells sent just before the reset may still be on the link, missing from the
+neighbor's snapshot and from the cleared send history. Eight cell times is the longest round trip that the
+credit window covers, and the window itself is fixed because W returns to its reset value with the reset.
+The first report whose beat 2 reaches the rx pins in cell time 8 or later clears the flag of tx link *e* and
+sets outstanding[*e*][*q*] to the reported occupancy. A link therefore sends no data cell before cell time 10
+after a reset.
 
 A report received while the clk domain is in reset, or on a link whose CREDIT_EN is clear, changes no count.
 

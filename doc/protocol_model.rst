@@ -226,12 +226,14 @@ ports and registers.
    cell time at which the egress port samples the queue lengths for a report,
    since O follows from it.
 
-4. **Reports after a clk-domain reset.** Reports used in the W cell times that
-   follow the end of a clk-domain reset are discarded. The first report after
-   that clears the no-credit flag and sets the counts to its occupancies.
-   Taking the first report at once overruns the downstream queue when cells
-   sent before the reset are still on the link (``link_first_report``). A link
-   therefore sends no data cell in the W cell times after reset ends.
+4. **Reports after a clk-domain reset.** Reports that arrive in the cell
+   times after a clk-domain reset that the longest round trip spans are
+   discarded (WINDOW in the model, 8 cell times in the design, because W
+   itself returns to its reset value). The first report after that clears the
+   no-credit flag and sets the counts to its occupancies. Taking the first
+   report at once overruns the downstream queue when cells sent before the
+   reset are still on the link (``link_first_report``). A link therefore sends
+   no data cell in that window.
 
 5. **No-credit flag on a link with credit off.** The no-credit flag holds a
    link only while its credit-enable bit is set. Clearing the bit does not
