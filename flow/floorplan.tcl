@@ -127,6 +127,8 @@ puts "macro row: [format %.2f $fixed_width] um of macros and channels, gap [form
 # and reaches the rest only over them, which overflowed global routing.
 set row_depth [expr {double([[$macro(buffer,0) getMaster] getHeight]) / $dbu}]
 
+set stack_gap 0.480
+
 set x $core_llx
 set channels {}
 foreach item $macro_row {
@@ -146,7 +148,17 @@ foreach item $macro_row {
     }
     default {
       set top $core_ury
+      set first 1
       foreach i $index {
+        # Stacked tables keep ten M4 tracks apart. The lowest output pin of
+        # the upper table lies 48 nm above its edge, too close to the M4
+        # obstruction of a table that abuts it.
+        if {!$first} {
+          set width [expr {double([[$macro($kind,$i) getMaster] getWidth]) / $dbu}]
+          lappend channels [list $x [expr {$top - $stack_gap}] [expr {$x + $width}] $top]
+          set top [expr {$top - $stack_gap}]
+        }
+        set first 0
         set inst   $macro($kind,$i)
         set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
         set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]

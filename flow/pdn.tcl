@@ -29,7 +29,7 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.960 -spacing 1.200 -pitch 4.320 -offset 2.700
-add_pdn_stripe -grid core -layer M8 -width 0.080 -spacing 5.320 -pitch 10.800 -offset 2.255
+add_pdn_stripe -grid core -layer M8 -width 0.080 -spacing 5.320 -pitch 10.800 -offset 2.295
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 3 -cut_pitch 0.114
