@@ -24,4 +24,6 @@ and taps. A record of each run stands beside this table.
    4    outline from placement          95c4b24  global rt.  +16.8 (CTS)  0          -19.0 FF  1,620  not run     14,850
    4    outline from placement          d73c44c  final       +22.1        0          +6.1 FF   0      1 + 3,115   14,692
    5    whole sign-off, run 4 layout    d73c44c  sign-off    met          met        met       \-     see 05      14,692
+   7    grid and route-table fixes      7e2eb6a  final       +17.4        0          +5.1 FF   0      0           14,760
+   7    same, reduced outline           7e2eb6a  final       +30.4        0          +7.9 FF   0      not run     14,860
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
