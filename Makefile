@@ -201,15 +201,23 @@ $(VIEWS) &: $(STAMPS)/views
 	$(call run_view,fast,func)
 	$(call run_view,slow,shift)
 
-# Sign-off of the routed block: the command, then the project's own scripts.
-# SIGNOFF_OWN lists the make targets of those scripts, which run first.
-# Sign-off reads the layout from build/$outline, so the build folder is
-# passed as that variable.
-SIGNOFF_OWN ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad check-pins
+# Sign-off of both routed outlines: for each, the project's own scripts and
+# then the command, and last the pin comparison of the two. Every outline is
+# judged even when the first fails. Sign-off reads the layout from
+# build/$outline, so the build folder is passed as that variable.
+SIGNOFF_OWN ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad
 SIGNOFF_OUT ?= build/signoff/$(OUTLINE)
 
-.PHONY: signoff signoff-run
-signoff: $(SIGNOFF_OWN) signoff-run
+.PHONY: signoff signoff-outline signoff-run
+signoff:
+	status=0; \
+	for outline in base reduced; do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/$$outline signoff-outline || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
+	exit $$status
+
+signoff-outline: $(SIGNOFF_OWN) signoff-run
 
 signoff-run: $(BUILD_DIR)/7_final.gds $(VIEWS)
 	signoff run signoff/sandbar_fe.toml -D outline=$(patsubst build/%,%,$(BUILD_DIR)) --out $(SIGNOFF_OUT)
