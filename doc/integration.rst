@@ -85,13 +85,15 @@ registers.
 ========
 
 Each domain has a reset of its own, asserted and released synchronously to that domain's clock, and either may be
-asserted alone. All registers of a domain have left reset by the fourth cycle after its pin is released. The
+asserted alone. A pulse of a single cycle resets the whole domain, and all registers of a domain have left
+reset by the fourth cycle after its pin is released. The
 behaviour of each case is specified in `Sandbar-FE interface`_, Section 2.1 for the clk domain and Section 2.2
 for the axi_clk domain. The points below matter to the chip.
 
 - The route tables are SRAM contents. Reset does not initialise them, and software writes them before any
   traffic.
-- After a reset of the clk domain each tx link waits for its first report from the neighbor before it sends.
+- After a reset of the clk domain each tx link discards the reports of the first 8 cell times and waits for
+  the next report from the neighbor before it sends, so it sends no data cell for about 10 cell times.
   A link whose far end sends no reports, such as a traffic manager, needs its CREDIT_EN bit cleared again
   after each such reset, because the bit resets to enabled.
 - During a reset of the clk domain the AXI slave accepts no address, and an access already accepted completes

@@ -341,8 +341,8 @@ downstream model holds 13 cells in queue q of egress e and does not drain it.
 Egress e sends two more cells toward q, and rst_n is asserted for one cell time
 while both are still on the testbench link. The downstream model's next report,
 taken before they arrive and showing 13, reaches the rx pins in the first cell
-time after reset ends. No data cell may leave on tx of e in the W cell times
-after reset ends, and no cell toward q may leave until the downstream model
+time after reset ends. No data cell may leave on tx of e in the post-reset
+window (8 cell times in the design), and no cell toward q may leave until the downstream model
 drains, so q never holds more than 15 cells. Traffic into other downstream
 queues resumes after the first report that decision 4 accepts.
 
