@@ -121,10 +121,11 @@ generate
             cap     <= queue_cap[4*e +: 4];
         end
 
-        wire       send    = send_strobe & send_hit[e] & enabled;
-        wire [3:0] send_to = send_queue[4*e +: 4];
-        wire       tracked = send & (send_to < 4'd12);
-        wire [3:0] last    = {1'b0, window[3*e +: 3]} + 4'd1;
+        wire       send      = send_strobe & send_hit[e] & enabled;
+        wire [3:0] send_to   = send_queue[4*e +: 4];
+        wire       tracked   = send & (send_to < 4'd12);
+        wire       taken_out = send & ~tracked;
+        wire [3:0] last      = {1'b0, window[3*e +: 3]} + 4'd1;
 
         // --------------------------------------------------------------------
         // Reports used
@@ -273,7 +274,10 @@ generate
 
         // The sum is taken from the counts one cycle after stage A, with
         // queued from the same cycle. The charges of that cycle and the next
-        // are added at landing, and that of the landing cycle last.
+        // are added at landing, and that of the landing cycle last. A send
+        // toward a queue above 11 in the cycle of the sum or the next has
+        // left queued but enters no outstanding count, so it is taken out
+        // before landing.
         reg        sum_valid;
         reg        partial_valid;
         reg        land_valid;
@@ -283,6 +287,7 @@ generate
         reg [8:0]  partial_queued;
         reg [8:0]  land_committed;
         reg [1:0]  charge_seen;
+        reg        taken_seen;
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -301,8 +306,9 @@ generate
             partial1       <= {2'd0, outstanding[19:15]} + {2'd0, outstanding[24:20]} + {2'd0, outstanding[29:25]};
             partial2       <= {2'd0, outstanding[34:30]} + {2'd0, outstanding[39:35]} + {2'd0, outstanding[44:40]};
             partial_queued <= {4'd0, outstanding[49:45]} + {4'd0, outstanding[54:50]} + {4'd0, outstanding[59:55]} + {1'd0, queued};
-            land_committed <= {2'd0, partial0} + {2'd0, partial1} + {2'd0, partial2} + partial_queued;
+            land_committed <= {2'd0, partial0} + {2'd0, partial1} + {2'd0, partial2} + partial_queued - {8'd0, taken_out | taken_seen};
             charge_seen    <= {charge_seen[0], charge[e]};
+            taken_seen     <= taken_out;
         end
 
         // --------------------------------------------------------------------
@@ -312,7 +318,6 @@ generate
         // A cell toward a downstream queue above 11 is counted in no
         // outstanding count, so its send takes it out of committed.
         wire [8:0] landed           = land_committed + {8'd0, charge_seen[1]} + {8'd0, charge_seen[0]};
-        wire       taken_out        = send & ~tracked;
         wire [8:0] base_committed   = (land_valid ? landed : committed) - {8'd0, taken_out};
         wire       credit_wait_next = credit_wait & ~land_valid;
 
