@@ -4,7 +4,8 @@
 
 module credit_tracker #(
     parameter SEND_PHASE     = 14,
-    parameter SNAPSHOT_PHASE = 4
+    parameter SNAPSHOT_PHASE = 4,
+    parameter REPORT_PHASE   = 5
 ) (
     input              clk,
     input              rst_n,
@@ -58,6 +59,7 @@ endfunction
 wire send_strobe_next  = phase_valid & (phase == SEND_PHASE[3:0] - 4'd1);
 wire shift_strobe_next = phase_valid & (phase == 4'd14);
 wire snap_strobe_next  = phase_valid & (phase == SNAPSHOT_PHASE[3:0] - 4'd1);
+wire quiet_strobe_next = phase_valid & (phase == REPORT_PHASE[3:0] - 4'd2);
 
 
 // ----------------------------------------------------------------------------
@@ -96,16 +98,19 @@ generate
         reg        send_strobe;
         reg        shift_strobe;
         reg        snap_strobe;
+        reg        quiet_strobe;
 
         always @(posedge clk) begin
             if (!rst_n) begin
                 send_strobe  <= 1'b0;
                 shift_strobe <= 1'b0;
                 snap_strobe  <= 1'b0;
+                quiet_strobe <= 1'b0;
             end else begin
                 send_strobe  <= send_strobe_next;
                 shift_strobe <= shift_strobe_next;
                 snap_strobe  <= snap_strobe_next;
+                quiet_strobe <= quiet_strobe_next;
             end
         end
 
@@ -131,16 +136,19 @@ generate
         // Reports used
         // --------------------------------------------------------------------
 
-        // Reports of the first W cell times after a reset are dropped, since
-        // cells sent just before it may still be on the link and missing from
-        // both the neighbor's snapshot and the cleared send history. A link
-        // with credit off takes no report.
+        // Reports whose beat 2 reaches the pins in cell times 0 to 7 after a
+        // reset are dropped, since cells sent just before it may still be on
+        // the link and missing from both the neighbor's snapshot and the
+        // cleared send history. A beat 2 of pin phase 0 arrives here in
+        // REPORT_PHASE, so the count steps one phase earlier, and it starts
+        // at 9 because reports of pin cell time 7 still arrive early in
+        // counter cell time 8. A link with credit off takes no report.
         reg  [3:0] quiet_left;
 
         always @(posedge clk) begin
             if (!rst_n) begin
-                quiet_left <= last;
-            end else if (shift_strobe && quiet_left != 4'd0) begin
+                quiet_left <= 4'd9;
+            end else if (quiet_strobe && quiet_left != 4'd0) begin
                 quiet_left <= quiet_left - 4'd1;
             end
         end

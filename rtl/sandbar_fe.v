@@ -57,12 +57,14 @@ module sandbar_fe #(
 // registers. The request step falls at pin phase 4. The match is taken by the
 // queue managers in the cycle after the last accept, the credit tracker counts
 // the sends two cycles later, and it snapshots the per-queue credit for the
-// matcher three cycles before the request step.
+// matcher three cycles before the request step. A report reaches the credit
+// tracker two cycles after its beat 2 is at the rx pins.
 localparam PIN_LEAD       = 3;
 localparam REQUEST_PHASE  = 4 + PIN_LEAD;
 localparam GRANT_PHASE    = REQUEST_PHASE + 5;
 localparam SEND_PHASE     = GRANT_PHASE + 2;
 localparam SNAPSHOT_PHASE = REQUEST_PHASE - 3;
+localparam REPORT_PHASE   = PIN_LEAD + 2;
 localparam DEQUEUE_PHASE  = 0;
 localparam SELECT_PHASE   = 0;
 
@@ -417,7 +419,8 @@ link_selector u_link_selector (
 
 credit_tracker #(
     .SEND_PHASE     (SEND_PHASE),
-    .SNAPSHOT_PHASE (SNAPSHOT_PHASE)
+    .SNAPSHOT_PHASE (SNAPSHOT_PHASE),
+    .REPORT_PHASE   (REPORT_PHASE)
 ) u_credit_tracker (
     .clk              (clk),
     .rst_n            (credit_reset),
