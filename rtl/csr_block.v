@@ -262,9 +262,17 @@ integer         n;
 
 wire [71:0] events = {ev_tx_cell, ev_rx_overcommit, ev_rx_dropped, ev_rx_no_slot, ev_rx_framing, ev_rx_cell};
 
+// The event register is reset with the counters. Otherwise, after a reset of
+// a single cycle, an event that a unit still showed in its reset cycle would
+// be counted in the first cycle after it.
 always @(posedge clk) begin
-    event_seen      <= events;
-    sync_event_seen <= ev_sync_error;
+    if (!rst_n) begin
+        event_seen      <= 72'd0;
+        sync_event_seen <= 1'b0;
+    end else begin
+        event_seen      <= events;
+        sync_event_seen <= ev_sync_error;
+    end
 end
 
 always @(posedge clk) begin
