@@ -4,7 +4,8 @@
 
 module credit_tracker #(
     parameter SEND_PHASE     = 14,
-    parameter SNAPSHOT_PHASE = 4
+    parameter SNAPSHOT_PHASE = 4,
+    parameter REPORT_PHASE   = 5
 ) (
     input              clk,
     input              rst_n,
@@ -58,6 +59,7 @@ endfunction
 wire send_strobe_next  = phase_valid & (phase == SEND_PHASE[3:0] - 4'd1);
 wire shift_strobe_next = phase_valid & (phase == 4'd14);
 wire snap_strobe_next  = phase_valid & (phase == SNAPSHOT_PHASE[3:0] - 4'd1);
+wire quiet_strobe_next = phase_valid & (phase == REPORT_PHASE[3:0] - 4'd2);
 
 
 // ----------------------------------------------------------------------------
@@ -96,16 +98,19 @@ generate
         reg        send_strobe;
         reg        shift_strobe;
         reg        snap_strobe;
+        reg        quiet_strobe;
 
         always @(posedge clk) begin
             if (!rst_n) begin
                 send_strobe  <= 1'b0;
                 shift_strobe <= 1'b0;
                 snap_strobe  <= 1'b0;
+                quiet_strobe <= 1'b0;
             end else begin
                 send_strobe  <= send_strobe_next;
                 shift_strobe <= shift_strobe_next;
                 snap_strobe  <= snap_strobe_next;
+                quiet_strobe <= quiet_strobe_next;
             end
         end
 
@@ -121,25 +126,29 @@ generate
             cap     <= queue_cap[4*e +: 4];
         end
 
-        wire       send    = send_strobe & send_hit[e] & enabled;
-        wire [3:0] send_to = send_queue[4*e +: 4];
-        wire       tracked = send & (send_to < 4'd12);
-        wire [3:0] last    = {1'b0, window[3*e +: 3]} + 4'd1;
+        wire       send      = send_strobe & send_hit[e] & enabled;
+        wire [3:0] send_to   = send_queue[4*e +: 4];
+        wire       tracked   = send & (send_to < 4'd12);
+        wire       taken_out = send & ~tracked;
+        wire [3:0] last      = {1'b0, window[3*e +: 3]} + 4'd1;
 
         // --------------------------------------------------------------------
         // Reports used
         // --------------------------------------------------------------------
 
-        // Reports of the first W cell times after a reset are dropped, since
-        // cells sent just before it may still be on the link and missing from
-        // both the neighbor's snapshot and the cleared send history. A link
-        // with credit off takes no report.
+        // Reports whose beat 2 reaches the pins in cell times 0 to 7 after a
+        // reset are dropped, since cells sent just before it may still be on
+        // the link and missing from both the neighbor's snapshot and the
+        // cleared send history. A beat 2 of pin phase 0 arrives here in
+        // REPORT_PHASE, so the count steps one phase earlier, and it starts
+        // at 9 because reports of pin cell time 7 still arrive early in
+        // counter cell time 8. A link with credit off takes no report.
         reg  [3:0] quiet_left;
 
         always @(posedge clk) begin
             if (!rst_n) begin
-                quiet_left <= last;
-            end else if (shift_strobe && quiet_left != 4'd0) begin
+                quiet_left <= 4'd9;
+            end else if (quiet_strobe && quiet_left != 4'd0) begin
                 quiet_left <= quiet_left - 4'd1;
             end
         end
@@ -273,7 +282,10 @@ generate
 
         // The sum is taken from the counts one cycle after stage A, with
         // queued from the same cycle. The charges of that cycle and the next
-        // are added at landing, and that of the landing cycle last.
+        // are added at landing, and that of the landing cycle last. A send
+        // toward a queue above 11 in the cycle of the sum or the next has
+        // left queued but enters no outstanding count, so it is taken out
+        // before landing.
         reg        sum_valid;
         reg        partial_valid;
         reg        land_valid;
@@ -283,6 +295,7 @@ generate
         reg [8:0]  partial_queued;
         reg [8:0]  land_committed;
         reg [1:0]  charge_seen;
+        reg        taken_seen;
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -301,8 +314,9 @@ generate
             partial1       <= {2'd0, outstanding[19:15]} + {2'd0, outstanding[24:20]} + {2'd0, outstanding[29:25]};
             partial2       <= {2'd0, outstanding[34:30]} + {2'd0, outstanding[39:35]} + {2'd0, outstanding[44:40]};
             partial_queued <= {4'd0, outstanding[49:45]} + {4'd0, outstanding[54:50]} + {4'd0, outstanding[59:55]} + {1'd0, queued};
-            land_committed <= {2'd0, partial0} + {2'd0, partial1} + {2'd0, partial2} + partial_queued;
+            land_committed <= {2'd0, partial0} + {2'd0, partial1} + {2'd0, partial2} + partial_queued - {8'd0, taken_out | taken_seen};
             charge_seen    <= {charge_seen[0], charge[e]};
+            taken_seen     <= taken_out;
         end
 
         // --------------------------------------------------------------------
@@ -312,7 +326,6 @@ generate
         // A cell toward a downstream queue above 11 is counted in no
         // outstanding count, so its send takes it out of committed.
         wire [8:0] landed           = land_committed + {8'd0, charge_seen[1]} + {8'd0, charge_seen[0]};
-        wire       taken_out        = send & ~tracked;
         wire [8:0] base_committed   = (land_valid ? landed : committed) - {8'd0, taken_out};
         wire       credit_wait_next = credit_wait & ~land_valid;
 
