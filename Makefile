@@ -20,7 +20,8 @@ SHELL       = /bin/bash
 #   place      flow/place.tcl      3_pdn.odb        4_place.odb  4_place.def
 #   cts        flow/cts.tcl        4_place.odb      5_cts.odb    5_cts.def
 #   route      flow/route.tcl      5_cts.odb        6_route.odb  6_route.def
-#   final      flow/final.tcl      6_route.odb      7_final.odb  7_final.def
+#   eco        flow/eco.tcl        6_route.odb      6_eco.odb    6_eco.def
+#   final      flow/final.tcl      6_eco.odb        7_final.odb  7_final.def
 #                                                   7_final.v    7_final_ss.spef
 #                                                   7_final_ff.spef
 #
@@ -96,6 +97,7 @@ PIN_TABLE        = flow/pin_order.csv
 REPORT_INPUTS    = flow/stage_report.tcl flow/clock_report.tcl
 CTS_INPUTS       = flow/cts.tcl $(REPORT_INPUTS) $(SDC_FUNC)
 ROUTE_INPUTS     = flow/route.tcl $(REPORT_INPUTS) $(SDC_FUNC)
+ECO_INPUTS       = flow/eco.tcl $(REPORT_INPUTS) $(SDC_FUNC)
 FINAL_INPUTS     = flow/final.tcl flow/picture.tcl flow/congestion.tcl $(REPORT_INPUTS) \
                    signoff/sandbar_fe.limits.toml $(SDC_FUNC)
 GDS_INPUTS       = flow/merge_gds.py
@@ -163,9 +165,10 @@ export SC_GDS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v
 VIEWS = $(addprefix $(BUILD_DIR)/views/,sandbar_fe_ss.lib sandbar_fe_ff.lib sandbar_fe.lef \
                                          sandbar_fe_func.sdc sandbar_fe_shift.sdc)
 
-.PHONY: cts route final views
+.PHONY: cts route eco final views
 cts:   $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco:   $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
 views: $(VIEWS)
 
@@ -181,7 +184,13 @@ $(STAMPS)/6_route: $(BUILD_DIR)/5_cts.odb FORCE
 $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.def &: $(STAMPS)/6_route
 	$(call run_layout,flow/route.tcl,6_route)
 
-$(STAMPS)/7_final: $(BUILD_DIR)/6_route.odb FORCE
+$(STAMPS)/6_eco: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(ECO_INPUTS))
+
+$(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.def &: $(STAMPS)/6_eco
+	$(call run_layout,flow/eco.tcl,6_eco)
+
+$(STAMPS)/7_final: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,$< $(FINAL_INPUTS))
 
 $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.def $(BUILD_DIR)/7_final.v &: $(STAMPS)/7_final

@@ -5,7 +5,7 @@
 set build    $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 
 define_corners slow fast
 foreach lib $::env(LIB_SLOW) {
@@ -65,7 +65,7 @@ report_stage $build/7_final.rpt
 report_clock_trees $build/7_final_clocks.rpt
 
 # Router violations left in the routed database
-lassign [router_violations $build/6_route_drc.rpt] signal grid
+lassign [router_violations $build/6_eco_drc.rpt] signal grid
 set report [open $build/7_final.rpt a]
 puts $report [format "%-24s %10d" "router violations" $signal]
 puts $report [format "%-24s %10d" "grid violations" $grid]

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+set build    $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_db $build/6_route.odb
+
+define_corners slow fast
+foreach lib $::env(LIB_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIB_FAST) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_thread_count $::env(THREADS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+source flow/stage_report.tcl
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+# The routed wires replace the global-route estimate that the route stage
+# repaired on. Each corner reads the extracted file on its own.
+proc extract_corners {file} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $file
+  read_spef -corner slow $file
+  read_spef -corner fast $file
+}
+
+extract_corners $build/6_eco_before.spef
+report_stage $build/6_eco_before.rpt
+
+set misses 0
+foreach check {{max slow} {min slow} {max fast} {min fast}} {
+  lassign [stage_slack {*}$check] wns tns failing
+  puts "eco: [join $check /] WNS [format %.1f $wns] ps, $failing failing"
+  incr misses $failing
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Only new cells move. Every cell in place is locked through legalization,
+# and the wires of each net that gains or loses a pin are routed again.
+# net_pins: each signal net's pins, with the master of each instance
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+if {$misses > 0} {
+  set block [ord::get_db_block]
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] 1
+  }
+  set before_pins [net_pins]
+
+  remove_fillers
+  lassign [stage_slack max slow] setup_wns
+  lassign [stage_slack max fast] setup_fast
+  if {min($setup_wns, $setup_fast) < 0} {
+    repair_timing -setup
+  }
+  repair_timing -hold -hold_margin 3
+
+  set touched {}
+  dict for {name terms} [net_pins] {
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $terms} {
+      lappend touched [$block findNet $name]
+    }
+  }
+  puts "eco: [llength $touched] nets to route again"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  global_route -start_incremental
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/6_eco_congestion.rpt
+
+  detailed_route -output_drc $build/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_placement -verbose
+} else {
+  file copy -force $build/6_route_drc.rpt $build/6_eco_drc.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+write_db  $build/6_eco.odb
+write_def $build/6_eco.def
