@@ -228,8 +228,10 @@ signoff:
 
 signoff-outline: $(SIGNOFF_OWN) signoff-run
 
+SIGNOFF_VARS = -D outline=$(OUTLINE) -D suffix=$(if $(filter reduced,$(OUTLINE)),-reduced,)
+
 signoff-run: $(BUILD_DIR)/7_final.gds $(VIEWS)
-	signoff run signoff/sandbar_fe.toml -D outline=$(patsubst build/%,%,$(BUILD_DIR)) --out $(SIGNOFF_OUT)
+	signoff run signoff/sandbar_fe.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT)
 
 # ==============================================================================
 # Checks
@@ -247,7 +249,7 @@ eqcheck: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/1_synth.v
 
 # Constraints and taps of the placed design at every mode and corner
 early: $(BUILD_DIR)/4_place.def
-	signoff run signoff/sandbar_fe.toml -D outline=$(OUTLINE) --early $<
+	signoff run signoff/sandbar_fe.toml $(SIGNOFF_VARS) --early $<
 
 # Floorplan and scan targets of the placed design, and the same check seen to
 # fail on a layout with planted faults

@@ -8,9 +8,13 @@ design  = "design.json"
 # axi_clk is divided from the source of clk outside the block, in fixed phase
 related_clocks = [["clk", "axi_clk"]]
 
-# -D outline=reduced judges the second delivery
+# -D outline=reduced -D suffix=-reduced judges the second delivery, whose
+# figures are recorded under a name of their own
+name = "sandbar_fe$suffix"
+
 [vars]
 outline = "base"
+suffix  = ""
 
 [files]
 synth = "build/$outline/1_synth.v"
