@@ -27,7 +27,10 @@ package sandbar_ref_pkg;
   localparam int          REQUEST_PHASE      = 4;         // interface, 6.3 Matching
   localparam int          REQUEST_AFTER_SELECT = 2;       // interface, 6.3 Matching
   localparam int          LEAVE_PHASE        = 9;         // interface, 6.3 Matching
+  localparam int          PLACE_FREE_PHASE   = 11;        // interface, 6.3 Matching
   localparam int          SLOT_FREE_PHASE    = 8;         // interface, 6.3 Matching
+  localparam int          REPORT_HOLD_TIMES  = 8;         // interface, 6.4 No-credit flag
+  localparam int          FIRST_SEND_TIME    = 10;        // interface, 6.4 No-credit flag
   localparam int          CELL_CYCLES        = 16;        // interface, 7 Cell time and cell_sync
   localparam int          SYNC_OUT_DELAY     = 2;         // interface, 7 Cell time and cell_sync
   localparam int          SYNC_SETTLE        = 33;        // interface, 7 Cell time and cell_sync
@@ -289,8 +292,6 @@ package sandbar_ref_pkg;
     int          buf_size_prior[LINKS];
     int          queue_cap_prior[LINKS];
     int          window_prior[LINKS];
-    int          window_low[LINKS];
-    int          window_high[LINKS];
     bit [15:0]   route[ROUTE_ENTRIES];
     bit [15:0]   route_prior[ROUTE_ENTRIES];
     longint      route_change_from[ROUTE_ENTRIES];
@@ -343,6 +344,7 @@ package sandbar_ref_pkg;
     longint      commit_changed[LINKS];
     bit [LINKS-1:0] grant_possible[LINKS];
     longint      leave_from;
+    longint      place_free_from;
     int          current_sends[LINKS][NAMED_QUEUES];
 
     // egress
@@ -423,6 +425,7 @@ package sandbar_ref_pkg;
       steps_trusted_from = NEVER;
       early_pulse        = NEVER;
       leave_from         = NEVER;
+      place_free_from    = NEVER;
       skipped_starts.delete();
       selector_backlog   = 0;
       pending_reports.delete();
@@ -434,8 +437,6 @@ package sandbar_ref_pkg;
         buf_size[link]       = buffer_cells;
         queue_cap[link]      = RESET_QUEUE_CAP;
         window[link]         = RESET_WINDOW;
-        window_low[link]     = RESET_WINDOW;
-        window_high[link]    = RESET_WINDOW;
         credit_en[link]      = RESET_CREDIT_EN;
         config_moving[link]  = 0;
         if (rx_cell[link] != null) rx_cell[link].lost = 1;
@@ -480,8 +481,6 @@ package sandbar_ref_pkg;
       queue_cap[link] = value[11:8];
       window[link]    = value[18:16];
       credit_en[link] = value[24];
-      if (window[link] < window_low[link])  window_low[link]  = window[link];
-      if (window[link] > window_high[link]) window_high[link] = window[link];
       commit_changed[link] = now;
       flag_changed[link]   = now;
     endfunction
@@ -857,8 +856,9 @@ package sandbar_ref_pkg;
         committed_low[link]  = low;
         committed_high[link] = high;
       end
-      // A granted cell leaves its queue at phase 9, though the model learns which one only at its send.
-      if (now >= leave_from)
+      // A granted cell frees its place for selections from phase 11, though the model learns which
+      // one it was only at its send.
+      if (now >= place_free_from)
         for (int link = 0; link < LINKS; link++)
           if (grant_possible[ingress][link] && queue_low[ingress][link] > 0) queue_low[ingress][link]--;
 
@@ -982,15 +982,15 @@ package sandbar_ref_pkg;
       return count;
     endfunction
 
-    // Reports of the first W cell times after a reset are dropped
+    // Reports of the first eight cell times after a reset are dropped, whatever W is
     function truth_t report_discarded(report_t report);
       longint first_index;
       longint last_index;
       if (report.arrival_time < 0) return IS_YES;
       first_index = report.arrival_time;
       last_index  = first_index + skipped_starts_in(0, first_index);
-      if (last_index < window_low[report.link] + 1) return IS_YES;
-      if (first_index >= window_high[report.link] + 1) return IS_NO;
+      if (last_index < REPORT_HOLD_TIMES) return IS_YES;
+      if (first_index >= REPORT_HOLD_TIMES) return IS_NO;
       return IS_MAYBE;
     endfunction
 
@@ -1137,6 +1137,7 @@ package sandbar_ref_pkg;
       end
       this_step = record;
       leave_from = now + LEAVE_PHASE - REQUEST_PHASE;
+      place_free_from = now + PLACE_FREE_PHASE - REQUEST_PHASE;
       if (verbose >= 4)
         for (int buffer = 0; buffer < LINKS; buffer++)
           for (int link = 0; link < LINKS; link++)
@@ -1276,6 +1277,9 @@ package sandbar_ref_pkg;
                        link, item.tag, item.ingress, item.words[0][DEST_BITS-1:0], item.candidates));
         return;
       end
+      if (credit_en[link] && cell_time + skipped_starts_in(0, cell_time) < FIRST_SEND_TIME)
+        fail($sformatf("tx %0d sent tag %h in cell time %0d after the reset, before cell time %0d",
+                       link, item.tag, cell_time, FIRST_SEND_TIME));
       resolve_sent(item, link);
       item.sent       = 1;
       item.egress     = link;

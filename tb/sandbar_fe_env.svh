@@ -171,6 +171,7 @@ class tb_source;
   tb_neighbor  neighbor;
   longint      last_start;
   int          late_starts;
+  bit          hold;
 
   function new(int link_index, tb_neighbor peer);
     link               = link_index;
@@ -186,6 +187,7 @@ class tb_source;
     first_destination  = -1;
     last_start         = -100;
     late_starts        = 0;
+    hold               = 0;
   endfunction
 
   static function int unsigned new_tag();
@@ -313,7 +315,7 @@ class tb_source;
       return;
     end
 
-    if (phase != slot_phase) return;
+    if (phase != slot_phase || hold) return;
 
     if (jobs.size() > 0) begin
       job = jobs.pop_front();

@@ -137,6 +137,7 @@ module sandbar_fe_tb;
   bit          finished;
 
   bit          clk_reset_request;
+  bit          rx_hold;
   bit          axi_reset_request;
   bit          axi_in_reset;
   longint      clk_reset_assert;
@@ -248,11 +249,16 @@ module sandbar_fe_tb;
         fail("AXI handshake outputs high while the axi_clk domain is in reset");
     end
 
+    // No new cell starts from the reset pin until every ingress has surely left reset, since the
+    // design may or may not take a start beat in between. Directed cells keep their cycles.
+    rx_hold = clk_reset_request || (clk_reset_release > clk_reset_assert && cycle < clk_reset_release + RESET_SETTLE);
+
     // rx sources
     for (int link = 0; link < LINKS; link++) begin
       bit [31:0] word;
       bit        start;
       bit        valid;
+      sources[link].hold = rx_hold;
       sources[link].step(cycle, phase, word, start, valid);
       rx_next[32*link +: 32] = word;
       start_next[link]       = start;
@@ -852,6 +858,7 @@ module sandbar_fe_tb;
     stop_cycle        = 0;
     finished          = 0;
     clk_reset_request = 1;
+    rx_hold           = 0;
     axi_reset_request = 1;
     axi_in_reset      = 1;
     clk_reset_assert  = 0;

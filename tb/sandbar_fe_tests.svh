@@ -261,7 +261,7 @@
         (queued.resp === RESP_OKAY && queued.data !== info))
       fail($sformatf("INFO read queued across the clk-domain reset: %h, response %b", queued.data, queued.resp));
 
-    // Zero reports around the end of the first W cell times, of which only the last is used
+    // Zero reports around the end of the first eight cell times, of which only the last is used
     clk_reset_request = 0;
     if (kind < 2)
       fork
@@ -269,8 +269,8 @@
           int edges[4];
           int shift;
           shift = kind;
-          edges = '{2 * CELL_CYCLES + 7, (RESET_WINDOW + 1) * CELL_CYCLES - 4,
-                    (RESET_WINDOW + 1) * CELL_CYCLES - 1, (RESET_WINDOW + 1) * CELL_CYCLES};
+          edges = '{2 * CELL_CYCLES + 7, REPORT_HOLD_TIMES * CELL_CYCLES - 4,
+                    REPORT_HOLD_TIMES * CELL_CYCLES - 1, REPORT_HOLD_TIMES * CELL_CYCLES};
           wait_aligned();
           foreach (edges[k]) begin
             int link;
@@ -408,6 +408,7 @@
     full_load(1);
     wait_cell_times(20);
     for (int delay = 0; delay < 6; delay++) axi_reset_episode(delay % 2, delay, spare, RESET_SETTLE + delay % 2);
+    for (int delay = 0; delay < 4; delay++) axi_reset_episode(delay % 2, delay, spare, 1 + delay / 2);
     axi_reset_episode(0, 1, spare, 12);
     axi_reset_episode(1, 0, spare, 12);
     wait_cell_times(10);
@@ -718,9 +719,9 @@
     end
     sources[3].report_every = REPORT_PERIOD;
 
-    // A granted cell leaves its queue at phase 9. Links 10 and 11, held by one send each at
-    // QUEUE_CAP 1, take 15 cells each, and one report frees both. A cell selected at phase 8
-    // of the first grant then finds its queue full, and one selected at phase 10 does not.
+    // A granted cell frees its place for selections from phase 11. Links 10 and 11, held by one
+    // send each at QUEUE_CAP 1, take 15 cells each, and one report frees both. A cell selected at
+    // phase 10 of the first grant then finds its queue full, and one selected at phase 11 does not.
     write_link_config(10, (model.link_config_value(10) & ~32'h0F00) | 32'h0100);
     write_link_config(11, (model.link_config_value(11) & ~32'h0F00) | 32'h0100);
     sources[0].push(tb_source::data_job(pin_dest[10], -1));
@@ -736,11 +737,11 @@
     sources[11].push(report_job(report_cycle - 2, '0));
     step = report_cycle + REPORT_DELAY;
     while (model.phase_of(step) != REQUEST_PHASE) step++;
-    sources[0].push(tb_source::data_job(pin_dest[10], start_for_selection(step + LEAVE_PHASE - REQUEST_PHASE - 1)));
-    sources[1].push(tb_source::data_job(pin_dest[11], start_for_selection(step + LEAVE_PHASE - REQUEST_PHASE + 1)));
+    sources[0].push(tb_source::data_job(pin_dest[10], start_for_selection(step + PLACE_FREE_PHASE - REQUEST_PHASE - 1)));
+    sources[1].push(tb_source::data_job(pin_dest[11], start_for_selection(step + PLACE_FREE_PHASE - REQUEST_PHASE)));
     wait_until(step + 2 * CELL_CYCLES);
-    expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED of a cell selected at phase 8 into a full queue");
-    expect_counter(RX_DROPPED_BASE, 1, 0, "RX_DROPPED of a cell selected at phase 10 after a grant");
+    expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED of a cell selected at phase 10 into a full queue");
+    expect_counter(RX_DROPPED_BASE, 1, 0, "RX_DROPPED of a cell selected at phase 11 after a grant");
     write_link_config_live(10, (model.link_config_value(10) & ~32'h0F00) | 32'h0F00);
     write_link_config_live(11, (model.link_config_value(11) & ~32'h0F00) | 32'h0F00);
     no_reports[10] = 0;
@@ -1261,8 +1262,10 @@
   task automatic test_cell_sync();
     int phases[8];
     int offsets[5];
+    int lengths[5];
     phases  = '{3, 8, 14, 0, 12, 11, 13, 6};
     offsets = '{5, 4, 6, 9, 13};
+    lengths = '{1, 4, 2, 6, 1};
     watchdog_limit = 60000;
     setup();
     workload_routes(16);
@@ -1298,7 +1301,7 @@
       pulse = cycle + 4 * CELL_CYCLES;
       while ((pulse - sync_train_phase0) % CELL_CYCLES != CELL_CYCLES - 1) pulse++;
       release_cycle = pulse - offsets[k];
-      wait_until(release_cycle - RESET_SETTLE - k - 1);
+      wait_until(release_cycle - lengths[k] - 1);
       clk_reset_request = 1;
       wait_until(release_cycle - 1);
       clk_reset_request = 0;
