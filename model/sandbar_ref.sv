@@ -107,6 +107,7 @@ package sandbar_ref_pkg;
     int          link;
     int          dqueue;
     int unsigned tag;
+    longint      beat0;
   } send_event_t;
 
   function automatic truth_t below(int low, int high, int limit);
@@ -1308,6 +1309,7 @@ package sandbar_ref_pkg;
         sent.link   = link;
         sent.dqueue = dqueue;
         sent.tag    = item.tag;
+        sent.beat0  = phase0;
         send_events.push_back(sent);
       end
       note(2, $sformatf("tx %0d sends tag %h from rx %0d (dq %0d) in cell time %0d", link, item.tag,

@@ -11,6 +11,12 @@ import sandbar_ref_pkg::*;
 class tb_neighbor;
   int        link;
   bit        pass_through;
+  bit        timed;
+  int        link_delay;
+  longint    flight_due[$];
+  int        flight_queue[$];
+  longint    joined[$];
+  longint    leave_at;
   int        occupancy[LINKS];
   int        total;
   int        arrivals[$];
@@ -28,6 +34,8 @@ class tb_neighbor;
   function new(int link_index, int cells);
     link         = link_index;
     pass_through = 0;
+    timed        = 0;
+    link_delay   = 0;
     checked      = 1;
     drain_every  = 1;
     drain_count  = 0;
@@ -41,6 +49,10 @@ class tb_neighbor;
   function void empty();
     total = 0;
     arrivals.delete();
+    joined.delete();
+    flight_due.delete();
+    flight_queue.delete();
+    leave_at = -1;
     for (int queue = 0; queue < LINKS; queue++) begin
       occupancy[queue] = 0;
       blocked[queue]   = 0;
@@ -61,6 +73,7 @@ class tb_neighbor;
   function void preload(int queue, int cells);
     repeat (cells) begin
       arrivals.push_back(queue);
+      joined.push_back(0);
       occupancy[queue]++;
       total++;
     end
@@ -83,10 +96,25 @@ class tb_neighbor;
     for (int k = arrivals.size() - 1; k >= 0 && cells > 0; k--)
       if (arrivals[k] == queue) begin
         arrivals.delete(k);
+        joined.delete(k);
         occupancy[queue]--;
         total--;
         cells--;
       end
+  endfunction
+
+  function int in_flight();
+    return flight_due.size();
+  endfunction
+
+  // A cell whose beat 0 left the tx pins in cycle beat0 reaches the neighbor's queue link_delay
+  // cycles later, or in timed mode when that element would select it.
+  function void send(int queue, longint beat0);
+    longint due;
+    due = beat0 + link_delay;
+    if (timed) due += BEATS - 1 + OFFER_DELAY;
+    flight_due.push_back(due);
+    flight_queue.push_back(queue);
   endfunction
 
   // A pass-through neighbor forwards each cell as it arrives and always reports zero.
@@ -96,6 +124,7 @@ class tb_neighbor;
     occupancy[queue]++;
     total++;
     arrivals.push_back(queue);
+    joined.push_back(now);
     if (occupancy[queue] > peak_queue) peak_queue = occupancy[queue];
     if (total > peak_total) peak_total = total;
     if (!checked) return;
@@ -111,9 +140,37 @@ class tb_neighbor;
     end
   endfunction
 
+  // Timed mode follows a Sandbar-FE: the head is requested at the first step at least two cycles
+  // after its selection, one cell is granted per cell time, and it leaves its queue at phase 9.
+  function void clock(longint now, int phase);
+    while (flight_due.size() > 0 && flight_due[0] <= now) begin
+      arrive(flight_queue[0], now);
+      void'(flight_due.pop_front());
+      void'(flight_queue.pop_front());
+    end
+    if (!timed) return;
+    if (leave_at == now) begin
+      leave_at = -1;
+      foreach (arrivals[k])
+        if (!blocked[arrivals[k]]) begin
+          occupancy[arrivals[k]]--;
+          total--;
+          arrivals.delete(k);
+          joined.delete(k);
+          break;
+        end
+    end
+    if (phase == REQUEST_PHASE && leave_at < 0)
+      foreach (arrivals[k])
+        if (!blocked[arrivals[k]]) begin
+          if (joined[k] + REQUEST_AFTER_SELECT <= now) leave_at = now + LEAVE_PHASE - REQUEST_PHASE;
+          break;
+        end
+  endfunction
+
   // forward the oldest cell
   function void tick();
-    if (drain_every <= 0) return;
+    if (drain_every <= 0 || timed) return;
     drain_count++;
     if (drain_count < drain_every) return;
     drain_count = 0;
@@ -122,6 +179,7 @@ class tb_neighbor;
         occupancy[arrivals[k]]--;
         total--;
         arrivals.delete(k);
+        joined.delete(k);
         break;
       end
   endfunction

@@ -289,9 +289,10 @@ module sandbar_fe_tb;
     while (model.send_events.size() > 0) begin
       send_event_t sent;
       sent = model.send_events.pop_front();
-      neighbors[sent.link].arrive(sent.dqueue, cycle);
+      neighbors[sent.link].send(sent.dqueue, sent.beat0);
       last_activity = cycle;
     end
+    for (int link = 0; link < LINKS; link++) neighbors[link].clock(cycle, phase);
     if (model.aligned && cycle == model.phase0)
       for (int link = 0; link < LINKS; link++) neighbors[link].tick();
 
@@ -813,7 +814,7 @@ module sandbar_fe_tb;
       bit idle;
       idle = 1;
       next_cycle();
-      for (int link = 0; link < LINKS; link++) if (sources[link].carries_data()) idle = 0;
+      for (int link = 0; link < LINKS; link++) if (sources[link].carries_data() || neighbors[link].in_flight() > 0) idle = 0;
       if (model.certain_live_cells() > 0 || !idle || cycle - last_activity < 2 * CELL_CYCLES) quiet = 0;
       else quiet++;
       if (++waited > DRAIN_TIMEOUT * CELL_CYCLES) begin

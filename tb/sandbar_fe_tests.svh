@@ -182,7 +182,62 @@
       fail($sformatf("LINK_STS[%0d] = %h with 132 cells held, expected NO_CREDIT and committed 127", open_link, status));
     no_reports[open_link] = 0;
     sources[open_link].report_every = REPORT_PERIOD;
+    timed_circuit(circuit_dest);
     finish_run();
+  endtask
+
+  // Each neighbor queues an arriving cell as this block would: selected at beat 15 + 3, requested
+  // at the first step two cycles later, out of its queue at phase 9 of the grant's cell time, one
+  // cell per cell time, with its report taken at phase 0 of every eighth cell time. Every link
+  // carries one flow at W = 6 and must send in every cell time.
+  task automatic timed_circuit(int circuit_dest[LINKS]);
+    localparam int WARM_UP = 40;
+    localparam int MEASURED = 400;
+    longint previous[LINKS];
+    longint total;
+    int misses;
+    int waited;
+    waited = 0;
+    while (model.certain_live_cells() > 0 && waited < DRAIN_TIMEOUT * CELL_CYCLES) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cell_times(2);
+
+    for (int link = 0; link < LINKS; link++) begin
+      neighbors[link].pass_through = 0;
+      neighbors[link].checked      = 1;
+      neighbors[link].empty();
+      neighbors[link].timed        = 1;
+      sources[link].slot_phase     = 0;
+      sources[link].report_every   = REPORT_PERIOD;
+      sources[link].destinations   = '{circuit_dest[link]};
+      sources[link].full_load      = 1;
+    end
+    wait_cell_times(WARM_UP);
+
+    wait_until(future_phase(REQUEST_PHASE, 0));
+    for (int link = 0; link < LINKS; link++) previous[link] = model.sent_on[link];
+    total  = 0;
+    misses = 0;
+    for (int time_index = 0; time_index < MEASURED; time_index++) begin
+      wait_cycles(CELL_CYCLES);
+      for (int link = 0; link < LINKS; link++) begin
+        total += model.sent_on[link] - previous[link];
+        if (model.sent_on[link] - previous[link] != 1) begin
+          misses++;
+          if (misses <= 24)
+            $display("timed neighbors: tx %0d sent %0d cells in the cell time from cycle %0d, expected one",
+                     link, model.sent_on[link] - previous[link], model.phase0);
+        end
+        previous[link] = model.sent_on[link];
+      end
+    end
+    $display("FIGURE circuit_cells_per_cell_time %0.3f", real'(total) / MEASURED);
+    for (int link = 0; link < LINKS; link++)
+      $display("timed neighbor of tx %0d: peak %0d cells in one queue", link, neighbors[link].peak_queue);
+    if (misses > 0)
+      fail($sformatf("timed neighbors: %0d link cell times without a cell in %0d cell times", misses, MEASURED));
   endtask
 
   // ==========================================================================
