@@ -67,7 +67,8 @@
       "+test=report_timing",
       "+test=framing",
       "+test=cell_sync",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_flight"
     ]
   },
   "spec": "doc/interface.rst",

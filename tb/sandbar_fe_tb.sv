@@ -927,6 +927,7 @@ module sandbar_fe_tb;
       "framing":       test_framing();
       "cell_sync":     test_cell_sync();
       "registers":     test_registers();
+      "reset_flight":  test_reset_flight();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         verdict();

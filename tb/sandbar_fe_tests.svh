@@ -394,6 +394,134 @@
   endtask
 
   // ==========================================================================
+  // Cells in flight at a reset of the clk domain
+  // ==========================================================================
+
+  task automatic wait_neighbor_empty(int link);
+    int waited;
+    waited = 0;
+    while (neighbors[link].total > 0 || neighbors[link].in_flight() > 0) begin
+      next_cycle();
+      if (++waited > DRAIN_TIMEOUT * CELL_CYCLES) begin
+        fail($sformatf("neighbor of tx %0d never drained", link));
+        return;
+      end
+    end
+  endtask
+
+  // Tx link feeds downstream queue dqueue, which is blocked and holds 10 cells while the last 5
+  // sent are still on the link when the reset comes. Sent back to back just before the reset,
+  // they reach the neighbor during the first eight cell times after it, so every report of
+  // those cell times misses some of them. Cells queued after the reset must stay until the
+  // neighbor drains.
+  task automatic flight_episode(int link, int rx, int length, int delay_times, int report_phase);
+    localparam int HELD = 10;
+    localparam int ON_LINK = 5;
+    int dqueue;
+    int unsigned tags[$];
+    int unsigned later[$];
+    longint received;
+    longint reset_cycle;
+    bit [31:0] status;
+    dqueue = route_shadow[pin_dest[link]][15:12];
+
+    // empty neighbor and no outstanding cells
+    neighbors[link].link_delay = delay_times * CELL_CYCLES;
+    neighbors[link].unblock_all();
+    neighbors[link].drain_every = 1;
+    sources[link].report_every = 1;
+    wait_neighbor_empty(link);
+    wait_cell_times(RESET_WINDOW + 3);
+    sources[link].report_every = 0;
+    neighbors[link].block(dqueue);
+    wait_cell_times(2);
+
+    for (int k = 0; k < HELD + ON_LINK; k++) begin
+      rx_job_t job;
+      if (k == HELD) begin
+        wait_sent(tags[HELD - 1], HELD + 8);
+        while (neighbors[link].occupancy[dqueue] < HELD && neighbors[link].in_flight() > 0) next_cycle();
+      end
+      job = tb_source::data_job(pin_dest[link], -1);
+      tags.push_back(job.words[3]);
+      sources[rx].push(job);
+    end
+    wait_sent(tags[HELD + ON_LINK - 1], ON_LINK + 8);
+
+    // reset in the cycle after the last beat of the last cell
+    reset_cycle = model.cells_by_tag[tags[HELD + ON_LINK - 1]].sent_cycle + CELL_CYCLES;
+    wait_until(reset_cycle - 1);
+    if (neighbors[link].occupancy[dqueue] != HELD || neighbors[link].in_flight() != ON_LINK)
+      fail($sformatf("bench: neighbor of tx %0d holds %0d cells with %0d on the link before the reset, expected %0d and %0d",
+                     link, neighbors[link].occupancy[dqueue], neighbors[link].in_flight(), HELD, ON_LINK));
+    received = neighbors[link].received;
+    clk_reset_request = 1;
+    wait_cycles(length);
+    clk_reset_request = 0;
+    sources[link].slot_phase   = report_phase;
+    sources[link].report_every = 1;
+    wait_aligned();
+    if (verbose > 0)
+      $display("flight episode: reset of %0d cycles from %0d, link delay %0d cell times, first cell time from %0d",
+               length, reset_cycle, delay_times, model.phase0);
+
+    // Cells for the full queue, which must stay here
+    for (int k = 0; k < 4; k++) begin
+      rx_job_t job;
+      job = tb_source::data_job(pin_dest[link], -1);
+      later.push_back(job.words[3]);
+      sources[rx].push(job);
+    end
+    wait_cell_times(REPORT_HOLD_TIMES + delay_times + 4);
+    read_register(12'(LINK_STS_BASE + 4 * link), status);
+    if (neighbors[link].received - received != ON_LINK || neighbors[link].occupancy[dqueue] != HELD + ON_LINK)
+      fail($sformatf("tx %0d: after a reset of %0d cycles with %0d cells on a link of %0d cell times, the neighbor received %0d and holds %0d, expected %0d and %0d",
+                     link, length, ON_LINK, delay_times, neighbors[link].received - received,
+                     neighbors[link].occupancy[dqueue], ON_LINK, HELD + ON_LINK));
+    foreach (later[k])
+      if (model.cells_by_tag.exists(later[k]) && model.cells_by_tag[later[k]].sent)
+        fail($sformatf("tx %0d sent tag %h toward a full queue after the reset", link, later[k]));
+
+    // release
+    neighbors[link].unblock_all();
+    foreach (later[k]) wait_sent(later[k], 4 * REPORT_PERIOD);
+    wait_neighbor_empty(link);
+  endtask
+
+  task automatic test_reset_flight();
+    localparam int FLIGHT_LINK = 5;
+    localparam int FLIGHT_RX = 9;
+    int lengths[3];
+    int delays[3];
+    int phases[9];
+    bit [11:0] others;
+    lengths = '{1, 2, 4};
+    delays  = '{8, 6, 7};
+    phases  = '{13, 14, 11, 0, 12, 6, 9, 13, 3};
+    watchdog_limit = 60000;
+    setup();
+
+    // background traffic that never uses the link under test
+    others = ~(12'(1) << FLIGHT_LINK);
+    for (int k = 0; k < 16; k++) pool_dest.push_back(add_route(random_reach(3 + k % 4) & others | 12'(1) << (k % 5), $urandom_range(15)));
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+    for (int link = 0; link < LINKS; link++)
+      if (link != FLIGHT_LINK && link != FLIGHT_RX) begin
+        sources[link].destinations = pool_dest;
+        sources[link].load_percent = 30;
+        sources[link].full_load    = 1;
+      end
+
+    foreach (lengths[l])
+      foreach (delays[d])
+        flight_episode(FLIGHT_LINK, FLIGHT_RX, lengths[l], delays[d], phases[3 * l + d]);
+    neighbors[FLIGHT_LINK].link_delay = 0;
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Reset of the axi_clk domain
   // ==========================================================================
 
