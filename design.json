@@ -68,7 +68,8 @@
       "+test=framing",
       "+test=cell_sync",
       "+test=registers",
-      "+test=reset_flight"
+      "+test=reset_flight",
+      "+test=queue_join"
     ]
   },
   "spec": "doc/interface.rst",

@@ -928,6 +928,7 @@ module sandbar_fe_tb;
       "cell_sync":     test_cell_sync();
       "registers":     test_registers();
       "reset_flight":  test_reset_flight();
+      "queue_join":    test_queue_join();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         verdict();

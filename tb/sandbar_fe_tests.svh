@@ -522,6 +522,76 @@
   endtask
 
   // ==========================================================================
+  // A cell joining a queue while its last cell is granted
+  // ==========================================================================
+
+  // Queue (buffer, link) holds only cell A, granted at the step of cell time T. Cell B for the
+  // same queue is selected in one of the 16 cycles from phase 3 of T to phase 2 of T + 1, across
+  // the grant, A leaving its queue and its dequeue reads. A is sent in T + 1 and B in T + 2.
+  // Every buffer is then filled to BUFFER_CELLS, so that a slot freed twice shows as a cell
+  // taken beyond the free list or a payload overwritten.
+  task automatic test_queue_join();
+    localparam int HELD_LINKS = 5;
+    int unsigned overcom[LINKS];
+    watchdog_limit = 40000;
+    setup();
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+
+    for (int trial = 0; trial < 2 * CELL_CYCLES; trial++) begin
+      int offset;
+      int buffer;
+      int link;
+      longint step;
+      longint select_first;
+      longint select_second;
+      rx_job_t first;
+      rx_job_t second;
+      offset = trial % CELL_CYCLES - 1;
+      buffer = (5 * trial) % LINKS;
+      link   = (buffer + 1 + 4 * (trial / CELL_CYCLES) + trial % 3) % LINKS;
+      step   = future_phase(REQUEST_PHASE, 4 * CELL_CYCLES);
+      select_second = step + offset;
+      select_first  = select_second - BEATS;
+      if (select_first > step - REQUEST_AFTER_SELECT) select_first = step - REQUEST_AFTER_SELECT;
+      first  = tb_source::data_job(pin_dest[link], start_for_selection(select_first));
+      second = tb_source::data_job(pin_dest[link], start_for_selection(select_second));
+      sources[buffer].push(first);
+      sources[buffer].push(second);
+      wait_until(step + 3 * CELL_CYCLES);
+      if (!model.cells_by_tag.exists(first.words[3]) || !model.cells_by_tag[first.words[3]].sent ||
+          model.cells_by_tag[first.words[3]].sent_cycle != step + CELL_CYCLES - REQUEST_PHASE)
+        fail($sformatf("queue (%0d,%0d): cell A selected in %0d was not sent in the cell time from %0d",
+                       buffer, link, select_first, step + CELL_CYCLES - REQUEST_PHASE));
+      if (!model.cells_by_tag.exists(second.words[3]) || !model.cells_by_tag[second.words[3]].sent ||
+          model.cells_by_tag[second.words[3]].sent_cycle != step + 2 * CELL_CYCLES - REQUEST_PHASE)
+        fail($sformatf("queue (%0d,%0d): cell B selected in %0d (phase %0d after A's grant in %0d) was not sent in the cell time from %0d",
+                       buffer, link, select_second, model.phase_of(select_second), step,
+                       step + 2 * CELL_CYCLES - REQUEST_PHASE));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      expect_counter(RX_DROPPED_BASE, link, 0, "RX_DROPPED");
+      expect_counter(RX_OVERCOM_BASE, link, 0, "RX_OVERCOM");
+    end
+
+    // Links held at BUF_SIZE 0 take every cell by overcommit, 15 to a queue.
+    for (int link = 0; link < HELD_LINKS; link++) write_link_config(link, model.link_config_value(link) & ~32'h7F);
+    for (int buffer = 0; buffer < LINKS; buffer++) begin
+      for (int k = 0; k <= buffer_cells; k++)
+        sources[buffer].push(tb_source::data_job(pin_dest[(k / LOCAL_QUEUE_CAP) % HELD_LINKS], -1));
+      overcom[buffer] = buffer_cells;
+    end
+    wait_cell_times(buffer_cells + 8);
+    for (int buffer = 0; buffer < LINKS; buffer++) begin
+      expect_counter(RX_NO_SLOT_BASE, buffer, 1, "RX_NO_SLOT after BUFFER_CELLS cells and one more");
+      expect_counter(RX_OVERCOM_BASE, buffer, overcom[buffer], "RX_OVERCOM");
+    end
+    set_buffer_size((1 << HELD_LINKS) - 1, buffer_cells);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Reset of the axi_clk domain
   // ==========================================================================
 
