@@ -375,12 +375,160 @@
     wait_cell_times(4 * REPORT_PERIOD);
   endtask
 
+  // A single-cycle clk-domain reset in the first or the second clk cycle after the axi_clk edge
+  // that accepts a route-table access, so that it meets the access in the clk domain. A read of
+  // another route word is raised in the first axi_clk cycle after the reset pin is high again,
+  // while the cut access may still wait for its response.
+  task automatic access_across_reset(bit write, int late_edge, int word, int other);
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    bit [31:0] other_word;
+    bit [31:0] check;
+    bit        address_done;
+    bit        data_done;
+    bit        cut_done;
+    bit        next_raised;
+    bit        next_done;
+    bit [1:0]  cut_resp;
+    bit [1:0]  next_resp;
+    bit [31:0] next_data;
+    longint    pulse;
+    int        waited;
+    old_word   = {route_shadow[2*word+1], route_shadow[2*word]};
+    other_word = {route_shadow[2*other+1], route_shadow[2*other]};
+    new_word   = ~old_word;
+    address_done = 0;
+    data_done    = !write;
+    cut_done     = 0;
+    next_raised  = 0;
+    next_done    = 0;
+    waited       = 0;
+
+    // cut access
+    axi_tick();
+    if (write) begin
+      s_axi_awaddr  = 12'(ROUTE_BASE + 4 * word);
+      s_axi_wdata   = new_word;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = 12'(ROUTE_BASE + 4 * word);
+      s_axi_arvalid = 1'b1;
+    end
+    forever begin
+      bit address_take;
+      bit data_take;
+      #(SETTLE_NS);
+      address_take = write ? (s_axi_awvalid && s_axi_awready) : (s_axi_arvalid && s_axi_arready);
+      data_take    = write && s_axi_wvalid && s_axi_wready;
+      if ((address_done || address_take) && (data_done || data_take)) begin
+        fork
+          begin
+            if (late_edge) next_cycle();
+            clk_reset_request = 1;
+            next_cycle();
+            clk_reset_request = 0;
+          end
+        join_none
+      end
+      axi_tick();
+      if (address_take) begin
+        address_done  = 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_take) begin
+        data_done    = 1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (address_done && data_done) break;
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("route word %0d %s before the reset: never accepted", word, write ? "write" : "read"));
+        axi_release_pins();
+        return;
+      end
+    end
+    axi_last_accept = cycle;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    pulse = clk_reset_assert;
+
+    // both responses, with the next read raised as soon as the reset pin is high
+    waited = 0;
+    while (!(cut_done && next_done)) begin
+      bit next_take;
+      if (!next_raised && rst_n && !clk_reset_request && clk_reset_assert == pulse && cycle > pulse) begin
+        s_axi_araddr  = 12'(ROUTE_BASE + 4 * other);
+        s_axi_arvalid = 1'b1;
+        next_raised   = 1;
+        if (verbose > 0) $display("reset pin low in cycle %0d, next read raised in %0d", pulse, cycle);
+      end
+      #(SETTLE_NS);
+      if (write && s_axi_bvalid === 1'b1 && !cut_done) begin
+        cut_done = 1;
+        cut_resp = s_axi_bresp;
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        if (!write && !cut_done) begin
+          cut_done = 1;
+          cut_resp = s_axi_rresp;
+        end else if (!next_raised || s_axi_arvalid) begin
+          fail("s_axi_rvalid high before the read after the reset was taken");
+        end else begin
+          next_done = 1;
+          next_resp = s_axi_rresp;
+          next_data = s_axi_rdata;
+        end
+      end
+      next_take = s_axi_arvalid && s_axi_arready;
+      axi_tick();
+      if (next_take) begin
+        axi_last_accept = cycle;
+        s_axi_arvalid   = 1'b0;
+        s_axi_araddr    = 12'($urandom());
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("bus hung after a single-cycle clk-domain reset in cycle %0d: %s response %s, read after it %s",
+                       pulse, write ? "write" : "read", cut_done ? "seen" : "missing", next_done ? "done" : "pending"));
+        axi_release_pins();
+        return;
+      end
+    end
+    axi_release_pins();
+
+    if (cut_resp !== RESP_SLVERR)
+      fail($sformatf("route %s accepted before a single-cycle clk-domain reset in cycle %0d (clk edge %0d after the accept): response %b, expected SLVERR",
+                     write ? "write" : "read", pulse, late_edge + 1, cut_resp));
+    if (next_resp !== RESP_OKAY || next_data !== other_word)
+      fail($sformatf("read in the first axi_clk cycle after a single-cycle clk-domain reset: %h (response %b), expected %h",
+                     next_data, next_resp, other_word));
+
+    // A write cut by the reset may have changed either copy, so it is written again.
+    if (write) begin
+      axi_result_t result;
+      axi_read(12'(ROUTE_BASE + 4 * word), result);
+      if (result.data !== old_word && result.data !== new_word)
+        fail($sformatf("route word after a write cut by the clk-domain reset reads %h, expected %h or %h",
+                       result.data, old_word, new_word));
+      program_route_word(word, new_word);
+      expect_read(12'(ROUTE_BASE + 4 * word), new_word, "route word written again");
+    end
+    read_register(12'(RX_CELLS_BASE + 4 * 4), check);
+    wait_aligned();
+    wait_cell_times(REPORT_HOLD_TIMES + 2 * REPORT_PERIOD);
+  endtask
+
   task automatic test_reset_core();
     int spare;
+    int other;
     watchdog_limit = 60000;
     setup();
     workload_routes(24);
     spare = spare_word();
+    other = spare_word();
+    route_shadow[2 * other]     = 16'h3C5A;
+    route_shadow[2 * other + 1] = 16'hC3A5;
     flush_routes(0);
     start_reports();
     wait_cell_times(2 * REPORT_PERIOD);
@@ -390,6 +538,8 @@
     core_reset_episode(1, spare, 0);
     core_reset_episode(2, spare, 1);
     core_reset_episode(3, spare, 0);
+    for (int write = 0; write < 2; write++)
+      for (int late_edge = 0; late_edge < 2; late_edge++) access_across_reset(write, late_edge, spare, other);
     finish_run();
   endtask
 
