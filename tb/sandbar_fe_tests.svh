@@ -468,22 +468,26 @@
       if (write && s_axi_bvalid === 1'b1 && !cut_done) begin
         cut_done = 1;
         cut_resp = s_axi_bresp;
+        if (verbose > 0) $display("cut write response %b in cycle %0d", cut_resp, cycle);
       end
       if (s_axi_rvalid === 1'b1) begin
         if (!write && !cut_done) begin
           cut_done = 1;
           cut_resp = s_axi_rresp;
+          if (verbose > 0) $display("cut read response %b in cycle %0d", cut_resp, cycle);
         end else if (!next_raised || s_axi_arvalid) begin
           fail("s_axi_rvalid high before the read after the reset was taken");
         end else begin
           next_done = 1;
           next_resp = s_axi_rresp;
           next_data = s_axi_rdata;
+          if (verbose > 0) $display("next read response %b in cycle %0d", next_resp, cycle);
         end
       end
       next_take = s_axi_arvalid && s_axi_arready;
       axi_tick();
       if (next_take) begin
+        if (verbose > 0) $display("next read accepted at the edge after cycle %0d", cycle - 2);
         axi_last_accept = cycle;
         s_axi_arvalid   = 1'b0;
         s_axi_araddr    = 12'($urandom());
