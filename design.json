@@ -67,7 +67,9 @@
       "+test=report_timing",
       "+test=framing",
       "+test=cell_sync",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_flight",
+      "+test=queue_join"
     ]
   },
   "spec": "doc/interface.rst",

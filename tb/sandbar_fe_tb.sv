@@ -137,6 +137,7 @@ module sandbar_fe_tb;
   bit          finished;
 
   bit          clk_reset_request;
+  bit          rx_hold;
   bit          axi_reset_request;
   bit          axi_in_reset;
   longint      clk_reset_assert;
@@ -248,11 +249,16 @@ module sandbar_fe_tb;
         fail("AXI handshake outputs high while the axi_clk domain is in reset");
     end
 
+    // No new cell starts from the reset pin until every ingress has surely left reset, since the
+    // design may or may not take a start beat in between. Directed cells keep their cycles.
+    rx_hold = clk_reset_request || (clk_reset_release > clk_reset_assert && cycle < clk_reset_release + RESET_SETTLE);
+
     // rx sources
     for (int link = 0; link < LINKS; link++) begin
       bit [31:0] word;
       bit        start;
       bit        valid;
+      sources[link].hold = rx_hold;
       sources[link].step(cycle, phase, word, start, valid);
       rx_next[32*link +: 32] = word;
       start_next[link]       = start;
@@ -283,9 +289,10 @@ module sandbar_fe_tb;
     while (model.send_events.size() > 0) begin
       send_event_t sent;
       sent = model.send_events.pop_front();
-      neighbors[sent.link].arrive(sent.dqueue, cycle);
+      neighbors[sent.link].send(sent.dqueue, sent.beat0);
       last_activity = cycle;
     end
+    for (int link = 0; link < LINKS; link++) neighbors[link].clock(cycle, phase);
     if (model.aligned && cycle == model.phase0)
       for (int link = 0; link < LINKS; link++) neighbors[link].tick();
 
@@ -807,7 +814,7 @@ module sandbar_fe_tb;
       bit idle;
       idle = 1;
       next_cycle();
-      for (int link = 0; link < LINKS; link++) if (sources[link].carries_data()) idle = 0;
+      for (int link = 0; link < LINKS; link++) if (sources[link].carries_data() || neighbors[link].in_flight() > 0) idle = 0;
       if (model.certain_live_cells() > 0 || !idle || cycle - last_activity < 2 * CELL_CYCLES) quiet = 0;
       else quiet++;
       if (++waited > DRAIN_TIMEOUT * CELL_CYCLES) begin
@@ -852,6 +859,7 @@ module sandbar_fe_tb;
     stop_cycle        = 0;
     finished          = 0;
     clk_reset_request = 1;
+    rx_hold           = 0;
     axi_reset_request = 1;
     axi_in_reset      = 1;
     clk_reset_assert  = 0;
@@ -919,6 +927,8 @@ module sandbar_fe_tb;
       "framing":       test_framing();
       "cell_sync":     test_cell_sync();
       "registers":     test_registers();
+      "reset_flight":  test_reset_flight();
+      "queue_join":    test_queue_join();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         verdict();

@@ -182,7 +182,62 @@
       fail($sformatf("LINK_STS[%0d] = %h with 132 cells held, expected NO_CREDIT and committed 127", open_link, status));
     no_reports[open_link] = 0;
     sources[open_link].report_every = REPORT_PERIOD;
+    timed_circuit(circuit_dest);
     finish_run();
+  endtask
+
+  // Each neighbor queues an arriving cell as this block would: selected at beat 15 + 3, requested
+  // at the first step two cycles later, out of its queue at phase 9 of the grant's cell time, one
+  // cell per cell time, with its report taken at phase 0 of every eighth cell time. Every link
+  // carries one flow at W = 6 and must send in every cell time.
+  task automatic timed_circuit(int circuit_dest[LINKS]);
+    localparam int WARM_UP = 40;
+    localparam int MEASURED = 400;
+    longint previous[LINKS];
+    longint total;
+    int misses;
+    int waited;
+    waited = 0;
+    while (model.certain_live_cells() > 0 && waited < DRAIN_TIMEOUT * CELL_CYCLES) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cell_times(2);
+
+    for (int link = 0; link < LINKS; link++) begin
+      neighbors[link].pass_through = 0;
+      neighbors[link].checked      = 1;
+      neighbors[link].empty();
+      neighbors[link].timed        = 1;
+      sources[link].slot_phase     = 0;
+      sources[link].report_every   = REPORT_PERIOD;
+      sources[link].destinations   = '{circuit_dest[link]};
+      sources[link].full_load      = 1;
+    end
+    wait_cell_times(WARM_UP);
+
+    wait_until(future_phase(REQUEST_PHASE, 0));
+    for (int link = 0; link < LINKS; link++) previous[link] = model.sent_on[link];
+    total  = 0;
+    misses = 0;
+    for (int time_index = 0; time_index < MEASURED; time_index++) begin
+      wait_cycles(CELL_CYCLES);
+      for (int link = 0; link < LINKS; link++) begin
+        total += model.sent_on[link] - previous[link];
+        if (model.sent_on[link] - previous[link] != 1) begin
+          misses++;
+          if (misses <= 24)
+            $display("timed neighbors: tx %0d sent %0d cells in the cell time from cycle %0d, expected one",
+                     link, model.sent_on[link] - previous[link], model.phase0);
+        end
+        previous[link] = model.sent_on[link];
+      end
+    end
+    $display("FIGURE circuit_cells_per_cell_time %0.3f", real'(total) / MEASURED);
+    for (int link = 0; link < LINKS; link++)
+      $display("timed neighbor of tx %0d: peak %0d cells in one queue", link, neighbors[link].peak_queue);
+    if (misses > 0)
+      fail($sformatf("timed neighbors: %0d link cell times without a cell in %0d cell times", misses, MEASURED));
   endtask
 
   // ==========================================================================
@@ -261,7 +316,7 @@
         (queued.resp === RESP_OKAY && queued.data !== info))
       fail($sformatf("INFO read queued across the clk-domain reset: %h, response %b", queued.data, queued.resp));
 
-    // Zero reports around the end of the first W cell times, of which only the last is used
+    // Zero reports around the end of the first eight cell times, of which only the last is used
     clk_reset_request = 0;
     if (kind < 2)
       fork
@@ -269,8 +324,8 @@
           int edges[4];
           int shift;
           shift = kind;
-          edges = '{2 * CELL_CYCLES + 7, (RESET_WINDOW + 1) * CELL_CYCLES - 4,
-                    (RESET_WINDOW + 1) * CELL_CYCLES - 1, (RESET_WINDOW + 1) * CELL_CYCLES};
+          edges = '{2 * CELL_CYCLES + 7, REPORT_HOLD_TIMES * CELL_CYCLES - 4,
+                    REPORT_HOLD_TIMES * CELL_CYCLES - 1, REPORT_HOLD_TIMES * CELL_CYCLES};
           wait_aligned();
           foreach (edges[k]) begin
             int link;
@@ -320,12 +375,164 @@
     wait_cell_times(4 * REPORT_PERIOD);
   endtask
 
+  // A single-cycle clk-domain reset in the first or the second clk cycle after the axi_clk edge
+  // that accepts a route-table access, so that it meets the access in the clk domain. A read of
+  // another route word is raised in the first axi_clk cycle after the reset pin is high again,
+  // while the cut access may still wait for its response.
+  task automatic access_across_reset(bit write, int late_edge, int word, int other);
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    bit [31:0] other_word;
+    bit [31:0] check;
+    bit        address_done;
+    bit        data_done;
+    bit        cut_done;
+    bit        next_raised;
+    bit        next_done;
+    bit [1:0]  cut_resp;
+    bit [1:0]  next_resp;
+    bit [31:0] next_data;
+    longint    pulse;
+    int        waited;
+    old_word   = {route_shadow[2*word+1], route_shadow[2*word]};
+    other_word = {route_shadow[2*other+1], route_shadow[2*other]};
+    new_word   = ~old_word;
+    address_done = 0;
+    data_done    = !write;
+    cut_done     = 0;
+    next_raised  = 0;
+    next_done    = 0;
+    waited       = 0;
+
+    // cut access
+    axi_tick();
+    if (write) begin
+      s_axi_awaddr  = 12'(ROUTE_BASE + 4 * word);
+      s_axi_wdata   = new_word;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = 12'(ROUTE_BASE + 4 * word);
+      s_axi_arvalid = 1'b1;
+    end
+    forever begin
+      bit address_take;
+      bit data_take;
+      #(SETTLE_NS);
+      address_take = write ? (s_axi_awvalid && s_axi_awready) : (s_axi_arvalid && s_axi_arready);
+      data_take    = write && s_axi_wvalid && s_axi_wready;
+      if ((address_done || address_take) && (data_done || data_take)) begin
+        fork
+          begin
+            if (late_edge) next_cycle();
+            clk_reset_request = 1;
+            next_cycle();
+            clk_reset_request = 0;
+          end
+        join_none
+      end
+      axi_tick();
+      if (address_take) begin
+        address_done  = 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_take) begin
+        data_done    = 1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (address_done && data_done) break;
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("route word %0d %s before the reset: never accepted", word, write ? "write" : "read"));
+        axi_release_pins();
+        return;
+      end
+    end
+    axi_last_accept = cycle;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    pulse = clk_reset_assert;
+
+    // both responses, with the next read raised as soon as the reset pin is high
+    waited = 0;
+    while (!(cut_done && next_done)) begin
+      bit next_take;
+      if (!next_raised && rst_n && !clk_reset_request && clk_reset_assert == pulse && cycle > pulse) begin
+        s_axi_araddr  = 12'(ROUTE_BASE + 4 * other);
+        s_axi_arvalid = 1'b1;
+        next_raised   = 1;
+        if (verbose > 0) $display("reset pin low in cycle %0d, next read raised in %0d", pulse, cycle);
+      end
+      #(SETTLE_NS);
+      if (write && s_axi_bvalid === 1'b1 && !cut_done) begin
+        cut_done = 1;
+        cut_resp = s_axi_bresp;
+        if (verbose > 0) $display("cut write response %b in cycle %0d", cut_resp, cycle);
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        if (!write && !cut_done) begin
+          cut_done = 1;
+          cut_resp = s_axi_rresp;
+          if (verbose > 0) $display("cut read response %b in cycle %0d", cut_resp, cycle);
+        end else if (!next_raised || s_axi_arvalid) begin
+          fail("s_axi_rvalid high before the read after the reset was taken");
+        end else begin
+          next_done = 1;
+          next_resp = s_axi_rresp;
+          next_data = s_axi_rdata;
+          if (verbose > 0) $display("next read response %b in cycle %0d", next_resp, cycle);
+        end
+      end
+      next_take = s_axi_arvalid && s_axi_arready;
+      axi_tick();
+      if (next_take) begin
+        if (verbose > 0) $display("next read accepted at the edge after cycle %0d", cycle - 2);
+        axi_last_accept = cycle;
+        s_axi_arvalid   = 1'b0;
+        s_axi_araddr    = 12'($urandom());
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("bus hung after a single-cycle clk-domain reset in cycle %0d: %s response %s, read after it %s",
+                       pulse, write ? "write" : "read", cut_done ? "seen" : "missing", next_done ? "done" : "pending"));
+        axi_release_pins();
+        return;
+      end
+    end
+    axi_release_pins();
+
+    if (cut_resp !== RESP_SLVERR)
+      fail($sformatf("route %s accepted before a single-cycle clk-domain reset in cycle %0d (clk edge %0d after the accept): response %b, expected SLVERR",
+                     write ? "write" : "read", pulse, late_edge + 1, cut_resp));
+    if (next_resp !== RESP_OKAY || next_data !== other_word)
+      fail($sformatf("read in the first axi_clk cycle after a single-cycle clk-domain reset: %h (response %b), expected %h",
+                     next_data, next_resp, other_word));
+
+    // A write cut by the reset may have changed either copy, so it is written again.
+    if (write) begin
+      axi_result_t result;
+      axi_read(12'(ROUTE_BASE + 4 * word), result);
+      if (result.data !== old_word && result.data !== new_word)
+        fail($sformatf("route word after a write cut by the clk-domain reset reads %h, expected %h or %h",
+                       result.data, old_word, new_word));
+      program_route_word(word, new_word);
+      expect_read(12'(ROUTE_BASE + 4 * word), new_word, "route word written again");
+    end
+    read_register(12'(RX_CELLS_BASE + 4 * 4), check);
+    wait_aligned();
+    wait_cell_times(REPORT_HOLD_TIMES + 2 * REPORT_PERIOD);
+  endtask
+
   task automatic test_reset_core();
     int spare;
+    int other;
     watchdog_limit = 60000;
     setup();
     workload_routes(24);
     spare = spare_word();
+    other = spare_word();
+    route_shadow[2 * other]     = 16'h3C5A;
+    route_shadow[2 * other + 1] = 16'hC3A5;
     flush_routes(0);
     start_reports();
     wait_cell_times(2 * REPORT_PERIOD);
@@ -335,6 +542,206 @@
     core_reset_episode(1, spare, 0);
     core_reset_episode(2, spare, 1);
     core_reset_episode(3, spare, 0);
+    for (int write = 0; write < 2; write++)
+      for (int late_edge = 0; late_edge < 2; late_edge++) access_across_reset(write, late_edge, spare, other);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Cells in flight at a reset of the clk domain
+  // ==========================================================================
+
+  task automatic wait_neighbor_empty(int link);
+    int waited;
+    waited = 0;
+    while (neighbors[link].total > 0 || neighbors[link].in_flight() > 0) begin
+      next_cycle();
+      if (++waited > DRAIN_TIMEOUT * CELL_CYCLES) begin
+        fail($sformatf("neighbor of tx %0d never drained", link));
+        return;
+      end
+    end
+  endtask
+
+  // Tx link feeds downstream queue dqueue, which is blocked and holds 10 cells while the last 5
+  // sent are still on the link when the reset comes. Sent back to back just before the reset,
+  // they reach the neighbor during the first eight cell times after it, so every report of
+  // those cell times misses some of them. Cells queued after the reset must stay until the
+  // neighbor drains.
+  task automatic flight_episode(int link, int rx, int length, int delay_times, int report_phase);
+    localparam int HELD = 10;
+    localparam int ON_LINK = 5;
+    int dqueue;
+    int unsigned tags[$];
+    int unsigned later[$];
+    longint received;
+    longint reset_cycle;
+    bit [31:0] status;
+    dqueue = route_shadow[pin_dest[link]][15:12];
+
+    // empty neighbor and no outstanding cells
+    neighbors[link].link_delay = delay_times * CELL_CYCLES;
+    neighbors[link].unblock_all();
+    neighbors[link].drain_every = 1;
+    sources[link].report_every = 1;
+    wait_neighbor_empty(link);
+    wait_cell_times(RESET_WINDOW + 3);
+    sources[link].report_every = 0;
+    neighbors[link].block(dqueue);
+    wait_cell_times(2);
+
+    for (int k = 0; k < HELD + ON_LINK; k++) begin
+      rx_job_t job;
+      if (k == HELD) begin
+        wait_sent(tags[HELD - 1], HELD + 8);
+        while (neighbors[link].occupancy[dqueue] < HELD && neighbors[link].in_flight() > 0) next_cycle();
+      end
+      job = tb_source::data_job(pin_dest[link], -1);
+      tags.push_back(job.words[3]);
+      sources[rx].push(job);
+    end
+    wait_sent(tags[HELD + ON_LINK - 1], ON_LINK + 8);
+
+    // reset in the cycle after the last beat of the last cell
+    reset_cycle = model.cells_by_tag[tags[HELD + ON_LINK - 1]].sent_cycle + CELL_CYCLES;
+    wait_until(reset_cycle - 1);
+    if (neighbors[link].occupancy[dqueue] != HELD || neighbors[link].in_flight() != ON_LINK)
+      fail($sformatf("bench: neighbor of tx %0d holds %0d cells with %0d on the link before the reset, expected %0d and %0d",
+                     link, neighbors[link].occupancy[dqueue], neighbors[link].in_flight(), HELD, ON_LINK));
+    received = neighbors[link].received;
+    clk_reset_request = 1;
+    wait_cycles(length);
+    clk_reset_request = 0;
+    sources[link].slot_phase   = report_phase;
+    sources[link].report_every = 1;
+    wait_aligned();
+    if (verbose > 0)
+      $display("flight episode: reset of %0d cycles from %0d, link delay %0d cell times, first cell time from %0d",
+               length, reset_cycle, delay_times, model.phase0);
+
+    // Cells for the full queue, which must stay here
+    for (int k = 0; k < 4; k++) begin
+      rx_job_t job;
+      job = tb_source::data_job(pin_dest[link], -1);
+      later.push_back(job.words[3]);
+      sources[rx].push(job);
+    end
+    wait_cell_times(REPORT_HOLD_TIMES + delay_times + 4);
+    read_register(12'(LINK_STS_BASE + 4 * link), status);
+    if (neighbors[link].received - received != ON_LINK || neighbors[link].occupancy[dqueue] != HELD + ON_LINK)
+      fail($sformatf("tx %0d: after a reset of %0d cycles with %0d cells on a link of %0d cell times, the neighbor received %0d and holds %0d, expected %0d and %0d",
+                     link, length, ON_LINK, delay_times, neighbors[link].received - received,
+                     neighbors[link].occupancy[dqueue], ON_LINK, HELD + ON_LINK));
+    foreach (later[k])
+      if (model.cells_by_tag.exists(later[k]) && model.cells_by_tag[later[k]].sent)
+        fail($sformatf("tx %0d sent tag %h toward a full queue after the reset", link, later[k]));
+
+    // release
+    neighbors[link].unblock_all();
+    foreach (later[k]) wait_sent(later[k], 4 * REPORT_PERIOD);
+    wait_neighbor_empty(link);
+  endtask
+
+  task automatic test_reset_flight();
+    localparam int FLIGHT_LINK = 5;
+    localparam int FLIGHT_RX = 9;
+    int lengths[3];
+    int delays[3];
+    int phases[9];
+    bit [11:0] others;
+    lengths = '{1, 2, 4};
+    delays  = '{8, 6, 7};
+    phases  = '{13, 14, 11, 0, 12, 6, 9, 13, 3};
+    watchdog_limit = 60000;
+    setup();
+
+    // background traffic that never uses the link under test
+    others = ~(12'(1) << FLIGHT_LINK);
+    for (int k = 0; k < 16; k++) pool_dest.push_back(add_route(random_reach(3 + k % 4) & others | 12'(1) << (k % 5), $urandom_range(15)));
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+    for (int link = 0; link < LINKS; link++)
+      if (link != FLIGHT_LINK && link != FLIGHT_RX) begin
+        sources[link].destinations = pool_dest;
+        sources[link].load_percent = 30;
+        sources[link].full_load    = 1;
+      end
+
+    foreach (lengths[l])
+      foreach (delays[d])
+        flight_episode(FLIGHT_LINK, FLIGHT_RX, lengths[l], delays[d], phases[3 * l + d]);
+    neighbors[FLIGHT_LINK].link_delay = 0;
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // A cell joining a queue while its last cell is granted
+  // ==========================================================================
+
+  // Queue (buffer, link) holds only cell A, granted at the step of cell time T. Cell B for the
+  // same queue is selected in one of the 16 cycles from phase 3 of T to phase 2 of T + 1, across
+  // the grant, A leaving its queue and its dequeue reads. A is sent in T + 1 and B in T + 2.
+  // Every buffer is then filled to BUFFER_CELLS, so that a slot freed twice shows as a cell
+  // taken beyond the free list or a payload overwritten.
+  task automatic test_queue_join();
+    localparam int HELD_LINKS = 5;
+    int unsigned overcom[LINKS];
+    watchdog_limit = 40000;
+    setup();
+    flush_routes(0);
+    start_reports();
+    wait_cell_times(2 * REPORT_PERIOD);
+
+    for (int trial = 0; trial < 2 * CELL_CYCLES; trial++) begin
+      int offset;
+      int buffer;
+      int link;
+      longint step;
+      longint select_first;
+      longint select_second;
+      rx_job_t first;
+      rx_job_t second;
+      offset = trial % CELL_CYCLES - 1;
+      buffer = (5 * trial) % LINKS;
+      link   = (buffer + 1 + 4 * (trial / CELL_CYCLES) + trial % 3) % LINKS;
+      step   = future_phase(REQUEST_PHASE, 4 * CELL_CYCLES);
+      select_second = step + offset;
+      select_first  = select_second - BEATS;
+      if (select_first > step - REQUEST_AFTER_SELECT) select_first = step - REQUEST_AFTER_SELECT;
+      first  = tb_source::data_job(pin_dest[link], start_for_selection(select_first));
+      second = tb_source::data_job(pin_dest[link], start_for_selection(select_second));
+      sources[buffer].push(first);
+      sources[buffer].push(second);
+      wait_until(step + 3 * CELL_CYCLES);
+      if (!model.cells_by_tag.exists(first.words[3]) || !model.cells_by_tag[first.words[3]].sent ||
+          model.cells_by_tag[first.words[3]].sent_cycle != step + CELL_CYCLES - REQUEST_PHASE)
+        fail($sformatf("queue (%0d,%0d): cell A selected in %0d was not sent in the cell time from %0d",
+                       buffer, link, select_first, step + CELL_CYCLES - REQUEST_PHASE));
+      if (!model.cells_by_tag.exists(second.words[3]) || !model.cells_by_tag[second.words[3]].sent ||
+          model.cells_by_tag[second.words[3]].sent_cycle != step + 2 * CELL_CYCLES - REQUEST_PHASE)
+        fail($sformatf("queue (%0d,%0d): cell B selected in %0d (phase %0d after A's grant in %0d) was not sent in the cell time from %0d",
+                       buffer, link, select_second, model.phase_of(select_second), step,
+                       step + 2 * CELL_CYCLES - REQUEST_PHASE));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      expect_counter(RX_DROPPED_BASE, link, 0, "RX_DROPPED");
+      expect_counter(RX_OVERCOM_BASE, link, 0, "RX_OVERCOM");
+    end
+
+    // Links held at BUF_SIZE 0 take every cell by overcommit, 15 to a queue.
+    for (int link = 0; link < HELD_LINKS; link++) write_link_config(link, model.link_config_value(link) & ~32'h7F);
+    for (int buffer = 0; buffer < LINKS; buffer++) begin
+      for (int k = 0; k <= buffer_cells; k++)
+        sources[buffer].push(tb_source::data_job(pin_dest[(k / LOCAL_QUEUE_CAP) % HELD_LINKS], -1));
+      overcom[buffer] = buffer_cells;
+    end
+    wait_cell_times(buffer_cells + 8);
+    for (int buffer = 0; buffer < LINKS; buffer++) begin
+      expect_counter(RX_NO_SLOT_BASE, buffer, 1, "RX_NO_SLOT after BUFFER_CELLS cells and one more");
+      expect_counter(RX_OVERCOM_BASE, buffer, overcom[buffer], "RX_OVERCOM");
+    end
+    set_buffer_size((1 << HELD_LINKS) - 1, buffer_cells);
     finish_run();
   endtask
 
@@ -408,6 +815,7 @@
     full_load(1);
     wait_cell_times(20);
     for (int delay = 0; delay < 6; delay++) axi_reset_episode(delay % 2, delay, spare, RESET_SETTLE + delay % 2);
+    for (int delay = 0; delay < 4; delay++) axi_reset_episode(delay % 2, delay, spare, 1 + delay / 2);
     axi_reset_episode(0, 1, spare, 12);
     axi_reset_episode(1, 0, spare, 12);
     wait_cell_times(10);
@@ -718,9 +1126,9 @@
     end
     sources[3].report_every = REPORT_PERIOD;
 
-    // A granted cell leaves its queue at phase 9. Links 10 and 11, held by one send each at
-    // QUEUE_CAP 1, take 15 cells each, and one report frees both. A cell selected at phase 8
-    // of the first grant then finds its queue full, and one selected at phase 10 does not.
+    // A granted cell frees its place for selections from phase 11. Links 10 and 11, held by one
+    // send each at QUEUE_CAP 1, take 15 cells each, and one report frees both. A cell selected at
+    // phase 10 of the first grant then finds its queue full, and one selected at phase 11 does not.
     write_link_config(10, (model.link_config_value(10) & ~32'h0F00) | 32'h0100);
     write_link_config(11, (model.link_config_value(11) & ~32'h0F00) | 32'h0100);
     sources[0].push(tb_source::data_job(pin_dest[10], -1));
@@ -736,11 +1144,11 @@
     sources[11].push(report_job(report_cycle - 2, '0));
     step = report_cycle + REPORT_DELAY;
     while (model.phase_of(step) != REQUEST_PHASE) step++;
-    sources[0].push(tb_source::data_job(pin_dest[10], start_for_selection(step + LEAVE_PHASE - REQUEST_PHASE - 1)));
-    sources[1].push(tb_source::data_job(pin_dest[11], start_for_selection(step + LEAVE_PHASE - REQUEST_PHASE + 1)));
+    sources[0].push(tb_source::data_job(pin_dest[10], start_for_selection(step + PLACE_FREE_PHASE - REQUEST_PHASE - 1)));
+    sources[1].push(tb_source::data_job(pin_dest[11], start_for_selection(step + PLACE_FREE_PHASE - REQUEST_PHASE)));
     wait_until(step + 2 * CELL_CYCLES);
-    expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED of a cell selected at phase 8 into a full queue");
-    expect_counter(RX_DROPPED_BASE, 1, 0, "RX_DROPPED of a cell selected at phase 10 after a grant");
+    expect_counter(RX_DROPPED_BASE, 0, 1, "RX_DROPPED of a cell selected at phase 10 into a full queue");
+    expect_counter(RX_DROPPED_BASE, 1, 0, "RX_DROPPED of a cell selected at phase 11 after a grant");
     write_link_config_live(10, (model.link_config_value(10) & ~32'h0F00) | 32'h0F00);
     write_link_config_live(11, (model.link_config_value(11) & ~32'h0F00) | 32'h0F00);
     no_reports[10] = 0;
@@ -1261,8 +1669,10 @@
   task automatic test_cell_sync();
     int phases[8];
     int offsets[5];
+    int lengths[5];
     phases  = '{3, 8, 14, 0, 12, 11, 13, 6};
     offsets = '{5, 4, 6, 9, 13};
+    lengths = '{1, 4, 2, 6, 1};
     watchdog_limit = 60000;
     setup();
     workload_routes(16);
@@ -1298,7 +1708,7 @@
       pulse = cycle + 4 * CELL_CYCLES;
       while ((pulse - sync_train_phase0) % CELL_CYCLES != CELL_CYCLES - 1) pulse++;
       release_cycle = pulse - offsets[k];
-      wait_until(release_cycle - RESET_SETTLE - k - 1);
+      wait_until(release_cycle - lengths[k] - 1);
       clk_reset_request = 1;
       wait_until(release_cycle - 1);
       clk_reset_request = 0;
