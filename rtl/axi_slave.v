@@ -238,12 +238,16 @@ end
 // Outputs
 // ----------------------------------------------------------------------------
 
-assign s_axi_awready = awready;
-assign s_axi_wready  = wready;
-assign s_axi_arready = arready;
-assign s_axi_bvalid  = bvalid;
+// The handshake registers clear only at the end of the first cycle of a
+// reset, so each ready and valid is also gated by the reset itself. A master
+// released from the same reset could otherwise hand over an address in that
+// cycle, which the reset then drops without an answer.
+assign s_axi_awready = awready & axi_rst_n;
+assign s_axi_wready  = wready & axi_rst_n;
+assign s_axi_arready = arready & axi_rst_n;
+assign s_axi_bvalid  = bvalid & axi_rst_n;
 assign s_axi_bresp   = {bresp_error, 1'b0};
-assign s_axi_rvalid  = rvalid;
+assign s_axi_rvalid  = rvalid & axi_rst_n;
 assign s_axi_rresp   = {rresp_error, 1'b0};
 assign s_axi_rdata   = rdata;
 
