@@ -57,7 +57,8 @@ SRAM contents and keep their values.
 An AXI transfer accepted before the clk domain entered reset still completes, also when the reset lasted a
 single cycle of clk between two edges of axi_clk. If the reset reached the clk domain before the access was
 done there, the response is SLVERR, and a route-table write may have changed one copy, both or neither, so
-software writes it again. Otherwise the response is the access's own.
+software writes it again. Otherwise the response is the access's own. An address accepted before cycle
+*r* + 4 may meet the reset in this way, and every access accepted later returns its own response.
 
 2.2 Reset of the axi_clk domain alone
 -------------------------------------

@@ -377,8 +377,8 @@
 
   // A single-cycle clk-domain reset in the first or the second clk cycle after the axi_clk edge
   // that accepts a route-table access, so that it meets the access in the clk domain. A read of
-  // another route word is raised in the first axi_clk cycle after the reset pin is high again,
-  // while the cut access may still wait for its response.
+  // another route word is raised in the first axi_clk cycle after the reset has ended (r + 4,
+  // interface 2), while the cut access may still wait for its response.
   task automatic access_across_reset(bit write, int late_edge, int word, int other);
     bit [31:0] old_word;
     bit [31:0] new_word;
@@ -454,11 +454,12 @@
     s_axi_rready = 1'b1;
     pulse = clk_reset_assert;
 
-    // both responses, with the next read raised as soon as the reset pin is high
+    // both responses, with the next read raised as soon as the reset has ended
     waited = 0;
     while (!(cut_done && next_done)) begin
       bit next_take;
-      if (!next_raised && rst_n && !clk_reset_request && clk_reset_assert == pulse && cycle > pulse) begin
+      if (!next_raised && rst_n && !clk_reset_request && clk_reset_assert == pulse &&
+          clk_reset_release > pulse && cycle >= clk_reset_release + RESET_SETTLE) begin
         s_axi_araddr  = 12'(ROUTE_BASE + 4 * other);
         s_axi_arvalid = 1'b1;
         next_raised   = 1;
