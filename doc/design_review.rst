@@ -134,3 +134,81 @@ testbench case.
      - low
      - That cell time also runs before the wait; the specification says so.
      - ``cell_sync`` run
+   * - M7
+     - A send toward DQUEUE 12 to 15 in the two cycles before a report lands stays in committed until the
+       next report, so selections see the link fuller than it is.
+     - medium
+     - The send is taken out one stage before the report's value lands.
+     - ``credit_limit`` run, a report at every phase around such a send
+   * - M8
+     - The interface freed a granted cell's place in its queue for selections from phase 10, the design
+       from phase 11.
+     - low
+     - The interface was corrected to phase 11, where the design already was.
+     - ``credit_limit`` run, selections at phases 10 (dropped) and 11 (placed)
+   * - M9
+     - The post-reset window ended at pin phase 12 of its last cell time, so a report in the last four
+       phases of the window was used.
+     - medium
+     - The window counts a fixed 8 cell times, stepped in the cycle before a pin-phase-0 report reaches the
+       tracker (finding S1).
+     - ``reset_core`` and ``cell_sync`` runs
+
+3 Second review
+===============
+
+A second reading of the plan against the requirements, with nothing run, gave the four cases below. Each was
+turned into a directed testbench case and run on the design as it stood. The outcome column says what the
+run showed and what changed.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - Downstream queue q on link e is blocked with 10 cells, and 5 more that this block sent are still on the
+       link. A short clk reset clears the send history, and the next report, taken before those 5 arrived,
+       reads 10. Taken at once it would let 5 more cells in, above the queue cap.
+     - high
+     - Fixed. Reports whose beat 2 reaches the pins in the first 8 cell times after the reset are discarded.
+       The window is fixed at 8, the longest round trip that the credit window covers, because W returns to
+       its reset value with the reset. The earlier window of W cell times also ended four phases early.
+     - ``reset_flight`` run: a neighbor queue of 10 cells with 5 more on links of 6 to 8 cell times' delay,
+       resets of 1, 2 and 4 cycles; the neighbor fails any queue above QUEUE_CAP (the earlier RTL reached 16)
+   * - S2
+     - Queue (0,5) holds only cell A, which is granted. B joins the same queue while A's descriptor is read
+       for its next pointer, so B's link is written too late and is lost, and a stale slot is sent.
+     - high
+     - Already handled. The length falls at the grant, a cell granted alone is dequeued without a descriptor
+       read, and a cell that joins an emptied queue becomes its head without a write. The interface now says
+       that a cell may join in any cycle.
+     - ``queue_join`` run: B joins in each of 16 phases around A's grant, A and B must leave in order, and
+       the filled buffer then refuses exactly one cell, so a slot freed twice shows
+   * - S3
+     - Each link feeds one downstream queue at full rate with W = 6. If the neighbor's snapshot reads 2 for
+       the cells that it has queued but not yet sent, outstanding reaches the cap of 15 once per report
+       period and the link loses one cell time in eight.
+     - medium
+     - Already handled. A granted cell leaves its queue in phase 9 of its grant's cell time, before the
+       snapshot at phase 0 of the next one, so a neighbor built to this interface does not count a cell that
+       it has already granted.
+     - ``circuit`` run: 400 cell times of one flow per link at W = 6 against neighbors that keep this
+       interface's timing, 12.0 cells per cell time with no cell time lost (11.0 with W = 8, which shows the
+       check can fail)
+   * - S4
+     - rst_n is low for one cycle of clk between two edges of axi_clk while an AXI access is in progress.
+       The AXI slave never sees the reset and waits for a completion that never comes, or completes with
+       OKAY where SLVERR is due.
+     - medium
+     - Already handled for the slave, which sees the clk-domain reset for four clk cycles. Short resets
+       showed two faults, both fixed: the counters' event register kept the events of the reset cycle, and
+       after a one-cycle axi_clk-domain reset the slave's readies stayed high for one cycle, so an address
+       taken then was dropped and the bus hung. The interface now allows a single-cycle reset and says that
+       an address accepted before r + 4 may end with SLVERR.
+     - ``reset_core`` run: one-cycle clk-domain resets on either clk phase across a route-table read and
+       a write; ``reset_axi`` run: one- and two-cycle axi_clk-domain resets
