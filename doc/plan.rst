@@ -343,4 +343,13 @@ domain, so the axi_clk flops form separate chains. In shift both clock pins run 
 test_mode high, and test_mode also enables the clock gates. The chains and the scan ports are added after
 synthesis and declared as inserted logic. The chain lengths come from the scan insertion run (see runs/).
 
+10 RTL freeze
+=============
+
+The RTL was frozen at commit c680b2d, whose last RTL change is commit 4844166. From then on an RTL change
+needs a reason from a sign-off or flow report, a review finding or a failing test, and cites it in its
+commit. The outlines were derived from a placed standard-cell area of 14,088 um2 (section 7), and the
+frozen RTL places at 42.2% in the base outline (run 9), so they stand. Coverage joins the checks of every
+landing.
+
 .. _Sandbar-FE interface: interface.rst
