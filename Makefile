@@ -259,12 +259,13 @@ check-floorplan: $(BUILD_DIR)/4_place.def
 	status=0; python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(LOGS)/floorplan_bad.log || status=$$?; \
 	    test $$status -eq 1 || { echo "floorplan check passed a bad layout (exit $$status)"; exit 1; }
 
-# Sign-off of the sources: lock, design rules, testbench and mutants
+# Sign-off of the sources: lock, design rules, testbench, mutants and
+# coverage (coverage from RTL freeze on)
 .PHONY: ci-signoff
 ci-signoff:
 	signoff run signoff/sandbar_fe.toml --only $(CI_CHECKS) --out build/ci/signoff_function
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # ==============================================================================
 # Own checks: scan shift, four-state reset, targets
