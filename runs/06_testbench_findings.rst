@@ -49,3 +49,10 @@ LINK_STS[4] and [7] read NO_CREDIT = 0 at cycles 1983 and 2025. Same in `+test=c
 reset (first cell time from 3465): the report on rx 2 with beat 2 in 3558 (phase 13 of cell time 5) is used
 and tx 2 sends in cell time 7 (cycle 3577). The design's count of W cell times ends at pin phase 12 of cell
 time W - 1.
+
+4 Resolution
+============
+
+The first and third differences were design faults and were fixed in the RTL; the second was corrected in
+the interface, where the design's phase 11 was kept. Run 8 gives the changes, and the three runs pass since
+commit c680b2d.

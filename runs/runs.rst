@@ -26,4 +26,7 @@ and taps. A record of each run stands beside this table.
    5    whole sign-off, run 4 layout    d73c44c  sign-off    met          met        met       \-     see 05      14,692
    7    grid and route-table fixes      7e2eb6a  final       +17.4        0          +5.1 FF   0      0           14,760
    7    same, reduced outline           7e2eb6a  final       +30.4        0          +7.9 FF   0      not run     14,860
+   8    RTL fixes, ECO stage            995c7b4  final       +16.6        0          +8.2 FF   0      0           14,812
+   9    frozen RTL, base outline        7e202c8  sign-off    +22.2        0          +3.3 FF   0      0           14,749
+   9    frozen RTL, reduced outline     7e202c8  sign-off    +18.8        0          +5.6 FF   0      0           14,812
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
