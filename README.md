@@ -10,36 +10,41 @@ height to a grown neighbor.
 
 ![Routed base outline](doc/images/base_7_final.png)
 
-The picture is the routed base outline (run 4, commit d73c44c): the macro row of cell buffers, descriptor
+The picture is the routed base outline (run 9, commit 7e202c8): the macro row of cell buffers, descriptor
 SRAMs and route tables along the north edge, the link logic below it, and the link pins on the south edge.
-A congestion map of the same run is in [doc/images](doc/images/base_7_final_congestion.png).
+Congestion maps and the reduced outline are in [doc/images](doc/images/).
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the whole flow to a routed GDS are in
-place, and the first whole sign-off run of the routed base design (run 5, commit d73c44c) is recorded in
-[runs/](runs/runs.rst). Setup and hold slack pass there in both modes at every corner, as do equivalence, the
-RTL comparison, LVS, the grid, power and static IR drop. Open are: three testbench runs that fail on
-differences between the design and the interface (listed in `signoff/pending`), and with them gate-level
-simulation, coverage and mutants; the supply grid's spacing markers on M8 and V8; two slew pins, repaired in
-the flow since; and the reduced outline past placement. RTL freeze has not been declared. Figures below come
-from the commits and runs named in each row.
+Both outlines are **signed off**: the whole sign-off run gave `SIGNOFF PASS` for the base outline
+(`sandbar_fe`) and for the reduced one (`sandbar_fe-reduced`), each with 28 checks passed, on the frozen RTL
+of commit 7e202c8 (run 9, [runs/09_signoff_both_outlines.rst](runs/09_signoff_both_outlines.rst)). The
+project's own checks passed on the same builds: scan shift through all 16 chains, the four-state reset check
+on RTL and netlist, SLVT share and utilization, and the pin comparison of the two outlines. `signoff/pending`
+is empty. RTL freeze was declared at commit c680b2d ([plan, section 10](doc/plan.rst)).
 
-| Target (specification) | Measured | Run, commit | State |
-|---|---|---|---|
-| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack passes in sign-off; +22.1 ps by the layout tool | run 5, d73c44c | met |
-| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | setup slack passes in sign-off | run 5, d73c44c | met |
-| Scan shift 100 MHz | shift mode slack passes in sign-off | run 5, d73c44c | met |
-| Hold 8 ps at SS and FF | hold slack passes in sign-off; +6.1 ps FF by the layout tool | run 5, d73c44c | met |
-| Link ports 320 ps, AXI ports 900 ps | in the constraints; sign-off timing passes | run 5, d73c44c | see sign-off record |
-| Throughput at full load, at least 11.9 cells per cell time | 12.0 | testbench workload run, 9b447b1 | met on RTL |
-| SLVT at most 32% of cells | 7.6% after routing | run 4, d73c44c | met |
-| Outline 2.3:1, 42% utilization | die 353.916 x 155.520 um (55,041 um2), 42.1% at placement | run 4, d73c44c | met; freeze not declared |
-| Reduced outline, 48% utilization | 46.2% at placement | check-pins, 5435083 | open: placed only |
-| Pins identical on south, east and west edges | identical; north pins in order at the same edge distance | check-pins, 5435083 | met at placement |
-| Routing M1 to M7, supply on M8 and M9 | signals on M2 to M7; 1 signal marker, 3,115 supply-grid markers | run 4, d73c44c | open |
-| Static IR drop 3% per rail | ir passes in sign-off | run 5, d73c44c | met |
-| About 47,000 standard cells (estimate) | 87,470 at synthesis, about 100,500 routed, BUFFER_CELLS = 48 | runs 1 and 4 | planned size corrected (runs/01_first_synthesis.rst) |
+Open points, none of which fails a check: the SRAM views are typical only, so SRAM paths, macro power and IR
+drop are estimates; three mutants survive within the bars, and run 9 gives why no test within the interface
+reaches them; the reduced outline places at 46.3% against the 48% figure, which the 5% strip of a 42% base
+outline gives by the plan's definition of utilization, and reaches 48.5% once routed; the placed design of the
+frozen RTL misses clk by 56.5 ps before the clock-tree stage's repair, more than the 45 ps that the trial
+netlist was held to. Figures below are sign-off's unless the row says otherwise.
+
+| Target (specification) | Base outline | Reduced outline | Run, commit | State |
+|---|---|---|---|---|
+| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack +22.2 ps | +18.8 ps | run 9, 7e202c8 | met |
+| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | slack check passes (36 of 36 items) | passes | run 9, 7e202c8 | met |
+| Scan shift 100 MHz | setup slack +6.56 ns | +6.53 ns | run 9, 7e202c8 | met |
+| Hold 8 ps at SS and FF | hold slack +3.3 ps (FF) | +5.6 ps (FF) | run 9, 7e202c8 | met |
+| Link ports 320 ps, AXI ports 900 ps | port budgets in the slack check; port skew 14 ps | port skew 19 ps | run 9, 7e202c8 | met |
+| Throughput at full load, at least 11.9 cells per cell time | 12.0 (workload run), 12.0 (circuit run) | same RTL | run 9, 7e202c8 | met |
+| SLVT at most 32% of cells | 7.7% at placement (own check) | 7.9% | check-targets, 7e202c8 | met |
+| Outline 2.3:1, 42% utilization at freeze | die 353.916 x 155.520 um (55,041 um2), 42.2% at placement | \- | run 9, 7e202c8 | met |
+| Reduced outline, north 5% removed, 48% utilization | \- | die 353.916 x 147.744 um (52,289 um2), 46.3% placed, 48.5% routed | run 9, 7e202c8 | see status |
+| Pins identical on south, east and west edges | 816 south, 1 east, 1 west identical; 144 north in order | \- | check-pins, 7e202c8 | met |
+| Routing M1 to M7, supply on M8 and M9 | routing and drc pass, 0 judged markers | same | run 9, 7e202c8 | met |
+| Static IR drop 3% per rail | 1.13% | 1.42% | run 9, 7e202c8 | met |
+| About 47,000 standard cells (estimate) | 87,961 at synthesis, 101,091 placed and routed, BUFFER_CELLS = 48 | 100,818 | runs 1 and 9 | planned size corrected (runs/01_first_synthesis.rst) |
 
 ## Use
 
@@ -50,14 +55,17 @@ which names the tool of each step. The model checks need the Debian package `rum
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench), the flow through placement, equivalence of the placed netlist with the RTL, sign-off early on the placed design, and the floorplan, scan and target checks |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `views` | one stage each, into `build/$(OUTLINE)/` (`OUTLINE=base` or `reduced`) |
-| `make signoff` | the whole sign-off run on the routed design and the project's own checks |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, sign-off early on the placed design, and the floorplan, scan and target checks |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views` | one stage each, into `build/$(OUTLINE)/` (`OUTLINE=base` or `reduced`) |
+| `make signoff` | both outlines from the sources to GDS and views, the project's own checks and the sign-off command on each, then the pin comparison |
 | `make check-pins` | the pins of the two outlines compared |
 | `make scan-sim`, `xcheck`, `check-targets` | scan shift through every chain, four-state reset check, SLVT share and utilization |
 | `make model` | the Murphi models of the credit protocol and the matcher pipeline, outside CI |
 
-`build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
+`build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. The hand-off
+of each outline is in `build/$(OUTLINE)/`: `7_final.gds`, the routed netlist `7_final.v`, the parasitics
+`7_final_ss.spef` and `7_final_ff.spef`, and in `views/` the LEF abstract, Liberty at SS and FF and the SDC
+of both modes.
 
 ## Repository
 
@@ -66,9 +74,9 @@ which names the tool of each step. The model checks need the Debian package `rum
 | `rtl/` | Verilog of the block, one module per file |
 | `tb/`, `model/` | self-checking testbench and its reference model; macro models; protocol models |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | floorplan, pin, power-grid, placement and scan scripts (OpenROAD Tcl) and the link pin-order table |
+| `flow/` | floorplan, pin, power-grid, placement, scan, clock-tree, routing and ECO scripts (OpenROAD Tcl) and the link pin-order table |
 | `tools/` | synthesis script and the command lines of the build tools |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the list of open items (`pending`) |
 | `scripts/`, `tests/` | own checks and their failing cases |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), [protocol model](doc/protocol_model.rst) |
 | `runs/` | [table of runs](runs/runs.rst) and a record of each run that decided something |
