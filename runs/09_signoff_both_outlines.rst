@@ -68,5 +68,7 @@ Record is not applicable because each run wrote its figures to runs/signoff.csv 
   AXI slave sees a one-cycle clk reset, and the interface lets an address accepted in that window end either
   way, so no test within the interface reaches it. A tighter check of the readies from cycle p + 4 was tried
   on the mutated RTL and passed, so it was not kept.
-- Placement of the frozen RTL read clk WNS -56.5 ps in the base outline (-9.8 ps reduced); the clock-tree
-  stage repairs it, and the routed design meets every corner.
+- Placement of the frozen RTL read clk WNS -56.5 ps in the base outline (-9.8 ps reduced), on the reset net
+  from g_link[1].u_reset to the ingress beat counter, which is buffered only by the clock-tree stage's
+  repair. The worst logic path at placement is -34.7 ps (credit tracker, buffer size to below_cap). The
+  routed design meets every corner.

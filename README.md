@@ -26,9 +26,10 @@ is empty. RTL freeze was declared at commit c680b2d ([plan, section 10](doc/plan
 Open points, none of which fails a check: the SRAM views are typical only, so SRAM paths, macro power and IR
 drop are estimates; three mutants survive within the bars, and run 9 gives why no test within the interface
 reaches them; the reduced outline places at 46.3% against the 48% figure, which the 5% strip of a 42% base
-outline gives by the plan's definition of utilization, and reaches 48.5% once routed; the placed design of the
-frozen RTL misses clk by 56.5 ps before the clock-tree stage's repair, more than the 45 ps that the trial
-netlist was held to. Figures below are sign-off's unless the row says otherwise.
+outline gives by the plan's definition of utilization, and reaches 48.5% once routed; at placement the
+frozen RTL's worst clk path is -56.5 ps, on a reset net from the reset tree to an ingress beat counter that
+is only buffered by the later repair; its worst logic path there is -34.7 ps, within the 45 ps that the
+placed design is held to. Figures below are sign-off's unless the row says otherwise.
 
 | Target (specification) | Base outline | Reduced outline | Run, commit | State |
 |---|---|---|---|---|
