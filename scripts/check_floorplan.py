@@ -19,6 +19,7 @@ ASPECT           = 2.3
 ASPECT_TOLERANCE = 0.05
 CHAINS           = 16
 CHANNEL_WIDTH    = 2.0
+STACK_GAP        = 0.48
 MACRO_COUNTS     = {"fakeram_256x128": 12, "fakeram7_256x32": 3, "fakeram_256x64": 2}
 SIGNAL_LAYERS    = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS    = {"M1", "M2", "M8", "M9"}
@@ -314,9 +315,10 @@ def check_macros(design, masters, core):
     check(not low, f"cell buffers and descriptors are flush with the north core edge "
           f"({len(low)} not: {low[:3]})")
     upper, lower = sorted(routes.values(), key=lambda n: -boxes[n][3])
-    check(abs(boxes[upper][3] - core[3]) < 1e-3 and abs(boxes[lower][3] - boxes[upper][1]) < 1e-3
+    check(abs(boxes[upper][3] - core[3]) < 1e-3
+          and abs(boxes[upper][1] - boxes[lower][3] - STACK_GAP) < 1e-3
           and abs(boxes[lower][0] - boxes[upper][0]) < 1e-3,
-          "route tables are stacked at the north core edge")
+          f"route tables are stacked at the north core edge, {STACK_GAP} um apart")
 
     # Descriptor and route table slots
     def between(name, west, east):
