@@ -91,18 +91,19 @@ foreach {kind master count} $macro_kinds {
 # buffers 1 and 2 and between 9 and 10, and the route tables are stacked at
 # the centre beside the descriptor SRAM of links 4-7. The gap east of the
 # route tables is placement room for the AXI slave and register block.
-# Channels give width and height in microns and are routing only.
+# Channels give width and height in microns and are routing only. The
+# channel beside the route tables spans both tables and the gap between them.
 set macro_row {
-  {buffer 0 MY}     {channel 4.32 84}  {buffer 1 R0}
+  {buffer 0 MY}     {channel 4.32 84}     {buffer 1 R0}
   {channel 2.16 42} {descriptor 0 R0}
-  {buffer 2 MY}     {channel 4.32 84}  {buffer 3 R0}
-  {buffer 4 MY}     {channel 4.32 84}  {buffer 5 R0}
-  {descriptor 1 MY} {channel 4.32 84}  {route {0 1} R0}
+  {buffer 2 MY}     {channel 4.32 84}     {buffer 3 R0}
+  {buffer 4 MY}     {channel 4.32 84}     {buffer 5 R0}
+  {descriptor 1 MY} {channel 4.32 84.48}  {route {0 1} R0}
   {gap}
-  {buffer 6 MY}     {channel 4.32 84}  {buffer 7 R0}
-  {buffer 8 MY}     {channel 4.32 84}  {buffer 9 R0}
+  {buffer 6 MY}     {channel 4.32 84}     {buffer 7 R0}
+  {buffer 8 MY}     {channel 4.32 84}     {buffer 9 R0}
   {descriptor 2 MY} {channel 2.16 42}
-  {buffer 10 MY}    {channel 4.32 84}  {buffer 11 R0}
+  {buffer 10 MY}    {channel 4.32 84}     {buffer 11 R0}
 }
 
 set fixed_width 0.0

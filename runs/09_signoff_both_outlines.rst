@@ -72,3 +72,7 @@ Record is not applicable because each run wrote its figures to runs/signoff.csv 
   from g_link[1].u_reset to the ingress beat counter, which is buffered only by the clock-tree stage's
   repair. The worst logic path at placement is -34.7 ps (credit tracker, buffer size to below_cap). The
   routed design meets every corner.
+- After the run, the floorplan check of CI failed on the base outline: the west pin edge of the lower route
+  table reaches 0.48 um below the pin channel beside it, since the tables stand 0.48 um apart (run 7). The
+  channel was extended to the stack's depth. The run's layout is therefore that of commit 7e202c8, and the
+  present floorplan has been placed (floorplan check passes) but not yet signed off.

@@ -23,6 +23,14 @@ project's own checks passed on the same builds: scan shift through all 16 chains
 on RTL and netlist, SLVT share and utilization, and the pin comparison of the two outlines. `signoff/pending`
 is empty. RTL freeze was declared at commit c680b2d ([plan, section 10](doc/plan.rst)).
 
+After run 9, the CI's floorplan check found that the lowest 0.48 um of the route-table stack's pin edge
+faced cell rows instead of the pin channel, because the stacked tables stand 0.48 um apart since run 7. The
+channel now spans the whole stack (flow/floorplan.tcl). That changes placement and everything after it, so
+the layout of the present commit has not yet been through the whole sign-off run: the signed-off layout is
+that of commit 7e202c8, and repeating run 9 on the present commit is the next work. With the extended channel
+the base outline routed without violations, at setup +17.1 ps (SS) and hold +7.0 ps (FF) by the flow's own
+timing.
+
 Open points, none of which fails a check: the SRAM views are typical only, so SRAM paths, macro power and IR
 drop are estimates; three mutants survive within the bars, and run 9 gives why no test within the interface
 reaches them; the reduced outline places at 46.3% against the 48% figure, which the 5% strip of a 42% base
