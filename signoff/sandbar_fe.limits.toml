@@ -86,3 +86,9 @@ load_ff = 8
 [[goal]]
 figure = "bench_cells_per_cell_time"
 min = 11.9
+
+# Outline at RTL freeze: 353.916 x 155.520 um, from 42% utilization of the
+# free core area at an aspect of about 2.3.
+[[goal]]
+figure = "die_area_um2"
+max = 55042
