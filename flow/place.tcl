@@ -32,10 +32,16 @@ global_placement -timing_driven -routability_driven -density 0.70
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
-# Repair and legalisation
+# Legalisation and repair
 # ----------------------------------------------------------------------------
+# Global placement leaves a few hundred cells on the macro row, between the
+# SRAMs' pin channels, and legalisation moves them up to 55 um to the nearest
+# free rows. Repair therefore follows legalisation, so that it sees the nets
+# at their final length. The margins keep slews well below the kit's 320 ps
+# limit, which is a third of the clock period.
+detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 improve_placement
 check_placement -verbose
