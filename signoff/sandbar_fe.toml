@@ -1,74 +1,10 @@
 # ------------------------------------------------------------------------------
-# sandbar_fe.toml  Sign-off configuration of the flat block
+# sandbar_fe.toml  Sign-off configuration of the base outline
 # ------------------------------------------------------------------------------
 
-include = "signoff/sandbar_fe.limits.toml"
-design  = "design.json"
-
-# axi_clk is divided from the source of clk outside the block, in fixed phase
-related_clocks = [["clk", "axi_clk"]]
-
-# -D outline=reduced -D suffix=-reduced judges the second delivery, whose
-# figures are recorded under a name of their own
-name = "sandbar_fe$suffix"
-
-[vars]
-outline = "base"
-suffix  = ""
+include = ["signoff/sandbar_fe.limits.toml", "signoff/sandbar_fe.common.toml"]
 
 [files]
-synth = "build/$outline/1_synth.v"
-def   = "build/$outline/7_final.def"
-gds   = "build/$outline/7_final.gds"
-
-# ==============================================================================
-# Modes
-# ==============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sandbar_fe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sandbar_fe_shift.sdc"]
-
-# ==============================================================================
-# SRAM macros
-# ==============================================================================
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["model/macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["model/macros/fakeram7_256x32.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["model/macros/fakeram_256x64.v"]
-
-# ==============================================================================
-# Scan
-# ==============================================================================
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_en", "scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops replace the plain ones after the floorplan and are stitched into 16 chains after placement"
-
-# ==============================================================================
-# Structure
-# ==============================================================================
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "accesses are 32-bit words, so the two low address bits are ignored, as the interface states"
+synth = "build/base/1_synth.v"
+def   = "build/base/7_final.def"
+gds   = "build/base/7_final.gds"
