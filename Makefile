@@ -31,7 +31,10 @@ SHELL       = /bin/bash
 #
 # floorplan.tcl sources flow/scan_swap.tcl once macros, pins and taps are in.
 # place.tcl sources flow/scan_stitch.tcl after a first global placement, then
-# repairs and legalizes. The library lists hold the SRAM views last.
+# legalizes and repairs. The library lists hold the SRAM views last.
+#
+# The reduced outline is built from the base outline's routed netlist and
+# places, with its logic frozen (FROZEN_LOGIC).
 
 export OUTLINE      ?= base
 export BUILD_DIR    ?= build/$(OUTLINE)
@@ -92,7 +95,7 @@ SETTINGS         = $(OUTLINE) $(BUFFER_CELLS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPI
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE) $(SDC_FUNC)
 PDN_INPUTS       = flow/pdn.tcl flow/outline.tcl
-PLACE_INPUTS     = flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC)
+PLACE_INPUTS     = flow/place.tcl flow/place_start.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC)
 PIN_TABLE        = flow/pin_order.csv
 REPORT_INPUTS    = flow/stage_report.tcl flow/clock_report.tcl
 CTS_INPUTS       = flow/cts.tcl $(REPORT_INPUTS) $(SDC_FUNC)
@@ -137,8 +140,28 @@ $(BUILD_DIR)/1_synth.v: FORCE
 	cmp -s $(SYNTH_DIR)/1_synth.v $@ || cp $(SYNTH_DIR)/1_synth.v $@
 endif
 
-$(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$< $(FLOORPLAN_INPUTS))
+# The reduced outline is a late change of the base outline: it starts from
+# the base outline's routed netlist, keeps its logic and scan chains, and
+# starts placement from its places
+ifeq ($(OUTLINE),base)
+export NETLIST      = $(BUILD_DIR)/1_synth.v
+export FROZEN_LOGIC = 0
+export SCAN_ORDER   =
+export PLACE_START  =
+else
+export NETLIST      = $(SYNTH_DIR)/7_final.v
+export FROZEN_LOGIC = 1
+export SCAN_ORDER   = $(SYNTH_DIR)/scan_chains.tsv
+export PLACE_START  = $(SYNTH_DIR)/7_final.def
+
+$(NETLIST) $(PLACE_START) &: FORCE
+	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=$(SYNTH_DIR) final
+
+$(SCAN_ORDER): $(NETLIST)
+endif
+
+$(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v $(NETLIST) FORCE
+	$(call stamp,$< $(NETLIST) $(FLOORPLAN_INPUTS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call run_layout,flow/floorplan.tcl,2_floorplan)
@@ -149,8 +172,8 @@ $(STAMPS)/3_pdn: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/3_pdn
 	$(call run_layout,flow/pdn.tcl,3_pdn)
 
-$(STAMPS)/4_place: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(PLACE_INPUTS))
+$(STAMPS)/4_place: $(BUILD_DIR)/3_pdn.odb $(SCAN_ORDER) $(PLACE_START) FORCE
+	$(call stamp,$< $(SCAN_ORDER) $(PLACE_START) $(PLACE_INPUTS))
 
 $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def &: $(STAMPS)/4_place
 	$(call run_layout,flow/place.tcl,4_place)
@@ -212,10 +235,13 @@ $(VIEWS) &: $(STAMPS)/views
 
 # Sign-off of both routed outlines: for each, the project's own scripts and
 # then the command, and last the pin comparison of the two. Every outline is
-# judged even when the first fails. Sign-off reads the layout from
-# build/$outline, so the build folder is passed as that variable.
-SIGNOFF_OWN ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad
-SIGNOFF_OUT ?= build/signoff/$(OUTLINE)
+# judged even when the first fails. The reduced outline has a configuration
+# of its own, which compares its logic with the base layout.
+SIGNOFF_OWN    ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad
+SIGNOFF_OUT    ?= build/signoff/$(OUTLINE)
+SIGNOFF_FLAGS  ?=
+SIGNOFF_CONFIG  = signoff/sandbar_fe$(if $(filter reduced,$(OUTLINE)),-reduced,).toml
+SIGNOFF_START   = $(if $(filter reduced,$(OUTLINE)),build/base/7_final.def,)
 
 .PHONY: signoff signoff-outline signoff-run
 signoff:
@@ -228,10 +254,8 @@ signoff:
 
 signoff-outline: $(SIGNOFF_OWN) signoff-run
 
-SIGNOFF_VARS = -D outline=$(OUTLINE) -D suffix=$(if $(filter reduced,$(OUTLINE)),-reduced,)
-
-signoff-run: $(BUILD_DIR)/7_final.gds $(VIEWS)
-	signoff run signoff/sandbar_fe.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT)
+signoff-run: $(BUILD_DIR)/7_final.gds $(VIEWS) $(SIGNOFF_START)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # ==============================================================================
 # Checks
@@ -249,7 +273,7 @@ eqcheck: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/1_synth.v
 
 # Constraints and taps of the placed design at every mode and corner
 early: $(BUILD_DIR)/4_place.def
-	signoff run signoff/sandbar_fe.toml $(SIGNOFF_VARS) --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Floorplan and scan targets of the placed design, and the same check seen to
 # fail on a layout with planted faults

@@ -15,8 +15,16 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 foreach lib $::env(LIB_SLOW) {
   read_liberty $lib
 }
-read_verilog $build/1_synth.v
+read_verilog $::env(NETLIST)
 link_design sandbar_fe
+
+# The reduced outline starts from the routed netlist of the base outline,
+# whose logic stays as it is. Its buffers, the clock trees included, are
+# placed anew with the rest, so they are taken out here.
+if {$::env(FROZEN_LOGIC)} {
+  set_opt_config -keep_logic 1
+  remove_buffers
+}
 
 # ----------------------------------------------------------------------------
 # Outline and rows

@@ -24,7 +24,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density 0.70
+# The reduced outline goes on from the places of the base outline, so that
+# the chains it takes from there stay short
+if {$::env(PLACE_START) eq ""} {
+  global_placement -timing_driven -routability_driven -density 0.70
+} else {
+  source flow/place_start.tcl
+  global_placement -incremental -timing_driven -routability_driven -density 0.70
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains by location

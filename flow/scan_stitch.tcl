@@ -61,169 +61,187 @@ foreach inst [$block getInsts] {
 }
 
 # ==============================================================================
-# Chains per domain
+# Chains of a netlist stitched before
 # ==============================================================================
 
-# Chains are shared out by flop count, at least one a domain, so that the
-# longest chain sets the shift time as little as possible
-set total 0
-dict for {clock members} $flops {
-    incr total [llength $members]
-}
-set shares {}
-dict for {clock members} $flops {
-    dict set shares $clock [expr {max(1, int(round($chain_count * [llength $members] / double($total))))}]
-}
-set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
-dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - [tcl::mathop::+ {*}[dict values $shares]]}]
-
-# ==============================================================================
-# Order within a chain
-# ==============================================================================
-
-# Serpentine through horizontal bands, downward or upward. The band height
-# follows the flop density, which keeps hops short without long returns.
-proc scan_serpentine {members direction} {
-    if {[llength $members] < 2} {
-        return $members
-    }
-    set xs [lmap member $members {lindex $member 1}]
-    set ys [lmap member $members {lindex $member 2}]
-    set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set band   [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $members])))}]
-    set bottom [tcl::mathfunc::min {*}$ys]
-    set bands  {}
-    foreach member $members {
-        dict lappend bands [expr {([lindex $member 2] - $bottom) / $band}] $member
-    }
-    set order [lsort -integer [dict keys $bands]]
-    if {$direction eq "down"} {
-        set order [lreverse $order]
-    }
-    set result {}
-    set rightward 1
-    foreach key $order {
-        set row [lsort -integer -index 1 [dict get $bands $key]]
-        if {!$rightward} {
-            set row [lreverse $row]
+# A later outline starts from the routed netlist of the first, whose chains
+# it keeps, so that one set of test patterns serves both. The chains are then
+# only checked for open scan inputs, and their table is that of the first.
+set stitched [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""}]
+if {$stitched} {
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+            error "scan_stitch: [$inst getName] is on no chain of the given netlist"
         }
-        lappend result {*}$row
-        set rightward [expr {!$rightward}]
     }
-    return $result
-}
+    file copy -force $::env(SCAN_ORDER) $::env(BUILD_DIR)/scan_chains.tsv
+    puts "scan_stitch: chains kept as in $::env(SCAN_ORDER)"
+} else {
+    # --------------------------------------------------------------------------
+    # Chains per domain
+    # --------------------------------------------------------------------------
 
-# Each domain is cut into vertical strips of equal flop count, one a chain.
-# A chain runs down the west half of its strip and back up the east half, so
-# that both ends lie near the north edge with the scan ports.
-set strips {}
-dict for {clock members} $flops {
-    set members [lsort -integer -index 1 $members]
-    set count   [dict get $shares $clock]
-    for {set strip 0} {$strip < $count} {incr strip} {
-        set first [expr {$strip * [llength $members] / $count}]
-        set last  [expr {($strip + 1) * [llength $members] / $count - 1}]
-        set part  [lrange $members $first $last]
-        set middle [expr {[llength $part] / 2}]
-        set west  [lrange $part 0 [expr {$middle - 1}]]
-        set east  [lrange $part $middle end]
-        set chain [concat [scan_serpentine $west down] [scan_serpentine $east up]]
-        set center [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
-        lappend strips [list $center $clock $chain]
+    # Chains are shared out by flop count, at least one a domain, so that the
+    # longest chain sets the shift time as little as possible
+    set total 0
+    dict for {clock members} $flops {
+        incr total [llength $members]
     }
-}
-
-# Strips take the scan ports in west-to-east order
-set ports {}
-for {set index 0} {$index < $chain_count} {incr index} {
-    set bterm [$block findBTerm "scan_in\[$index\]"]
-    set box   [$bterm getBBox]
-    lappend ports [list $index [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-set ports  [lsort -integer -index 1 $ports]
-set strips [lsort -integer -index 0 $strips]
-
-# ==============================================================================
-# Stitching
-# ==============================================================================
-
-# Net on a flop's QN, made if nothing reads the flop
-proc scan_output_net {block inst} {
-    set iterm [$inst findITerm QN]
-    set net   [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName].scan_out"]
-        $iterm connect $net
+    set shares {}
+    dict for {clock members} $flops {
+        dict set shares $clock [expr {max(1, int(round($chain_count * [llength $members] / double($total))))}]
     }
-    return $net
-}
+    set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
+    dict set shares $largest [expr {[dict get $shares $largest] + $chain_count - [tcl::mathop::+ {*}[dict values $shares]]}]
 
-# Removes a net that nothing reads any more, with the cells that only fed it
-proc scan_remove_dead {net} {
-    if {[llength [$net getBTerms]]} {
-        return
+    # --------------------------------------------------------------------------
+    # Order within a chain
+    # --------------------------------------------------------------------------
+
+    # Serpentine through horizontal bands, downward or upward. The band height
+    # follows the flop density, which keeps hops short without long returns.
+    proc scan_serpentine {members direction} {
+        if {[llength $members] < 2} {
+            return $members
+        }
+        set xs [lmap member $members {lindex $member 1}]
+        set ys [lmap member $members {lindex $member 2}]
+        set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+        set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        set band   [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $members])))}]
+        set bottom [tcl::mathfunc::min {*}$ys]
+        set bands  {}
+        foreach member $members {
+            dict lappend bands [expr {([lindex $member 2] - $bottom) / $band}] $member
+        }
+        set order [lsort -integer [dict keys $bands]]
+        if {$direction eq "down"} {
+            set order [lreverse $order]
+        }
+        set result {}
+        set rightward 1
+        foreach key $order {
+            set row [lsort -integer -index 1 [dict get $bands $key]]
+            if {!$rightward} {
+                set row [lreverse $row]
+            }
+            lappend result {*}$row
+            set rightward [expr {!$rightward}]
+        }
+        return $result
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
+
+    # Each domain is cut into vertical strips of equal flop count, one a chain.
+    # A chain runs down the west half of its strip and back up the east half, so
+    # that both ends lie near the north edge with the scan ports.
+    set strips {}
+    dict for {clock members} $flops {
+        set members [lsort -integer -index 1 $members]
+        set count   [dict get $shares $clock]
+        for {set strip 0} {$strip < $count} {incr strip} {
+            set first [expr {$strip * [llength $members] / $count}]
+            set last  [expr {($strip + 1) * [llength $members] / $count - 1}]
+            set part  [lrange $members $first $last]
+            set middle [expr {[llength $part] / 2}]
+            set west  [lrange $part 0 [expr {$middle - 1}]]
+            set east  [lrange $part $middle end]
+            set chain [concat [scan_serpentine $west down] [scan_serpentine $east up]]
+            set center [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
+            lappend strips [list $center $clock $chain]
+        }
+    }
+
+    # Strips take the scan ports in west-to-east order
+    set ports {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        set box   [$bterm getBBox]
+        lappend ports [list $index [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    set ports  [lsort -integer -index 1 $ports]
+    set strips [lsort -integer -index 0 $strips]
+
+    # --------------------------------------------------------------------------
+    # Stitching
+    # --------------------------------------------------------------------------
+
+    # Net on a flop's QN, made if nothing reads the flop
+    proc scan_output_net {block inst} {
+        set iterm [$inst findITerm QN]
+        set net   [$iterm getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName].scan_out"]
+            $iterm connect $net
+        }
+        return $net
+    }
+
+    # Removes a net that nothing reads any more, with the cells that only fed it
+    proc scan_remove_dead {net} {
+        if {[llength [$net getBTerms]]} {
             return
         }
-        set driver [$iterm getInst]
-    }
-    set inputs {}
-    if {$driver ne ""} {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                return
             }
+            set driver [$iterm getInst]
         }
-        odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    foreach input $inputs {
-        scan_remove_dead $input
-    }
-}
-
-set dbu    [$block getDbUnitsPerMicron]
-set report [open $::env(BUILD_DIR)/scan_chains.tsv w]
-puts $report "chain\tclock\tposition\tinstance"
-foreach port $ports strip $strips {
-    lassign $port index
-    lassign $strip center clock chain
-
-    # scan_in to the first flop
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set position 0
-    set length   0.0
-    set last     ""
-    foreach member $chain {
-        lassign $member inst x y
-        [$inst findITerm SI] connect $previous
-        set previous [scan_output_net $block $inst]
-        if {$last ne ""} {
-            set length [expr {$length + (abs($x - [lindex $last 1]) + abs($y - [lindex $last 2])) / double($dbu)}]
+        set inputs {}
+        if {$driver ne ""} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $driver
         }
-        set last $member
-        puts $report "$index\t$clock\t$position\t[$inst getName]"
-        incr position
+        odb::dbNet_destroy $net
+        foreach input $inputs {
+            scan_remove_dead $input
+        }
     }
 
-    # Last flop to scan_out, in place of its tie-off
-    set output [$block findBTerm "scan_out\[$index\]"]
-    set tied   [$output getNet]
-    $output disconnect
-    scan_remove_dead $tied
-    $output connect $previous
-    puts [format "scan_stitch: chain %2d  %-7s %5d flops  %8.1f um" $index $clock [llength $chain] $length]
-}
-close $report
+    set dbu    [$block getDbUnitsPerMicron]
+    set report [open $::env(BUILD_DIR)/scan_chains.tsv w]
+    puts $report "chain\tclock\tposition\tinstance"
+    foreach port $ports strip $strips {
+        lassign $port index
+        lassign $strip center clock chain
 
-# Every scan flop must be on a chain
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
-        error "scan_stitch: [$inst getName] is on no chain"
+        # scan_in to the first flop
+        set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set position 0
+        set length   0.0
+        set last     ""
+        foreach member $chain {
+            lassign $member inst x y
+            [$inst findITerm SI] connect $previous
+            set previous [scan_output_net $block $inst]
+            if {$last ne ""} {
+                set length [expr {$length + (abs($x - [lindex $last 1]) + abs($y - [lindex $last 2])) / double($dbu)}]
+            }
+            set last $member
+            puts $report "$index\t$clock\t$position\t[$inst getName]"
+            incr position
+        }
+
+        # Last flop to scan_out, in place of its tie-off
+        set output [$block findBTerm "scan_out\[$index\]"]
+        set tied   [$output getNet]
+        $output disconnect
+        scan_remove_dead $tied
+        $output connect $previous
+        puts [format "scan_stitch: chain %2d  %-7s %5d flops  %8.1f um" $index $clock [llength $chain] $length]
+    }
+    close $report
+
+    # Every scan flop must be on a chain
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+            error "scan_stitch: [$inst getName] is on no chain"
+        }
     }
 }
 
