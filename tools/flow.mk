@@ -41,8 +41,8 @@ endef
 # run_view(corner, mode): hand-off views of one corner or mode, read as
 # sign-off reads the constraints, without FLOW_SCAN_FREE
 define run_view
-	VIEW_CORNER=$(1) VIEW_MODE=$(2) laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl \
-	    > $(LOGS)/views_$(2)_$(1).log 2>&1 || { tail -20 $(LOGS)/views_$(2)_$(1).log; exit 1; }
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEW_DIR) laypnr -threads $(THREADS) -no_splash \
+	    -exit flow/views.tcl > $(LOGS)/views_$(2)_$(1).log 2>&1 || { tail -20 $(LOGS)/views_$(2)_$(1).log; exit 1; }
 endef
 
 # run_gds_merge(def, gds): cell layouts merged into the routed DEF by
