@@ -162,15 +162,27 @@ $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def &: $(STAMPS)/4_place
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export SC_GDS       = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-VIEWS = $(addprefix $(BUILD_DIR)/views/,sandbar_fe_ss.lib sandbar_fe_ff.lib sandbar_fe.lef \
-                                         sandbar_fe_func.sdc sandbar_fe_shift.sdc)
+# Hand-off views of one outline: models and constraints written from the
+# routed database, and copies of its GDS, netlist and parasitics
+VIEW_DIR    = $(BUILD_DIR)/views
+VIEW_MODELS = $(addprefix $(VIEW_DIR)/,sandbar_fe_ss.lib sandbar_fe_ff.lib sandbar_fe.lef \
+                                       sandbar_fe_func.sdc sandbar_fe_shift.sdc)
+VIEW_COPIES = $(addprefix $(VIEW_DIR)/,sandbar_fe.gds sandbar_fe.v sandbar_fe_ss.spef sandbar_fe_ff.spef)
+VIEWS       = $(VIEW_MODELS) $(VIEW_COPIES)
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco final views views-outline
 cts:   $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
 eco:   $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/7_final.gds
-views: $(VIEWS)
+
+# Views of both outlines
+views:
+	for outline in base reduced; do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/$$outline views-outline; \
+	done
+
+views-outline: $(VIEWS)
 
 $(STAMPS)/5_cts: $(BUILD_DIR)/4_place.odb FORCE
 	$(call stamp,$< $(CTS_INPUTS))
@@ -205,10 +217,23 @@ $(BUILD_DIR)/7_final.gds: $(STAMPS)/7_final_gds
 $(STAMPS)/views: $(BUILD_DIR)/7_final.odb FORCE
 	$(call stamp,$< $(VIEWS_INPUTS))
 
-$(VIEWS) &: $(STAMPS)/views
+$(VIEW_MODELS) &: $(STAMPS)/views
 	$(call run_view,slow,func)
 	$(call run_view,fast,func)
 	$(call run_view,slow,shift)
+
+$(VIEW_DIR)/sandbar_fe.gds: $(BUILD_DIR)/7_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/sandbar_fe.v: $(BUILD_DIR)/7_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# final.tcl writes both parasitics files with the database
+$(VIEW_DIR)/sandbar_fe_ss.spef $(VIEW_DIR)/sandbar_fe_ff.spef: $(VIEW_DIR)/sandbar_fe_%.spef: $(BUILD_DIR)/7_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/7_final_$*.spef $@
 
 # Sign-off of both routed outlines: for each, the project's own scripts and
 # then the command, and last the pin comparison of the two. Every outline is

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set build    $::env(BUILD_DIR)
-set views    $build/views
+set views    $::env(VIEW_DIR)
 set corner   $::env(VIEW_CORNER)
 set mode     $::env(VIEW_MODE)
 set suffix   [dict get {slow ss fast ff} $corner]
