@@ -48,3 +48,24 @@ define simulate_failing
 	        echo "$(2) did not fail as expected (exit $$status, $(1))"; exit 1; \
 	    fi
 endef
+
+# ==============================================================================
+# View check
+# ==============================================================================
+
+# time_view(mode, corner, block Liberty, folder): port slacks of the flat
+# routed netlist (flat) or of the one-instance wrapper around the block's
+# Liberty cell (wrapper), written to FOLDER/MODE_CORNER.txt
+define time_view
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(3) CHECK_DIR=$(4) CHECK_DUMP=$(4)/$(1)_$(2).txt \
+	    VIEW_DIR=$(VIEW_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/view_timing.tcl \
+	    > $(4)/$(1)_$(2).log 2>&1 || { tail -20 $(4)/$(1)_$(2).log; exit 1; }
+endef
+
+# write_mixed_view(folder): the fast Liberty view written in a session that
+# reads the slow libraries after the fast ones, so that the slow delays win
+define write_mixed_view
+	VIEW_CORNER=fast VIEW_MODE=func VIEW_DIR=$(1) LIB_FAST='$(LIB_FAST) $(LIB_SLOW)' \
+	    laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views.log 2>&1 \
+	    || { tail -20 $(1)/views.log; exit 1; }
+endef
