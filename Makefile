@@ -239,7 +239,8 @@ $(VIEW_DIR)/sandbar_fe_ss.spef $(VIEW_DIR)/sandbar_fe_ff.spef: $(VIEW_DIR)/sandb
 # then the command, and last the pin comparison of the two. Every outline is
 # judged even when the first fails. Sign-off reads the layout from
 # build/$outline, so the build folder is passed as that variable.
-SIGNOFF_OWN ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad
+SIGNOFF_OWN ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
+               check-views-outline check-views-bad
 SIGNOFF_OUT ?= build/signoff/$(OUTLINE)
 
 .PHONY: signoff signoff-outline signoff-run
@@ -360,6 +361,71 @@ check-targets-bad:
 	status=0; python3 scripts/check_targets.py tests/cases/targets_slvt_bad.def > $(BUILD_DIR)/targets/bad.log || status=$$?; \
 	    grep '^FAIL' $(BUILD_DIR)/targets/bad.log; \
 	    test $$status -eq 1 || { cat $(BUILD_DIR)/targets/bad.log; echo "target check passed a bad placement (exit $$status)"; exit 1; }
+
+# ==============================================================================
+# View check: Liberty and LEF views against the routed layout
+# ==============================================================================
+
+# Port slacks of each corner's Liberty view, timed in a one-instance wrapper
+# under the hand-off constraints, against flat timing of the routed netlist
+# with its parasitics; and the abstract's pins against the final DEF
+.PHONY: check-views check-views-outline check-views-bad
+VIEW_CHECK_DIR = $(BUILD_DIR)/view_check
+CHECK_VIEWS    = python3 scripts/check_views.py
+
+# view_timing(corner, Liberty, folder): flat and wrapper timing of a corner
+define view_timing
+	$(call time_view,flat,$(1),,$(3))
+	$(CHECK_VIEWS) sdc --sdc $(VIEW_DIR)/sandbar_fe_func.sdc --check $(3) --corner $(1)
+	$(call time_view,wrapper,$(1),$(2),$(3))
+endef
+
+check-views:
+	status=0; \
+	for outline in base reduced; do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/$$outline check-views-outline || status=1; \
+	done; \
+	exit $$status
+
+check-views-outline: $(VIEWS) $(BUILD_DIR)/7_final.def
+	rm -rf $(VIEW_CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(CHECK_VIEWS) prepare --netlist $(VIEW_DIR)/sandbar_fe.v --sdc $(VIEW_DIR)/sandbar_fe_func.sdc \
+	    --liberty $(VIEW_DIR)/sandbar_fe_ss.lib --liberty $(VIEW_DIR)/sandbar_fe_ff.lib --out $(VIEW_CHECK_DIR)
+	$(call view_timing,ss,$(VIEW_DIR)/sandbar_fe_ss.lib,$(VIEW_CHECK_DIR))
+	$(call view_timing,ff,$(VIEW_DIR)/sandbar_fe_ff.lib,$(VIEW_CHECK_DIR))
+	status=0; \
+	$(CHECK_VIEWS) timing --outline $(OUTLINE) --netlist $(VIEW_DIR)/sandbar_fe.v \
+	    --sdc $(VIEW_DIR)/sandbar_fe_func.sdc --check $(VIEW_CHECK_DIR) ss ff || status=1; \
+	$(CHECK_VIEWS) pins --lef $(VIEW_DIR)/sandbar_fe.lef --def $(BUILD_DIR)/7_final.def || status=1; \
+	exit $$status
+
+# The same check seen to fail on a fast view written with the slow libraries
+# loaded, where hold at FF must differ, and on the abstract with one pin moved
+# by 0.432 um (nine M5 tracks)
+VIEW_BAD_DIR = $(BUILD_DIR)/view_check_bad
+
+check-views-bad: $(VIEWS) $(BUILD_DIR)/7_final.def
+	rm -rf $(VIEW_BAD_DIR)
+	mkdir -p $(VIEW_BAD_DIR)
+	$(call write_mixed_view,$(VIEW_BAD_DIR))
+	$(CHECK_VIEWS) prepare --netlist $(VIEW_DIR)/sandbar_fe.v --sdc $(VIEW_DIR)/sandbar_fe_func.sdc \
+	    --liberty $(VIEW_BAD_DIR)/sandbar_fe_ff.lib --out $(VIEW_BAD_DIR)
+	$(call view_timing,ff,$(VIEW_BAD_DIR)/sandbar_fe_ff.lib,$(VIEW_BAD_DIR))
+	status=0; $(CHECK_VIEWS) timing --outline $(OUTLINE) --netlist $(VIEW_DIR)/sandbar_fe.v \
+	    --sdc $(VIEW_DIR)/sandbar_fe_func.sdc --check $(VIEW_BAD_DIR) ff > $(VIEW_BAD_DIR)/timing.log || status=$$?; \
+	    grep '^view timing' $(VIEW_BAD_DIR)/timing.log; \
+	    test $$status -eq 1 && grep -q '^view timing .* ff: .* [1-9][0-9]* hold beyond .*FAIL$$' $(VIEW_BAD_DIR)/timing.log \
+	    || { cat $(VIEW_BAD_DIR)/timing.log; echo "view check passed a fast view timed with slow delays (exit $$status)"; exit 1; }
+	awk '$$1 == "PIN" && $$2 == "rx_data[0]" { moved = 1 } $$1 == "END" { moved = 0 } \
+	     moved && $$1 == "RECT" { $$2 += 0.432; $$4 += 0.432 } { print }' \
+	    $(VIEW_DIR)/sandbar_fe.lef > $(VIEW_BAD_DIR)/sandbar_fe_moved.lef
+	status=0; $(CHECK_VIEWS) pins --lef $(VIEW_BAD_DIR)/sandbar_fe_moved.lef --def $(BUILD_DIR)/7_final.def \
+	    > $(VIEW_BAD_DIR)/pins.log || status=$$?; \
+	    grep '^FAIL' $(VIEW_BAD_DIR)/pins.log; \
+	    test $$status -eq 1 && test "$$(grep -c '^FAIL' $(VIEW_BAD_DIR)/pins.log)" -eq 1 \
+	        && grep -q '^FAIL pin rx_data\[0\] shapes differ' $(VIEW_BAD_DIR)/pins.log \
+	    || { cat $(VIEW_BAD_DIR)/pins.log; echo "view check passed an abstract with a moved pin (exit $$status)"; exit 1; }
 
 # Small copies of the layout pictures for the README and run records
 # (ImageMagick's convert)
