@@ -65,16 +65,19 @@ which names the tool of each step. The model checks need the Debian package `rum
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, sign-off early on the placed design, and the floorplan, scan and target checks |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views` | one stage each, into `build/$(OUTLINE)/` (`OUTLINE=base` or `reduced`) |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views-outline` | one stage each, into `build/$(OUTLINE)/` (`OUTLINE=base` or `reduced`) |
+| `make views` | the hand-off views of both outlines |
 | `make signoff` | both outlines from the sources to GDS and views, the project's own checks and the sign-off command on each, then the pin comparison |
 | `make check-pins` | the pins of the two outlines compared |
 | `make scan-sim`, `xcheck`, `check-targets` | scan shift through every chain, four-state reset check, SLVT share and utilization |
+| `make check-views`, `check-views-bad` | port slacks of each Liberty view in a one-instance wrapper against flat timing of the routed netlist at SS and FF, and the LEF pins against the final DEF, for both outlines; the same check seen to fail on a fast view with slow delays and on a moved pin |
 | `make model` | the Murphi models of the credit protocol and the matcher pipeline, outside CI |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. The hand-off
-of each outline is in `build/$(OUTLINE)/`: `7_final.gds`, the routed netlist `7_final.v`, the parasitics
-`7_final_ss.spef` and `7_final_ff.spef`, and in `views/` the LEF abstract, Liberty at SS and FF and the SDC
-of both modes.
+of each outline is in `build/$(OUTLINE)/views/`: the GDS `sandbar_fe.gds`, the routed netlist `sandbar_fe.v`,
+the LEF abstract `sandbar_fe.lef`, Liberty and parasitics at SS and FF (`sandbar_fe_ss.lib`,
+`sandbar_fe_ff.lib`, `sandbar_fe_ss.spef`, `sandbar_fe_ff.spef`) and the SDC of both modes
+(`sandbar_fe_func.sdc`, `sandbar_fe_shift.sdc`).
 
 ## Repository
 
