@@ -42,11 +42,17 @@ proc extract_corners {file} {
 extract_corners $build/6_eco_before.spef
 report_stage $build/6_eco_before.rpt
 
+# Hold is kept 5 ps clear of zero, since sign-off read hold up to 2 ps
+# lower than this stage on the same wires
+set hold_margin 5.0
 set misses 0
 foreach check {{max slow} {min slow} {max fast} {min fast}} {
   lassign [stage_slack {*}$check] wns tns failing
   puts "eco: [join $check /] WNS [format %.1f $wns] ps, $failing failing"
   incr misses $failing
+  if {[lindex $check 0] eq "min" && $wns < $hold_margin} {
+    incr misses
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -85,7 +91,8 @@ if {$misses > 0} {
   if {min($setup_wns, $setup_fast) < 0} {
     repair_timing -setup
   }
-  repair_timing -hold -hold_margin 3
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design
 
   set touched {}
   dict for {name terms} [net_pins] {
