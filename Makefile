@@ -39,7 +39,7 @@ SHELL       = /bin/bash
 export OUTLINE      ?= base
 export BUILD_DIR    ?= build/$(OUTLINE)
 export BUFFER_CELLS ?= 48
-export THREADS      ?= 4
+export THREADS      ?= 8
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
@@ -273,7 +273,8 @@ SIGNOFF_START   = $(if $(filter reduced,$(OUTLINE)),build/base/7_final.def,)
 signoff:
 	status=0; \
 	for outline in base reduced; do \
-	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/$$outline signoff-outline || status=1; \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/$$outline CHECK_STAGE=7_final \
+	        signoff-outline || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	exit $$status
