@@ -29,4 +29,10 @@ and taps. A record of each run stands beside this table.
    8    RTL fixes, ECO stage            995c7b4  final       +16.6        0          +8.2 FF   0      0           14,812
    9    frozen RTL, base outline        7e202c8  sign-off    +22.2        0          +3.3 FF   0      0           14,749
    9    frozen RTL, reduced outline     7e202c8  sign-off    +18.8        0          +5.6 FF   0      0           14,812
+   10   reset fanout, before            64f80b3  placement   -56.5        -110.9     not run   0      not run     14,141
+   10   legalize before repair          904d4d9  placement   -44.7        -45.7      not run   0      not run     14,133
+   10   reduced, own synthesis          \-       placement   -94.7        -1,741.6   not run   \-     not run     14,150
+   10   reduced, base layout's netlist  458e47b  placement   +60.8        0          not run   0      not run     14,345
+   10   whole sign-off, base            458e47b  sign-off    +68.3        0          +9.3 FF   0      0           14,867
+   10   whole sign-off, reduced         458e47b  sign-off    +47.4        0          +6.6 FF   0      0           14,809
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
