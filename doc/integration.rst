@@ -27,21 +27,24 @@ of this block's height along the north edge. The table below gives what changes 
    ===========================  ============================  =======================================
    Item                         Base                          Reduced
    ===========================  ============================  =======================================
-   die width                    set at RTL freeze             same
-   die height                   set at RTL freeze             base less the north strip, 5% of the
-                                                              die height rounded up to 2.16 um
+   die (um)                     353.916 x 155.520             353.916 x 147.744
+   die area (um2)               55,041                        52,289
    south, east and west pins    placed                        same positions
    north pins                   placed                        same order, moved down with the edge
    macro row                    along the north core edge     along the new north core edge
-   logic                        frozen netlist                same, apart from buffering and sizing
-   placement, tree, routing     built                         built again
-   utilization                  42%                           about 48%
+   logic                        frozen RTL, synthesized       the base layout's, buffers placed anew
+   scan chains                  stitched by location          the base layout's chains
+   placement, tree, routing     built                         built again from the base places
+   utilization, placed          42.1%                         47.0%
+   utilization, routed          44.3%                         48.5%
    ===========================  ============================  =======================================
 
-The outline sizes follow the standard-cell area measured at RTL freeze and are taken from the run record
-(see runs/). As an example, a standard-cell area of 6,000 um2 gives a die of 282.1 x 125.3 um in the base
-outline and 282.1 x 118.8 um in the reduced one. Both outlines are released only when a comparison of their
-pins shows the south, east and west pins identical.
+Utilization is the standard-cell area, without taps and fill, over the core area less the macros. The reduced
+outline is the base one less a north strip of 7.776 um (5% of the die height, rounded up to the 2.16 um
+grid), and its sign-off checks that its logic and its pin order on every edge are those of the base layout.
+The pins of the two outlines are compared by a script of the project (``make check-pins``), which finds the
+south, east and west pins identical and the north pins in the same order. Figures in this document come from
+run 10 (commit 458e47b) unless a table says otherwise.
 
 3 Pins
 ======
@@ -72,14 +75,33 @@ one unchanged.
 
 axi_clk is divided from the source of clk by the chip clock generator, so its rising edges fall on every other
 rising edge of clk. Every path between the two clocks is timed at one core cycle (909 ps) in both directions,
-and the block has no synchronizer between them. Inside the block the insertion delay of the axi_clk tree is
-matched to that of the clk tree. The skew between the two clock pins is not in the block's budget, so the chip
-tree must deliver both clocks with matched arrival at the north pins.
+and the block has no synchronizer between them. The two clocks must therefore come from one source in fixed
+phase, with the rising edge of axi_clk on a rising edge of clk, and the chip tree must deliver them to the
+north pins with matched arrival. The skew between the two clock pins is not in the block's budget.
+
+Inside the block both trees start at their pins, and the insertion delay of the axi_clk tree is matched to
+that of the clk tree. The table below gives the mean arrival at the registers, measured from the clock pin,
+as sign-off reports it. The chip tree is balanced to these figures, which the Liberty views also carry in
+their arcs.
+
+.. table:: Clock arrival at the registers (run 10, sign-off's figures)
+
+   ========  ======  ==============  ==============  ==============================
+   Clock     Corner  Base (ps)       Reduced (ps)    Registers
+   ========  ======  ==============  ==============  ==============================
+   clk       SS      249.9           261.3           19,335
+   clk       FF      152.9           160.2
+   axi_clk   SS      256.2           255.2           105
+   axi_clk   FF      151.2           150.3
+   ========  ======  ==============  ==============  ==============================
+
+The arrival at the registers spreads by 29 ps in the base outline and 23 ps in the reduced one, and
+the registers at the ports lie within 15 ps and 12 ps of the mean. By the flow's clock report, the SRAM clock
+pins are reached from 29 ps before to 5 ps after the mean register arrival at SS in the base outline, and from
+41 ps before to 1 ps after in the reduced one.
 
 The AXI4-Lite ports are timed against axi_clk itself. The management block must therefore launch and capture
-them on axi_clk, not on clk. Port budgets count from the mean clock arrival at the block's registers. The
-Liberty views carry the insertion delay of each clock, so that the chip tree can be balanced to those
-registers.
+them on axi_clk, not on clk. Port budgets count from the mean clock arrival at the block's registers.
 
 5 Resets
 ========
@@ -130,12 +152,44 @@ The budgets below are input and output delays outside the block. Minimum delays 
 Inputs are driven by a BUFx2_ASAP7_75t_R. Outputs drive 4 fF, the AXI outputs 8 fF, and all outputs 8 fF in
 shift mode. The link layer's register, pin and wire must fit in its 320 ps on each side.
 
+7.1 Port timing
+---------------
+
+The table below gives the worst slack of each port group under these budgets, from the Liberty views in a
+one-instance wrapper, at SS for setup and at FF for hold. Flat timing of the routed netlist with its parasitics
+agrees with the views within 5 ps on every port (``make check-views``). Each slack is what is left inside the
+block once the outside has used its whole budget, so a chip path that uses less of its budget gains the
+difference.
+
+.. table:: Port slack under the budgets (run 10, Liberty views)
+
+   ====================  ========  ==================  ==================  ==================  ==================
+   Ports                 Clock     Setup SS, base      Setup SS, reduced   Hold FF, base       Hold FF, reduced
+                                   (ps)                (ps)                (ps)                (ps)
+   ====================  ========  ==================  ==================  ==================  ==================
+   rx_*                  clk       194.4               189.5               20.8                17.3
+   tx_*                  clk       136.4               129.1               34.8                40.1
+   s_axi_* inputs        axi_clk   586.0               580.6               11.4                7.0
+   s_axi_* outputs       axi_clk   558.1               539.0               41.0                41.1
+   rst_n                 clk       352.9               384.9               20.2                9.0
+   axi_rst_n             axi_clk   1261.1              1258.4              13.0                19.3
+   cell_sync_in          clk       249.0               267.0               69.9                54.8
+   cell_sync_out         clk       309.6               299.1               48.7                55.0
+   scan_in               clk       292.8               208.6               17.8                17.5
+   scan_out              clk       207.3               160.9               35.3                42.7
+   ====================  ========  ==================  ==================  ==================  ==================
+
+Hold at FF is met at every port with the minimum delays of 0 ps outside. scan_en and test_mode are held by
+case analysis in functional mode and are not timed there.
+
 8 Scan
 ======
 
-Full scan uses 16 chains, from scan_in[i] to scan_out[i], stitched by location and each within one clock
-domain. All scan ports are on the north edge, and the chain lengths are listed in the scan insertion run
-(see runs/). The two modes are set by the pins below.
+Full scan uses 16 chains, from scan_in[i] to scan_out[i], each within one clock domain. 15 chains hold 1,289
+clk flops each and one chain holds the 105 axi_clk flops, 19,440 flops in all. The chains are stitched by
+location in the base outline, and the reduced outline keeps them, so one set of test patterns serves both.
+The flops have only an inverted output, so the data is inverted at every stage of a chain. All scan ports
+are on the north edge. The two modes are set by the pins below.
 
 .. table:: Modes
 
@@ -146,47 +200,94 @@ domain. All scan ports are on the north edge, and the chain lengths are listed i
    shift   1        1          clk and axi_clk at 100 MHz, clock gates enabled
    ======  =======  =========  =======================================================
 
+A shift through every chain of the routed netlist of each outline is simulated by ``make scan-sim``. A chain
+takes 1,289 shift cycles to load, which is 12.9 us at 100 MHz.
+
 9 Supplies
 ==========
 
 The supplies VDD and VSS are brought in on the block's M9 straps, which are its supply pins. Signals inside the
 block route on M1 to M7, and M8 and M9 carry only the block's supply straps. The chip grid connects to the M9
-straps from above.
+straps from above. The straps run north to south over the core, and their positions are the same in both
+outlines, as given below with x measured from the die's west edge.
 
-The static IR drop of the chip grid and that of the block add at each cell. The plan shares the drop on each
-rail as below. This is the plan's allocation, a planning figure, and not a measured one.
+.. table:: Supply pins on M9
 
-.. table:: IR-drop allocation (plan's allocation)
+   ======  ==========  ==========  =========  =======  ==========================================
+   Net     First x     Width       Pitch      Count    Extent in y
+           (um)        (um)        (um)
+   ======  ==========  ==========  =========  =======  ==========================================
+   VSS     4.38        0.96        4.32       81       core, 2.12 to 153.37 (base), 144.73 (reduced)
+   VDD     6.54        0.96        4.32       80       core, 2.15 to 153.37 (base), 144.73 (reduced)
+   ======  ==========  ==========  =========  =======  ==========================================
 
-   ============  ===================================  =========  ==================
-   Level         Path                                 Share      At 0.70 V
-   ============  ===================================  =========  ==================
-   chip grid     bumps to the block's M9 pins         1%         7 mV
-   block grid    M9 pins to cell and macro pins       2%         14 mV
-   total                                              3%         21 mV
-   ============  ===================================  =========  ==================
+Each VDD strap thus stands 1.2 um east of a VSS strap. The M8 straps under them run east to west at a pitch of
+10.8 um, join the M9 straps of each net and are not pins.
 
-The block's sign-off measures the drop inside it with the supply held at its M9 pins, against the specification's
-bar of 3%, and the plan aims at 2%. The chip team holds the drop at the block's pins to 1%. The macros draw
-55.5 mW. The standard-cell power comes from the workload run and has not been measured yet.
+The static IR drop of the chip grid and that of the block add at each cell. The table below gives the block's
+own drop, measured by sign-off with the supply held at its M9 pins on the workload's power, and what is left of
+the specification's 3% per rail for the chip grid down to those pins. The plan's allocation was 2% for the
+block and 1% for the chip.
+
+.. table:: Static IR drop per rail (run 10, sign-off)
+
+   ======  ==============  ==============  ==========================================
+   Rail    Base            Reduced         Left to the chip grid, of 3%
+   ======  ==============  ==============  ==========================================
+   VDD     0.97%           1.00%           2.03% (base), 2.00% (reduced)
+   VSS     0.68%           0.44%           2.32% (base), 2.56% (reduced)
+   ======  ==============  ==============  ==========================================
+
+The block draws 151.5 mW in the base outline and 150.4 mW in the reduced one on the workload at TT, the
+corner of sign-off's power check, of which sign-off gives 109.5 mW to the SRAMs. The SRAM views are typical only, so the macros' power and
+the drop near them are estimates.
 
 10 Hand-off views
 =================
 
-Each outline is delivered with the views listed below, which the Makefile builds from the routed layout.
+Each outline is delivered with the views listed below. ``make views`` writes them from the routed layout of
+both outlines, into ``build/base/views/`` and ``build/reduced/views/``, and ``make signoff`` builds them
+before it judges each outline.
 
 .. table:: Hand-off views
 
-   ================  ==============================================================
-   View              Content
-   ================  ==============================================================
-   GDS               full layout, standard cells and macros merged
-   routed netlist    Verilog netlist of the routed block
-   LEF               abstract with outline, pins, M9 supply pins and obstructions
-   Liberty           timing model at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C)
-   SPEF              parasitics extracted from the routed block
-   SDC               functional and scan shift constraints
-   ================  ==============================================================
+   ======================  ==========================  ===================================================
+   View                    File                        Content
+   ======================  ==========================  ===================================================
+   GDS                     sandbar_fe.gds              full layout, standard cells merged, SRAMs as empty
+                                                       cells of their kit names
+   routed netlist          sandbar_fe.v                Verilog netlist of the routed block, without taps
+                                                       and fill
+   LEF                     sandbar_fe.lef              abstract with outline, pins, M9 supply pins and
+                                                       obstructions
+   Liberty                 sandbar_fe_ss.lib,          timing model at SS (0.63 V, 100 C) and FF
+                           sandbar_fe_ff.lib           (0.77 V, 0 C), each written with its corner alone
+   SPEF                    sandbar_fe_ss.spef,         parasitics extracted from the routed block
+                           sandbar_fe_ff.spef
+   SDC                     sandbar_fe_func.sdc,        functional and scan shift constraints
+                           sandbar_fe_shift.sdc
+   ======================  ==========================  ===================================================
+
+The Liberty views are written from the functional constraints without the drivers of the inputs, which would
+otherwise count into every arc. ``make check-views`` times each view in a one-instance wrapper and compares
+the port slacks with flat timing of the routed netlist, and holds the LEF pins to the layout's. Run 10 found
+every port within 3.9 ps (the scan inputs, whose long wires the model's lumped pin load leaves out of the
+driver's delay) and all 964 pins of each outline equal.
+
+The SDC files are the block's own constraints, for timing the routed netlist flat. Their port budgets refer
+to the clock pins of registers inside the block, which a chip netlist holding the Liberty cell does not
+have, so the chip takes the budgets of section 7 into its own constraints instead.
+
+11 Caveats
+==========
+
+- The SRAM views are typical only. The constraints derate the SRAMs' delays by 10% early and late at both
+  corners, and paths through the SRAMs, the macros' power and the drop near them remain estimates.
+- The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz, with at least 6.56 ns
+  of setup slack in both outlines, and has no view of its own.
+- The timing views take no credit for the clock path that a port's reference register shares with the
+  register behind an output. Flat timing with that credit is up to 38 ps better on outputs at SS, so the
+  views are pessimistic there.
 
 .. _Sandbar-FE interface: interface.rst
 .. _Sandbar-FE plan: plan.rst

@@ -341,7 +341,8 @@ integration notes give it for the chip team. The block's sign-off bar stays at t
 Full scan uses 16 chains from scan_in[i] to scan_out[i], stitched by location. Each chain lies in one clock
 domain, so the axi_clk flops form separate chains. In shift both clock pins run at 100 MHz with scan_en and
 test_mode high, and test_mode also enables the clock gates. The chains and the scan ports are added after
-synthesis and declared as inserted logic. The chain lengths come from the scan insertion run (see runs/).
+synthesis and declared as inserted logic. The chain lengths come from the scan insertion run (see runs/). The
+reduced outline keeps the chains of the base outline (section 11), so one set of test patterns serves both.
 
 10 RTL freeze
 =============
@@ -351,5 +352,19 @@ needs a reason from a sign-off or flow report, a review finding or a failing tes
 commit. The outlines were derived from a placed standard-cell area of 14,088 um2 (section 7), and the
 frozen RTL places at 42.2% in the base outline (run 9), so they stand. Coverage joins the checks of every
 landing.
+
+11 Late change
+==============
+
+The reduced outline is built as a late change of the base layout, so that its logic and its test patterns are
+those of the base hand-off. Its floorplan reads the base outline's routed netlist instead of the synthesized
+one and takes out every buffer, the clock trees and hold buffers included. The logic that remains, with the
+scan chains as stitched in the base outline, is kept as it is, and the later stages may only size cells and
+add buffers. Placement starts from the places of the base layout. The macro row and everything beside it
+move down with the north edge, and the rows under the macro row are squeezed into the lower core by the ratio
+of the two south bands (0.88). The clock trees, timing repair and routing are then built anew.
+
+The reduced outline is judged with a sign-off configuration of its own. It holds the logic and the pin order
+of every edge to the base layout, and its die area to 52,289 um2, the base outline less the north strip.
 
 .. _Sandbar-FE interface: interface.rst
