@@ -35,4 +35,6 @@ and taps. A record of each run stands beside this table.
    10   reduced, base layout's netlist  458e47b  placement   +60.8        0          not run   0      not run     14,345
    10   whole sign-off, base            458e47b  sign-off    +68.3        0          +9.3 FF   0      0           14,867
    10   whole sign-off, reduced         458e47b  sign-off    +47.4        0          +6.6 FF   0      0           14,809
+   11   release 1.0, base               63bc84a  sign-off    +68.3        0          +9.3 FF   0      0           14,867
+   11   release 1.0, reduced            63bc84a  sign-off    +47.4        0          +6.6 FF   0      0           14,809
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================

@@ -16,6 +16,13 @@ Congestion maps and the reduced outline are in [doc/images](doc/images/).
 
 ## Status
 
+**Release 1.0** is commit 63bc84a (tag `release-1.0`). From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS="--release -j 8"` gave `SIGNOFF PASS` with `--release` for both configurations,
+`sandbar_fe` (29 checks passed) and `sandbar_fe-reduced` (30 passed, its frozen check included), each
+comparing its figures with the record of run 10, and the project's own checks and the pin comparison passed
+(run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)). The hand-off of each outline is listed under
+Use below.
+
 Both outlines are **signed off** at commit 458e47b. The whole sign-off run, with `--record`, gave
 `SIGNOFF PASS` for the base outline (`sandbar_fe`, 28 checks passed) and for the reduced one
 (`sandbar_fe-reduced`, 29 passed, its frozen check included), from one clean checkout (run 10,
