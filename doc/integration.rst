@@ -185,8 +185,8 @@ case analysis in functional mode and are not timed there.
 8 Scan
 ======
 
-Full scan uses 16 chains, from scan_in[i] to scan_out[i], each within one clock domain. 15 chains hold 1,289
-clk flops each and one chain holds the 105 axi_clk flops, 19,440 flops in all. The chains are stitched by
+Full scan uses 16 chains, from scan_in[i] to scan_out[i], each within one clock domain. Fifteen chains hold
+1,289 clk flops each, and chain 7 holds the 105 axi_clk flops, 19,440 flops in all. The chains are stitched by
 location in the base outline, and the reduced outline keeps them, so one set of test patterns serves both.
 The flops have only an inverted output, so the data is inverted at every stage of a chain. All scan ports
 are on the north edge. The two modes are set by the pins below.
