@@ -92,3 +92,14 @@ min = 11.9
 [[goal]]
 figure = "die_area_um2"
 max = 55042
+
+# Area recovery of release 1.1. Release 1.0 had 87,961 standard cells at
+# synthesis, 13,919 of them inverters behind register outputs, and 14,867 um2
+# of standard-cell area once routed.
+[[goal]]
+figure = "synth_cells"
+max = 80000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14600
