@@ -18,12 +18,24 @@ foreach lib $::env(LIB_SLOW) {
 read_lef -tech $::env(TECH_LEF)
 read_lef -library {*}$::env(SC_LEFS) {*}$::env(MACRO_LEFS)
 
-# Narrow cells crowd the pin tracks (the kit's own list). Scan flops come in
-# after the floorplan, so every flop must have a scan twin with the same pins:
-# no Q-output, falling-edge or set/reset flops, and no latches.
+# The kit's list bars every narrow (xp) cell to ease congestion. Here the
+# inverting gates (NAND, NOR, AOI, OAI) stay free in every size, because
+# they alone can take in the inversion of a flop's QN output. With them
+# barred, the multiplexing AO gates that read most registers cannot, and an
+# inverter stands between flop and reader. The layout's repair steps still
+# keep to the kit's list. Scan flops come in after the floorplan, so every
+# flop must have a scan twin with the same pins: no Q-output, falling-edge or
+# set/reset flops, and no latches.
 set_dont_use {
     *x1p*_ASAP7*
-    *xp*_ASAP7*
+    INVxp*
+    HB*xp*
+    HAxp5*
+    MAJIxp5*
+    XOR2xp5*
+    XNOR2xp5*
+    A2O1A1*
+    O2A1O1*
     SDF*
     ICG*
     DFFHQx4_*
@@ -39,11 +51,13 @@ set_dont_use {
 
 set_thread_count $::env(THREADS)
 
-# Registers keep their names and stored values, so that sign-off and the
-# equivalence check can pair them with the RTL
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# Registers keep their names but may store the complement. Every flop of the
+# kit has an inverted output only, so a register that stores its true value
+# needs an inverter wherever logic reads it as Q. Letting synthesis choose
+# the stored polarity per register folds that inverter into the logic ahead
+# of the flop where that saves a gate. The register record gives the stored
+# polarity of each flop for the scan chain tables.
+set_register_policy free
 
 # A tie cell for each constant port, so that stitching a chain to its scan_out
 # frees that port alone
@@ -60,7 +74,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 # Synthesis
 # ==============================================================================
 
-synthesize -stages $build/synth_stages
+synthesize -effort max -goal area -stages $build/synth_stages
 
 report_results                   > $reports/synth_results.txt
 report_estimate -path_count 4    > $reports/synth_estimate.txt
@@ -69,6 +83,7 @@ report_cell_usage                > $reports/synth_cells.txt
 report_self_check                > $reports/synth_self_check.txt
 
 write_netlist $build/1_synth.v
+write_register_record $reports/registers.txt
 
 # ==============================================================================
 # Summary
@@ -79,6 +94,19 @@ set macros   [get_cells -filter {ref_name =~ fakeram*} *]
 set standard [get_cells -filter {ref_name !~ fakeram*} *]
 set buffers  [get_cells -filter {ref_name =~ BUF*} *]
 set slvt     [get_cells -filter {ref_name =~ *_SL} *]
+set flops    [get_cells -filter {ref_name =~ DFF*} *]
+
+# Inverters whose input is a flop output
+set inverters [get_cells -filter {ref_name =~ INV*} *]
+set behind    0
+foreach inverter $inverters {
+    set input  [get_pins -of_objects $inverter -filter {direction == input}]
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter {direction == output}]
+    if {[llength $driver] == 1 && [string match DFF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        incr behind
+    }
+}
+
 set area     0.0
 foreach cell $standard {
     set area [expr {$area + [get_property [get_lib_cells */[get_property $cell ref_name]] area]}]
@@ -86,7 +114,9 @@ foreach cell $standard {
 set summary [open $reports/synth_summary.txt w]
 puts $summary [format "%-28s %10d" "standard cells"            [llength $standard]]
 puts $summary [format "%-28s %10d" "standard cells, no buffers" [expr {[llength $standard] - [llength $buffers]}]]
-puts $summary [format "%-28s %10d" "flops"                     [llength [get_cells -filter {ref_name =~ DFF*} *]]]
+puts $summary [format "%-28s %10d" "flops"                     [llength $flops]]
+puts $summary [format "%-28s %10d" "inverters"                 [llength $inverters]]
+puts $summary [format "%-28s %10d" "inverters behind flops"    $behind]
 puts $summary [format "%-28s %10d" "macros"                    [llength $macros]]
 puts $summary [format "%-28s %10.1f" "standard-cell area (um2)" $area]
 puts $summary [format "%-28s %10.1f" "SLVT share (%)"           [expr {100.0 * [llength $slvt] / [llength $standard]}]]
