@@ -95,7 +95,8 @@ SETTINGS         = $(OUTLINE) $(BUFFER_CELLS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPI
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_TABLE) $(SDC_FUNC)
 PDN_INPUTS       = flow/pdn.tcl flow/outline.tcl
-PLACE_INPUTS     = flow/place.tcl flow/place_start.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC)
+PLACE_INPUTS     = flow/place.tcl flow/place_start.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC) \
+                   $(REGISTER_RECORD)
 PIN_TABLE        = flow/pin_order.csv
 REPORT_INPUTS    = flow/stage_report.tcl flow/clock_report.tcl
 CTS_INPUTS       = flow/cts.tcl $(REPORT_INPUTS) $(SDC_FUNC)
@@ -160,6 +161,12 @@ $(NETLIST) $(PLACE_START) &: FORCE
 $(SCAN_ORDER): $(NETLIST)
 endif
 
+# Synthesis writes the stored polarity of every register beside its netlist,
+# and the chain table carries it
+export REGISTER_RECORD = $(SYNTH_DIR)/reports/registers.txt
+
+$(REGISTER_RECORD): $(BUILD_DIR)/1_synth.v
+
 $(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v $(NETLIST) FORCE
 	$(call stamp,$< $(NETLIST) $(FLOORPLAN_INPUTS))
 
@@ -172,7 +179,7 @@ $(STAMPS)/3_pdn: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/3_pdn
 	$(call run_layout,flow/pdn.tcl,3_pdn)
 
-$(STAMPS)/4_place: $(BUILD_DIR)/3_pdn.odb $(SCAN_ORDER) $(PLACE_START) FORCE
+$(STAMPS)/4_place: $(BUILD_DIR)/3_pdn.odb $(SCAN_ORDER) $(PLACE_START) $(REGISTER_RECORD) FORCE
 	$(call stamp,$< $(SCAN_ORDER) $(PLACE_START) $(PLACE_INPUTS))
 
 $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.def &: $(STAMPS)/4_place
@@ -334,29 +341,40 @@ $(CELL_MODELS) &: scripts/cell_models.sh
 # Stage whose layout the scan and target checks read
 CHECK_STAGE ?= 4_place
 
-# Scan shift through every chain, and the same run seen to fail on a swapped
-# hop in the chain file and on a cut chain
+# Reset value of every flop against the RTL, then scan shift through every
+# chain; and the same run seen to fail on a swapped hop in the chain file, on
+# a cut chain and on a flop given the other stored polarity
 .PHONY: scan-sim scan-sim-bad
-SCAN_DIR     = $(BUILD_DIR)/scan_sim
-SCAN_NETLIST = $(SCAN_DIR)/$(CHECK_STAGE).v
-SCAN_SOURCES = tests/scan/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
-SCAN_CASES   = scan_swapped_hop scan_cut_chain
+SCAN_DIR         = $(BUILD_DIR)/scan_sim
+SCAN_NETLIST     = $(SCAN_DIR)/$(CHECK_STAGE).v
+SCAN_RESET       = $(SCAN_DIR)/reset/rtl.log
+SCAN_SOURCES     = tests/scan/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS)
+SCAN_RTL_SOURCES = tests/scan/scan_reset_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(BUILD_DIR)/cell_models/SEQ_R.v
+SCAN_CASES       = scan_swapped_hop scan_cut_chain scan_flipped_polarity
+SCAN_TABLE       = python3 scripts/scan_table.py chains --chains $(BUILD_DIR)/scan_chains.tsv \
+                       --netlist $(SCAN_NETLIST) --record $(REGISTER_RECORD) --reset-log $(SCAN_RESET)
 
 $(SCAN_NETLIST): $(BUILD_DIR)/$(CHECK_STAGE).odb
 	$(call write_layout_netlist,$<,$@)
 
-scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
-	python3 scripts/scan_table.py --chains $(BUILD_DIR)/scan_chains.tsv --netlist $< --out $(SCAN_DIR)/chains \
-	    > $(SCAN_DIR)/table.log || { cat $(SCAN_DIR)/table.log; exit 1; }
-	$(call simulate,$(SCAN_DIR)/chains/run.log,scan_shift_tb,$(SCAN_DIR)/chains/netlist.v $(SCAN_SOURCES),$(SCAN_DIR)/chains,,scan shift: all)
+# Every register of the record shown by name after the same reset in the RTL
+$(SCAN_RESET): $(REGISTER_RECORD) $(CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_table.py registers --record $< --out $(@D) > $(@D)/registers.log \
+	    || { cat $(@D)/registers.log; exit 1; }
+	$(call simulate,$@,scan_reset_tb,$(SCAN_RTL_SOURCES),$(@D) tests/scan,BUFFER_CELLS=$(BUFFER_CELLS),scan reset: [0-9]* registers shown)
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_RESET) $(CELL_MODELS)
+	$(SCAN_TABLE) --out $(SCAN_DIR)/chains > $(SCAN_DIR)/table.log || { cat $(SCAN_DIR)/table.log; exit 1; }
+	$(call simulate,$(SCAN_DIR)/chains/run.log,scan_shift_tb,$(SCAN_DIR)/chains/netlist.v $(SCAN_SOURCES),$(SCAN_DIR)/chains tests/scan,,scan shift: all)
+	@grep '^reset:' $(SCAN_DIR)/chains/run.log
 
 scan-sim-bad: $(addprefix scan-case-,$(SCAN_CASES))
 
-scan-case-%: tests/cases/%.txt $(SCAN_NETLIST) $(CELL_MODELS)
-	python3 scripts/scan_table.py --chains $(BUILD_DIR)/scan_chains.tsv --netlist $(SCAN_NETLIST) \
-	    --faults $< --out $(SCAN_DIR)/$* > $(SCAN_DIR)/$*.log || { cat $(SCAN_DIR)/$*.log; exit 1; }
+scan-case-%: tests/cases/%.txt $(SCAN_NETLIST) $(SCAN_RESET) $(CELL_MODELS)
+	$(SCAN_TABLE) --faults $< --out $(SCAN_DIR)/$* > $(SCAN_DIR)/$*.log || { cat $(SCAN_DIR)/$*.log; exit 1; }
 	@grep '^fault' $(SCAN_DIR)/$*.log
-	$(call simulate_failing,$(SCAN_DIR)/$*/run.log,scan_shift_tb,$(SCAN_DIR)/$*/netlist.v $(SCAN_SOURCES),$(SCAN_DIR)/$*,,scan shift: [0-9]* checks failed)
+	$(call simulate_failing,$(SCAN_DIR)/$*/run.log,scan_shift_tb,$(SCAN_DIR)/$*/netlist.v $(SCAN_SOURCES),$(SCAN_DIR)/$* tests/scan,,scan shift: [0-9]* checks failed)
 
 # No control output unknown after reset, in the RTL and the synthesized
 # netlist, and the RTL run seen to fail with one register left out of reset

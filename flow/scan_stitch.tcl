@@ -68,11 +68,18 @@ foreach inst [$block getInsts] {
 # it keeps, so that one set of test patterns serves both. The chains are then
 # only checked for open scan inputs, and their table is that of the first.
 set stitched [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""}]
+set columns  "chain\tclock\tposition\tinstance\tstored"
 if {$stitched} {
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
             error "scan_stitch: [$inst getName] is on no chain of the given netlist"
         }
+    }
+    set table  [open $::env(SCAN_ORDER)]
+    set header [gets $table]
+    close $table
+    if {$header ne $columns} {
+        error "scan_stitch: $::env(SCAN_ORDER) has the columns '$header', not '$columns'"
     }
     file copy -force $::env(SCAN_ORDER) $::env(BUILD_DIR)/scan_chains.tsv
     puts "scan_stitch: chains kept as in $::env(SCAN_ORDER)"
@@ -162,6 +169,61 @@ if {$stitched} {
     set strips [lsort -integer -index 0 $strips]
 
     # --------------------------------------------------------------------------
+    # Stored polarity
+    # --------------------------------------------------------------------------
+
+    # Synthesis may let a register store the complement of its RTL value. Such
+    # a flop takes the complement of its reset value and shifts its inverted
+    # value, so the chain table gives the stored polarity of every flop. The
+    # register record gives the polarity of QN against the RTL value, so an
+    # inverted QN means that the flop stores the value itself. It names each
+    # flop as the netlist does, without the database's escapes.
+    set record_path $::env(REGISTER_RECORD)
+    set record      [open $record_path]
+    set stored      {}
+    set number      0
+    while {[gets $record line] >= 0} {
+        incr number
+        if {[string match "#*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 6} {
+            error "scan_stitch: $record_path:$number has [llength $fields] fields, not 6"
+        }
+        lassign $fields source fate instance pin polarity
+        if {$fate ne "kept"} {
+            continue
+        }
+        switch -- "$pin $polarity" {
+            "QN inverted" { set value value }
+            "QN same"     { set value complement }
+            default {
+                error "scan_stitch: $record_path:$number: pin '$pin' with polarity '$polarity'"
+            }
+        }
+        if {[dict exists $stored $instance]} {
+            error "scan_stitch: $record_path:$number: $instance is kept twice"
+        }
+        dict set stored $instance $value
+    }
+    close $record
+
+    set unlisted {}
+    dict for {clock members} $flops {
+        foreach member $members {
+            set name [regsub -all {\\(.)} [[lindex $member 0] getName] {\1}]
+            if {![dict exists $stored $name]} {
+                lappend unlisted $name
+            }
+        }
+    }
+    if {[llength $unlisted]} {
+        error "scan_stitch: [llength $unlisted] flops have no kept register in $record_path,\
+               such as [lindex $unlisted 0]"
+    }
+
+    # --------------------------------------------------------------------------
     # Stitching
     # --------------------------------------------------------------------------
 
@@ -205,7 +267,7 @@ if {$stitched} {
 
     set dbu    [$block getDbUnitsPerMicron]
     set report [open $::env(BUILD_DIR)/scan_chains.tsv w]
-    puts $report "chain\tclock\tposition\tinstance"
+    puts $report $columns
     foreach port $ports strip $strips {
         lassign $port index
         lassign $strip center clock chain
@@ -223,7 +285,8 @@ if {$stitched} {
                 set length [expr {$length + (abs($x - [lindex $last 1]) + abs($y - [lindex $last 2])) / double($dbu)}]
             }
             set last $member
-            puts $report "$index\t$clock\t$position\t[$inst getName]"
+            set name [regsub -all {\\(.)} [$inst getName] {\1}]
+            puts $report "$index\t$clock\t$position\t[$inst getName]\t[dict get $stored $name]"
             incr position
         }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# scan_table.py  Chain table and flop probes for the shift testbench
+# scan_table.py  Chain table and register probes for the scan testbenches
 # ----------------------------------------------------------------------------
 import argparse
 import os
@@ -10,8 +10,12 @@ from collections import Counter, defaultdict
 
 CHAINS = 16
 CLOCKS = {"clk": 0, "axi_clk": 1}
+COLUMNS = ["chain", "clock", "position", "instance", "stored"]
+STORED = {"value": 0, "complement": 1}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+REGISTER = re.compile(r"[A-Za-z_]\w*(\[\d+\])*(\.[A-Za-z_]\w*(\[\d+\])*)*")
+RESET_LINE = re.compile(r"^reset ([01xz]) (\S+)$")
 
 
 class CannotRun(Exception):
@@ -63,27 +67,102 @@ def output_pin(flop, name):
 
 
 # ----------------------------------------------------------------------------
+# Register record
+# ----------------------------------------------------------------------------
+class Record:
+    """Registers of the synthesized netlist, by flop instance."""
+
+    def __init__(self, path):
+        self.kept = {}
+        self.merged = defaultdict(list)
+        self.sources = []
+        with open(path) as record:
+            for number, line in enumerate(record, start=1):
+                if line.startswith("#"):
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 6:
+                    raise CannotRun(f"{path}:{number}: cannot read '{line.strip()}'")
+                source, fate, instance, pin, polarity, _ = fields
+                if fate == "removed":
+                    continue
+                if fate not in ("kept", "merged") or pin != "QN" or polarity not in ("inverted", "same"):
+                    raise CannotRun(f"{path}:{number}: register {source} is {fate} on pin {pin} "
+                                    f"with polarity {polarity}")
+                if not REGISTER.fullmatch(source):
+                    raise CannotRun(f"{path}:{number}: {source} is no hierarchical name")
+                if fate == "kept":
+                    if instance in self.kept:
+                        raise CannotRun(f"{path}:{number}: {instance} holds two kept registers")
+                    self.kept[instance] = (source, polarity == "inverted")
+                else:
+                    self.merged[instance].append((source, polarity == "inverted"))
+                self.sources.append(source)
+        if not self.kept:
+            raise CannotRun(f"{path}: no kept register")
+        twice = [source for source, count in Counter(self.sources).items() if count > 1]
+        if twice:
+            raise CannotRun(f"{path}: {len(twice)} registers stand on two lines, such as {twice[0]}")
+        alone = sorted(set(self.merged) - set(self.kept))
+        if alone:
+            raise CannotRun(f"{path}: {len(alone)} flops hold merged registers and no kept one, "
+                            f"such as {alone[0]}")
+
+
+def write_register_include(path, record):
+    with open(path, "w") as include:
+        include.write(f"localparam int REGISTERS = {len(record.sources)};\n\n")
+        include.write("task automatic show_registers();\n")
+        for source in record.sources:
+            include.write(f'  $display("reset %b {source}", dut.{source});\n')
+        include.write("endtask\n")
+
+
+def read_reset_values(path, record):
+    """Value of each register after reset in the RTL run: 0, 1, x or z."""
+    values = {}
+    with open(path) as log:
+        for number, line in enumerate(log, start=1):
+            found = RESET_LINE.match(line.rstrip("\n"))
+            if not found:
+                continue
+            value, source = found.groups()
+            if source in values:
+                raise CannotRun(f"{path}:{number}: {source} is shown twice")
+            values[source] = value
+    missing = [source for source in record.sources if source not in values]
+    if missing:
+        raise CannotRun(f"{path}: {len(missing)} registers of the record are not shown, "
+                        f"such as {missing[0]}")
+    return values
+
+
+# ----------------------------------------------------------------------------
 # Chain file
 # ----------------------------------------------------------------------------
 def read_chains(path):
     chains = defaultdict(list)
     clocks = {}
     with open(path) as table:
-        header = table.readline().split()
-        if header != ["chain", "clock", "position", "instance"]:
-            raise CannotRun(f"{path}: header is {header}")
+        header = table.readline().rstrip("\n").split("\t")
+        if header != COLUMNS:
+            raise CannotRun(f"{path}: header is {header}, not {COLUMNS}")
         for number, line in enumerate(table, start=2):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4 or not fields[0].isdigit() or not fields[2].isdigit():
+            if len(fields) != len(COLUMNS) or not fields[0].isdigit() or not fields[2].isdigit():
                 raise CannotRun(f"{path}:{number}: cannot read '{line.strip()}'")
-            chain, clock, position, instance = int(fields[0]), fields[1], int(fields[2]), fields[3]
+            chain, clock, position, instance, stored = (int(fields[0]), fields[1], int(fields[2]),
+                                                        fields[3], fields[4])
             if chain >= CHAINS:
                 raise CannotRun(f"{path}:{number}: chain {chain}, but the ports have {CHAINS}")
             if clock not in CLOCKS:
                 raise CannotRun(f"{path}:{number}: clock {clock} is neither clk nor axi_clk")
+            if stored not in STORED:
+                raise CannotRun(f"{path}:{number}: stored polarity '{stored}' is neither "
+                                f"value nor complement")
             if clocks.setdefault(chain, clock) != clock:
                 raise CannotRun(f"{path}:{number}: chain {chain} is on two clocks")
-            chains[chain].append((position, unescape(instance)))
+            chains[chain].append((position, unescape(instance), stored))
     for chain in chains:
         chains[chain].sort()
     return chains, clocks
@@ -91,11 +170,11 @@ def read_chains(path):
 
 def write_chains(path, chains, clocks):
     with open(path, "w") as table:
-        table.write("chain\tclock\tposition\tinstance\n")
+        table.write("\t".join(COLUMNS) + "\n")
         for chain in sorted(chains):
-            for position, instance in chains[chain]:
+            for position, instance, stored in chains[chain]:
                 escaped = re.sub(r"([\[\]])", r"\\\1", instance)
-                table.write(f"{chain}\t{clocks[chain]}\t{position}\t{escaped}\n")
+                table.write(f"{chain}\t{clocks[chain]}\t{position}\t{escaped}\t{stored}\n")
 
 
 # ----------------------------------------------------------------------------
@@ -103,7 +182,21 @@ def write_chains(path, chains, clocks):
 # ----------------------------------------------------------------------------
 # swap CHAIN A B   the chain file gives positions A and B in each other's place
 # cut CHAIN A      the netlist ties the SI pin of position A low
-def apply_faults(path, chains, clocks, netlist, out):
+# flip REGISTER    the chain file gives the flop that keeps REGISTER the other
+#                  stored polarity
+def flip_stored(chains, record, values, source):
+    if values.get(source) not in ("0", "1"):
+        raise ValueError(f"{source} has no known reset value, so a flip would not be seen")
+    for members in chains.values():
+        for index, (position, instance, stored) in enumerate(members):
+            if instance in record.kept and record.kept[instance][0] == source:
+                other = "value" if stored == "complement" else "complement"
+                members[index] = (position, instance, other)
+                return
+    raise ValueError(f"{source} is kept by no flop of the chain file")
+
+
+def apply_faults(path, chains, clocks, record, values, netlist, out):
     cuts = []
     with open(path) as faults:
         for number, line in enumerate(faults, start=1):
@@ -111,16 +204,18 @@ def apply_faults(path, chains, clocks, netlist, out):
             if not words:
                 continue
             try:
-                operation, chain, first = words[0], int(words[1]), int(words[2])
-                members = chains[chain]
-                if operation == "swap":
-                    second = int(words[3])
-                    (_, a), (_, b) = members[first], members[second]
-                    members[first], members[second] = (first, b), (second, a)
-                elif operation == "cut":
-                    cuts.append(members[first][1])
+                operation = words[0]
+                if operation == "flip" and len(words) == 2:
+                    flip_stored(chains, record, values, words[1])
+                elif operation == "swap" and len(words) == 4:
+                    chain, first, second = int(words[1]), int(words[2]), int(words[3])
+                    members = chains[chain]
+                    (_, a, a_stored), (_, b, b_stored) = members[first], members[second]
+                    members[first], members[second] = (first, b, b_stored), (second, a, a_stored)
+                elif operation == "cut" and len(words) == 3:
+                    cuts.append(chains[int(words[1])][int(words[2])][1])
                 else:
-                    raise ValueError(operation)
+                    raise ValueError(f"{operation} with {len(words) - 1} arguments")
             except (IndexError, ValueError, KeyError) as error:
                 raise CannotRun(f"{path}:{number}: cannot apply '{line.strip()}' ({error})")
             print(f"fault: {' '.join(words)}")
@@ -146,7 +241,29 @@ def apply_faults(path, chains, clocks, netlist, out):
 # ----------------------------------------------------------------------------
 # Testbench include
 # ----------------------------------------------------------------------------
-def write_include(path, chains, clocks, flops):
+def quoted(name):
+    return '"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+# Each flop is checked after reset against the register that it keeps, with
+# the stored polarity of the chain file. A register merged into it is checked
+# too, with the polarity that the record gives it relative to the kept one.
+def reset_checks(probes, record, values):
+    checks = []
+    for index, (_, _, _, name, pin, stored) in enumerate(probes):
+        if name not in record.kept:
+            raise CannotRun(f"{name} has no kept register in the register record")
+        if pin != "QN":
+            raise CannotRun(f"{name} drives the chain from {pin}, and the record gives QN")
+        source, inverted = record.kept[name]
+        complement = STORED[stored]
+        checks.append((index, source, values[source], complement, 0))
+        for other, other_inverted in record.merged.get(name, []):
+            checks.append((index, other, values[other], complement ^ (other_inverted != inverted), 1))
+    return checks
+
+
+def write_include(path, chains, clocks, flops, record, values):
     probes = []
     lengths = []
     parities = []
@@ -154,20 +271,20 @@ def write_include(path, chains, clocks, flops):
         members = chains.get(chain)
         if not members:
             raise CannotRun(f"chain {chain} has no flops")
-        if [position for position, _ in members] != list(range(len(members))):
+        if [position for position, _, _ in members] != list(range(len(members))):
             raise CannotRun(f"chain {chain}: positions are not 0 to {len(members) - 1}")
         parity = 0
-        for position, name in members:
+        for position, name, stored in members:
             if name not in flops:
                 raise CannotRun(f"chain {chain} position {position}: {name} is no scan flop "
                                 f"of the netlist")
             pin, inverts = output_pin(flops[name], name)
             parity ^= inverts
-            probes.append((chain, position, parity, name, pin))
+            probes.append((chain, position, parity, name, pin, stored))
         lengths.append(len(members))
         parities.append(parity)
 
-    listed = Counter(name for _, _, _, name, _ in probes)
+    listed = Counter(probe[3] for probe in probes)
     twice = sorted(name for name, count in listed.items() if count > 1)
     if twice:
         raise CannotRun(f"{len(twice)} flops stand on two hops, such as {twice[0]}")
@@ -175,10 +292,12 @@ def write_include(path, chains, clocks, flops):
     if missing:
         raise CannotRun(f"{len(missing)} scan flops of the netlist are on no chain, "
                         f"such as {missing[0]}")
+    checks = reset_checks(probes, record, values)
 
     with open(path, "w") as include:
-        include.write(f"localparam int PROBES  = {len(probes)};\n")
-        include.write(f"localparam int LONGEST = {max(lengths)};\n\n")
+        include.write(f"localparam int PROBES       = {len(probes)};\n")
+        include.write(f"localparam int LONGEST      = {max(lengths)};\n")
+        include.write(f"localparam int RESET_CHECKS = {len(checks)};\n\n")
         include.write("initial begin\n")
         for chain in range(CHAINS):
             include.write(f"  chain_length[{chain}] = {lengths[chain]}; "
@@ -190,51 +309,89 @@ def write_include(path, chains, clocks, flops):
         include.write(f"int probe_position [{len(probes)}];\n")
         include.write(f"bit probe_parity   [{len(probes)}];\n")
         include.write(f"string probe_name  [{len(probes)}];\n\n")
-        for index, (chain, position, parity, name, pin) in enumerate(probes):
+        for index, (chain, position, parity, name, pin, stored) in enumerate(probes):
             include.write(f"assign probe[{index}] = dut.{verilog_name(name)}.{pin};\n")
         include.write("\ninitial begin\n")
-        for index, (chain, position, parity, name, pin) in enumerate(probes):
-            quoted = name.replace("\\", "\\\\").replace('"', '\\"')
+        for index, (chain, position, parity, name, pin, stored) in enumerate(probes):
             include.write(f"  probe_chain[{index}] = {chain}; probe_position[{index}] = {position}; "
-                          f"probe_parity[{index}] = {parity}; probe_name[{index}] = \"{quoted}\";\n")
+                          f"probe_parity[{index}] = {parity}; probe_name[{index}] = {quoted(name)};\n")
+        include.write("end\n\n")
+        include.write(f"int    reset_probe      [{len(checks)}];\n")
+        include.write(f"logic  reset_value      [{len(checks)}];\n")
+        include.write(f"bit    reset_complement [{len(checks)}];\n")
+        include.write(f"bit    reset_merged     [{len(checks)}];\n")
+        include.write(f"string reset_register   [{len(checks)}];\n\n")
+        include.write("initial begin\n")
+        for index, (probe, source, value, complement, merged) in enumerate(checks):
+            include.write(f"  reset_probe[{index}] = {probe}; reset_value[{index}] = 1'b{value}; "
+                          f"reset_complement[{index}] = {complement}; reset_merged[{index}] = {merged}; "
+                          f"reset_register[{index}] = {quoted(source)};\n")
         include.write("end\n")
-    return lengths, parities
+    return lengths, parities, checks
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-# Exit 0 when the table is written, 2 when the inputs cannot be read or do
-# not agree. OUT/netlist.v is the netlist that the testbench must read: a
-# link to the given one, or its copy with the planted cuts.
+# registers: the RTL testbench's include that shows every register of the
+# record after reset. chains: the shift testbench's include, from the chain
+# file, the layout netlist, the record and the RTL run's log. OUT/netlist.v
+# is the netlist that the shift testbench must read: a link to the given one,
+# or its copy with the planted cuts. Exit 0 when the include is written, 2
+# when the inputs cannot be read or do not agree.
+def run_registers(arguments):
+    record = Record(arguments.record)
+    write_register_include(os.path.join(arguments.out, "registers.svh"), record)
+    print(f"registers: {len(record.kept)} kept, {sum(map(len, record.merged.values()))} merged")
+
+
+def run_chains(arguments):
+    record = Record(arguments.record)
+    values = read_reset_values(arguments.reset_log, record)
+    chains, clocks = read_chains(arguments.chains)
+    netlist = arguments.netlist
+    if arguments.faults:
+        netlist = apply_faults(arguments.faults, chains, clocks, record, values, netlist, arguments.out)
+    flops = read_netlist(netlist)
+    lengths, parities, checks = write_include(os.path.join(arguments.out, "scan_chains.svh"),
+                                              chains, clocks, flops, record, values)
+    link = os.path.join(arguments.out, "netlist.v")
+    if os.path.abspath(netlist) != os.path.abspath(link):
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(os.path.abspath(netlist), link)
+
+    for chain in range(CHAINS):
+        stored = Counter(member[2] for member in chains[chain])
+        print(f"chain {chain:2d}  {clocks[chain]:<7} {lengths[chain]:5d} flops  "
+              f"{'inverting' if parities[chain] else 'non-inverting':<13}  "
+              f"{stored['value']:5d} value  {stored['complement']:5d} complement")
+    known = sum(1 for check in checks if check[2] in "01")
+    print(f"reset checks: {known} of {len(checks)} registers with a known reset value in the RTL run")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--faults")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("registers")
+    command.add_argument("--record", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=run_registers)
+    command = commands.add_parser("chains")
+    command.add_argument("--chains", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--record", required=True)
+    command.add_argument("--reset-log", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--faults")
+    command.set_defaults(run=run_chains)
     arguments = parser.parse_args()
     try:
         os.makedirs(arguments.out, exist_ok=True)
-        chains, clocks = read_chains(arguments.chains)
-        netlist = arguments.netlist
-        if arguments.faults:
-            netlist = apply_faults(arguments.faults, chains, clocks, netlist, arguments.out)
-        flops = read_netlist(netlist)
-        lengths, parities = write_include(os.path.join(arguments.out, "scan_chains.svh"),
-                                          chains, clocks, flops)
-        link = os.path.join(arguments.out, "netlist.v")
-        if os.path.abspath(netlist) != os.path.abspath(link):
-            if os.path.lexists(link):
-                os.remove(link)
-            os.symlink(os.path.abspath(netlist), link)
+        arguments.run(arguments)
     except (CannotRun, OSError) as error:
         print(f"scan table: cannot run: {error}")
         return 2
-
-    for chain in range(CHAINS):
-        print(f"chain {chain:2d}  {clocks[chain]:<7} {lengths[chain]:5d} flops  "
-              f"{'inverting' if parities[chain] else 'non-inverting'}")
     return 0
 
 

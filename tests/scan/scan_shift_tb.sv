@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// scan_shift_tb.sv  Shift test of every scan chain
+// scan_shift_tb.sv  Reset values and shift test of every scan chain
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -12,19 +12,23 @@ module scan_shift_tb;
   localparam int  SHOWN       = 10;
 
   // ==========================================================================
-  // Design in shift mode
+  // Design
   // ==========================================================================
 
   logic        clk;
   logic        axi_clk;
+  logic        rst_n;
+  logic        axi_rst_n;
+  logic        scan_en;
+  logic        test_mode;
   logic [15:0] scan_in;
   wire  [15:0] scan_out;
 
   sandbar_fe dut (
     .clk           (clk),
     .axi_clk       (axi_clk),
-    .rst_n         (1'b1),
-    .axi_rst_n     (1'b1),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
     .rx_data       (384'd0),
     .rx_start      (12'd0),
     .rx_valid      (12'd0),
@@ -50,8 +54,8 @@ module scan_shift_tb;
     .s_axi_rready  (1'b0),
     .cell_sync_in  (1'b0),
     .cell_sync_out (),
-    .scan_en       (1'b1),
-    .test_mode     (1'b1),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -65,6 +69,7 @@ module scan_shift_tb;
   int chain_clock  [CHAINS];
 
   `include "scan_chains.svh"
+  `include "functional_reset.svh"
 
   localparam int WINDOW = 24;
   localparam int STEPS  = LONGEST + MARGIN + WINDOW + 8;
@@ -79,6 +84,7 @@ module scan_shift_tb;
   logic [31:0] pattern    [CHAINS];
   int          errors;
   int          shown;
+  int          reset_checked;
 
   // xorshift32, one stream a chain
   function automatic bit next_bit(int chain);
@@ -153,6 +159,64 @@ module scan_shift_tb;
     end
   endtask
 
+  // After a functional reset every flop is compared with the register that
+  // it keeps, and with any register merged into it. QN shows the stored value
+  // inverted, so a flop that stores the complement shows the reset value
+  // itself. A register left unknown by the RTL run has no reset and is only
+  // counted.
+  task automatic check_reset();
+    int   checked;
+    int   unchecked;
+    int   merged;
+    int   merged_unchecked;
+    int   wrong;
+    logic expected;
+    logic seen;
+    checked          = 0;
+    unchecked        = 0;
+    merged           = 0;
+    merged_unchecked = 0;
+    wrong            = 0;
+    for (int index = 0; index < RESET_CHECKS; index++) begin
+      if ($isunknown(reset_value[index])) begin
+        if (reset_merged[index]) begin
+          merged_unchecked++;
+        end else begin
+          unchecked++;
+        end
+        continue;
+      end
+      if (reset_merged[index]) begin
+        merged++;
+      end else begin
+        checked++;
+      end
+      expected = ~(reset_value[index] ^ reset_complement[index]);
+      seen     = probe[reset_probe[index]];
+      if (seen !== expected) begin
+        if (shown < SHOWN) begin
+          $display("FAIL  reset: %s (%s, reset %b, stored %s) has QN %b, expected %b",
+                   probe_name[reset_probe[index]], reset_register[index], reset_value[index],
+                   reset_complement[index] ? "complement" : "value", seen, expected);
+          shown++;
+        end
+        wrong++;
+      end
+    end
+    $display("reset: %0d flops checked, %0d not checked (no reset value in the RTL run)",
+             checked, unchecked);
+    $display("reset: %0d merged registers checked, %0d not checked", merged, merged_unchecked);
+    if (checked == 0) begin
+      $display("FAIL  reset: no flop has a known reset value");
+      errors++;
+    end
+    if (wrong > 0) begin
+      $display("FAIL  reset: %0d registers read the wrong value", wrong);
+      errors++;
+    end
+    reset_checked = checked + merged;
+  endtask
+
   // The shortest delay after which scan_out repeats scan_in, with one fixed
   // inversion, at every later cycle. Before that the chain still holds
   // unknown start values.
@@ -183,8 +247,6 @@ module scan_shift_tb;
     int  delay;
     bit  inverted;
 
-    clk     = 1'b0;
-    axi_clk = 1'b0;
     scan_in = '0;
     errors  = 0;
     shown   = 0;
@@ -192,6 +254,12 @@ module scan_shift_tb;
       shifts[chain]  = 0;
       pattern[chain] = 32'h9E37_79B9 + 32'h0101_0101 * chain;
     end
+
+    // Reset values, then shift mode
+    functional_reset();
+    check_reset();
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
     #(HALF_PERIOD);
 
     // Flush every chain on both clocks, then check every cycle
@@ -235,7 +303,8 @@ module scan_shift_tb;
     if (errors > 0) begin
       $fatal(1, "scan shift: %0d checks failed", errors);
     end
-    $display("scan shift: all %0d chains pass, %0d flops", CHAINS, PROBES);
+    $display("scan shift: all %0d chains pass, %0d flops, %0d reset values", CHAINS, PROBES,
+             reset_checked);
     $finish;
   end
 
