@@ -488,9 +488,10 @@ pictures: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 ci:
 	scripts/ci_checks.sh
 
-# Pins of the two outlines: south, east and west identical, north in order
-# and at the same distance from the moved edge; seen to fail on a moved pin
-PIN_STAGE ?= 4_place
+# Pins of the two outlines as handed off: south, east and west identical,
+# north in order and at the same distance from the moved edge; seen to fail
+# on a moved pin
+PIN_STAGE ?= 7_final
 .PHONY: check-pins
 check-pins: build/base/$(PIN_STAGE).def build/reduced/$(PIN_STAGE).def
 	python3 scripts/compare_pins.py $^
