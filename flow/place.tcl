@@ -17,7 +17,7 @@ foreach lib $::env(LIB_FAST) {
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 
-set_thread_count 4
+set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -34,6 +34,180 @@ if {$::env(PLACE_START) eq ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Cells kept off the macro row
+# ----------------------------------------------------------------------------
+# The placer takes macros and blockages only as density, so about 340 cells
+# tied to SRAM pins stayed over the macros and in the pin channels, and
+# legalisation moved them up to 94 um. It holds the cells of a group hard to
+# the bounding box of their region, and to nothing else. The free rows are
+# therefore cut into boxes, each cell joins the box nearest to it, and a
+# second pass places every cell inside its box.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+# Lower edge of the macro row and the spans it takes
+set row_bottom [$core yMax]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMax] > $row_bottom} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Stretches of the macro row without macros or blockages
+set stretches {}
+set x [$core xMin]
+foreach span [lsort -integer -index 0 $taken] {
+  lassign $span from to
+  if {$from > $x} {
+    lappend stretches [list $x $from]
+  }
+  set x [expr {max($x, $to)}]
+}
+if {$x < [$core xMax]} {
+  lappend stretches [list $x [$core xMax]]
+}
+
+# Boxes over the rows
+# Rows that start below the macro row go to the first box, the others to the
+# stretch that holds them. Every row must lie in a box: with rows left out
+# (25 um2 of slivers under the channels) the placer's routing estimate rose
+# to 56 times its target, and clk slack fell to -107 ps.
+set box_rows {}
+foreach row [$block getRows] {
+  set box    [$row getBBox]
+  set holder ""
+  if {[$box yMin] < $row_bottom} {
+    set holder 0
+  }
+  set index 0
+  foreach stretch $stretches {
+    incr index
+    lassign $stretch from to
+    if {$holder eq "" && [$box xMin] >= $from && [$box xMax] <= $to} {
+      set holder $index
+    }
+  }
+  if {$holder eq ""} {
+    error "place: row [$row getName] lies in no free box"
+  }
+  dict lappend box_rows $holder [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set free_boxes {}
+set groups     {}
+dict for {index rows_in_box} $box_rows {
+  set box [list [tcl::mathfunc::min {*}[lmap bounds $rows_in_box {lindex $bounds 0}]] \
+                [tcl::mathfunc::min {*}[lmap bounds $rows_in_box {lindex $bounds 1}]] \
+                [tcl::mathfunc::max {*}[lmap bounds $rows_in_box {lindex $bounds 2}]] \
+                [tcl::mathfunc::max {*}[lmap bounds $rows_in_box {lindex $bounds 3}]]]
+  set region [odb::dbRegion_create $block free_box_$index]
+  odb::dbBox_create $region {*}$box
+  lappend free_boxes $box
+  lappend groups [odb::dbGroup_create $region free_box_$index]
+}
+
+# Cells to the nearest box
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach free_box $free_boxes group $groups {
+    lassign $free_box llx lly urx ury
+    set distance [expr {max(0, $llx - $x, $x - $urx) + max(0, $lly - $y, $y - $ury)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set chosen  $group
+    }
+  }
+  $chosen addInst $inst
+}
+foreach box $free_boxes group $groups {
+  puts [format "place: %5d cells held to %s um" [llength [$group getInsts]] \
+    [lmap value $box {format %.3f [expr {$value / double($dbu)}]}]]
+}
+
+# Second pass
+# It must add no buffers, since they would join no group and the groups
+# leave them no free row.
+global_placement -incremental -timing_driven -routability_driven -density 0.70 -keep_resize_below_overflow 0
+
+foreach group $groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Global places
+# ----------------------------------------------------------------------------
+# Kept for the report, with the cells that are over no row
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_base   [tcl::mathfunc::min {*}[dict keys $rows]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set global_places {}
+set off_rows 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [expr {$row_base + ($y - $row_base) / $row_height * $row_height}]
+  set on_row 0
+  if {[dict exists $rows $row]} {
+    foreach piece [dict get $rows $row] {
+      lassign $piece from to
+      if {$x >= $from && $x < $to} {
+        set on_row 1
+      }
+    }
+  }
+  if {!$on_row} {
+    incr off_rows
+  }
+  dict set global_places [$inst getName] [$inst getLocation]
+}
+
+# Largest and mean move in microns from the places kept, over the cells
+# that still exist
+proc place_moves {places} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moves {}
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $place x y
+    lassign [$inst getLocation] legal_x legal_y
+    lappend moves [expr {abs($legal_x - $x) + abs($legal_y - $y)}]
+  }
+  list [expr {[tcl::mathfunc::max {*}$moves] / double($dbu)}] \
+       [expr {[tcl::mathop::+ {*}$moves] / double($dbu) / [llength $moves]}]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by location
 # ----------------------------------------------------------------------------
 source flow/scan_stitch.tcl
@@ -41,12 +215,12 @@ source flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Legalisation and repair
 # ----------------------------------------------------------------------------
-# Global placement leaves a few hundred cells on the macro row, between the
-# SRAMs' pin channels, and legalisation moves them up to 55 um to the nearest
-# free rows. Repair therefore follows legalisation, so that it sees the nets
-# at their final length. The margins keep slews well below the kit's 320 ps
-# limit, which is a third of the clock period.
+# Repair follows legalisation, so that it sees the nets at their final
+# length. The margins keep slews well below the kit's 320 ps limit, which is
+# a third of the clock period.
 detailed_placement
+set legal_moves [place_moves $global_places]
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
@@ -62,8 +236,6 @@ write_def $build/4_place.def
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set report [open $build/4_place.rpt w]
 
 # Utilization
@@ -115,6 +287,16 @@ foreach net [$block getNets] {
   }
 }
 puts $report [format "%-24s %10.1f um" "HPWL" [expr {$hpwl / $dbu}]]
+
+# Moves from the global places
+# Repair moves tie cells to the pins that they hold and improve_placement
+# swaps cells, so the final moves are longer than those of legalisation.
+puts $report [format "%-24s %10d cells" "off rows after global" $off_rows]
+puts $report [format "%-24s %10.1f um" "legalisation move, max" [lindex $legal_moves 0]]
+puts $report [format "%-24s %10.2f um" "legalisation move, mean" [lindex $legal_moves 1]]
+lassign [place_moves $global_places] largest mean
+puts $report [format "%-24s %10.1f um" "final move, max" $largest]
+puts $report [format "%-24s %10.2f um" "final move, mean" $mean]
 
 # Timing at the slow corner
 estimate_parasitics -placement
