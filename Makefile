@@ -301,8 +301,11 @@ signoff-run: $(BUILD_DIR)/7_final.gds $(VIEWS) $(SIGNOFF_START)
 ci-flow: $(BUILD_DIR)/4_place.odb
 	$(call run_layout_check,flow/check_place.tcl,4_place_check)
 
-# The last netlist of the flow against the RTL
-eqcheck: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/1_synth.v
+# The last netlist of the flow against the RTL: the placed one in CI, the
+# final one with EQCHECK_STAGE=7_final
+EQCHECK_STAGE ?= 4_place
+
+eqcheck: $(BUILD_DIR)/$(EQCHECK_STAGE).odb $(BUILD_DIR)/1_synth.v
 	$(call run_eqcheck,$<)
 
 # Constraints and taps of the placed design at every mode and corner
