@@ -270,7 +270,7 @@ $(VIEW_DIR)/sandbar_fe_ss.spef $(VIEW_DIR)/sandbar_fe_ff.spef: $(VIEW_DIR)/sandb
 # judged even when the first fails. The reduced outline has a configuration
 # of its own, which compares its logic with the base layout.
 SIGNOFF_OWN    ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
-                  check-views-outline check-views-bad
+                  check-views-outline check-views-bad eqcheck-final
 SIGNOFF_OUT    ?= build/signoff/$(OUTLINE)
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CONFIG  = signoff/sandbar_fe$(if $(filter reduced,$(OUTLINE)),-reduced,).toml
@@ -307,6 +307,12 @@ EQCHECK_STAGE ?= 4_place
 
 eqcheck: $(BUILD_DIR)/$(EQCHECK_STAGE).odb $(BUILD_DIR)/1_synth.v
 	$(call run_eqcheck,$<)
+
+# The final netlist against the RTL, which the rtl check of sign-off leaves
+# to random cycles for registers that store the complement
+.PHONY: eqcheck-final
+eqcheck-final:
+	$(MAKE) --no-print-directory EQCHECK_STAGE=7_final eqcheck
 
 # Constraints and taps of the placed design at every mode and corner
 early: $(BUILD_DIR)/4_place.def
