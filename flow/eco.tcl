@@ -55,6 +55,15 @@ foreach check {{max slow} {min slow} {max fast} {min fast}} {
   }
 }
 
+# Slews are kept 10% clear of their limit, since sign-off read a hold
+# buffer's output 7.5% slower than this stage did
+set slew_margin 10
+set slew_room [sta::max_slew_check_slack_limit]
+puts "eco: worst slew slack [format %.1f [expr {100.0 * $slew_room}]]% of its limit"
+if {$slew_room < $slew_margin / 100.0} {
+  incr misses
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -77,7 +86,9 @@ proc net_pins {} {
   return $pins
 }
 
-if {$misses > 0} {
+# eco_round: the repairs of a script, then legalization of the new cells and
+# routing of the touched nets
+proc eco_round {build repairs} {
   set block [ord::get_db_block]
   set before_cells [dict create]
   foreach inst [$block getInsts] {
@@ -86,13 +97,7 @@ if {$misses > 0} {
   set before_pins [net_pins]
 
   remove_fillers
-  lassign [stage_slack max slow] setup_wns
-  lassign [stage_slack max fast] setup_fast
-  if {min($setup_wns, $setup_fast) < 0} {
-    repair_timing -setup
-  }
-  repair_timing -hold -hold_margin $hold_margin
-  repair_design
+  uplevel #0 $repairs
 
   set touched {}
   dict for {name terms} [net_pins] {
@@ -127,6 +132,30 @@ if {$misses > 0} {
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement -verbose
+}
+
+if {$misses > 0} {
+  eco_round $build {
+    lassign [stage_slack max slow] setup_wns
+    lassign [stage_slack max fast] setup_fast
+    if {min($setup_wns, $setup_fast) < 0} {
+      repair_timing -setup
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $slew_margin
+  }
+
+  # Second round for slews
+  # The nets of new hold buffers carry no extracted parasitics in the first
+  # round, so their slews are judged again on the new wires.
+  extract_corners $build/6_eco_between.spef
+  set slew_room [sta::max_slew_check_slack_limit]
+  puts "eco: worst slew slack [format %.1f [expr {100.0 * $slew_room}]]% of its limit after the first round"
+  if {$slew_room < $slew_margin / 100.0} {
+    eco_round $build {
+      repair_design -slew_margin $slew_margin
+    }
+  }
 } else {
   file copy -force $build/6_route_drc.rpt $build/6_eco_drc.rpt
 }
