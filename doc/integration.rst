@@ -35,16 +35,17 @@ of this block's height along the north edge. The table below gives what changes 
    logic                        frozen RTL, synthesized       the base layout's, buffers placed anew
    scan chains                  stitched by location          the base layout's chains
    placement, tree, routing     built                         built again from the base places
-   utilization, placed          42.1%                         47.0%
-   utilization, routed          44.3%                         48.5%
+   utilization, placed          37.7%                         42.5%
+   utilization, routed          39.9%                         44.5%
    ===========================  ============================  =======================================
 
 Utilization is the standard-cell area, without taps and fill, over the core area less the macros. The reduced
 outline is the base one less a north strip of 7.776 um (5% of the die height, rounded up to the 2.16 um
 grid), and its sign-off checks that its logic and its pin order on every edge are those of the base layout.
 The pins of the two outlines are compared by a script of the project (``make check-pins``), which finds the
-south, east and west pins identical and the north pins in the same order. Figures in this document come from
-run 10 (commit 458e47b) unless a table says otherwise.
+south, east and west pins identical and the north pins in the same order. Figures in this document are those of
+release 1.1 and come from run 12 unless a table says otherwise. Release 1.1 recovered standard-cell area in
+synthesis and kept both outlines, so utilization fell from the 42.1% and 47.0% placed of release 1.0.
 
 3 Pins
 ======
@@ -84,21 +85,21 @@ that of the clk tree. The table below gives the mean arrival at the registers, m
 as sign-off reports it. The chip tree is balanced to these figures, which the Liberty views also carry in
 their arcs.
 
-.. table:: Clock arrival at the registers (run 10, sign-off's figures)
+.. table:: Clock arrival at the registers (run 12, sign-off's figures)
 
    ========  ======  ==============  ==============  ==============================
    Clock     Corner  Base (ps)       Reduced (ps)    Registers
    ========  ======  ==============  ==============  ==============================
-   clk       SS      249.9           261.3           19,335
-   clk       FF      152.9           160.2
-   axi_clk   SS      256.2           255.2           105
-   axi_clk   FF      151.2           150.3
+   clk       SS      245.5           241.6        19,259
+   clk       FF      151.2           153.2
+   axi_clk   SS      255.4           250.2        105
+   axi_clk   FF      144.3           141.0
    ========  ======  ==============  ==============  ==============================
 
-The arrival at the registers spreads by 29 ps in the base outline and 23 ps in the reduced one, and
-the registers at the ports lie within 15 ps and 12 ps of the mean. By the flow's clock report, the SRAM clock
-pins are reached from 29 ps before to 5 ps after the mean register arrival at SS in the base outline, and from
-41 ps before to 1 ps after in the reduced one.
+The arrival at the registers spreads by 32 ps in the base outline and 20 ps in the reduced one, and
+the registers at the ports lie within 12 ps and 6 ps of the mean. By the flow's clock report, the SRAM
+clock pins are reached from 39 ps before to 1 ps after the mean register arrival at SS in the base outline, and
+from 27 ps before to 7 ps after in the reduced one.
 
 The AXI4-Lite ports are timed against axi_clk itself. The management block must therefore launch and capture
 them on axi_clk, not on clk. Port budgets count from the mean clock arrival at the block's registers.
@@ -161,22 +162,22 @@ agrees with the views within 5 ps on every port (``make check-views``). Each sla
 block once the outside has used its whole budget, so a chip path that uses less of its budget gains the
 difference.
 
-.. table:: Port slack under the budgets (run 10, Liberty views)
+.. table:: Port slack under the budgets (run 12, Liberty views)
 
    ====================  ========  ==================  ==================  ==================  ==================
    Ports                 Clock     Setup SS, base      Setup SS, reduced   Hold FF, base       Hold FF, reduced
                                    (ps)                (ps)                (ps)                (ps)
    ====================  ========  ==================  ==================  ==================  ==================
-   rx_*                  clk       194.4               189.5               20.8                17.3
-   tx_*                  clk       136.4               129.1               34.8                40.1
-   s_axi_* inputs        axi_clk   586.0               580.6               11.4                7.0
-   s_axi_* outputs       axi_clk   558.1               539.0               41.0                41.1
-   rst_n                 clk       352.9               384.9               20.2                9.0
-   axi_rst_n             axi_clk   1261.1              1258.4              13.0                19.3
-   cell_sync_in          clk       249.0               267.0               69.9                54.8
-   cell_sync_out         clk       309.6               299.1               48.7                55.0
-   scan_in               clk       292.8               208.6               17.8                17.5
-   scan_out              clk       207.3               160.9               35.3                42.7
+   rx_*                  clk       226.5               250.4               12.1                22.7
+   tx_*                  clk       167.0               138.0               36.9                37.0
+   s_axi_* inputs        axi_clk   613.8               622.7               9.9                 10.9
+   s_axi_* outputs       axi_clk   554.1               601.8               41.1                40.7
+   rst_n                 clk       314.1               315.8               39.6                34.5
+   axi_rst_n             axi_clk   1263.2              1268.5              12.7                18.1
+   cell_sync_in          clk       327.8               307.5               25.2                31.1
+   cell_sync_out         clk       249.7               169.8               89.1                121.4
+   scan_in               clk       234.1               147.2               16.8                22.0
+   scan_out              clk       175.9               143.9               26.4                49.3
    ====================  ========  ==================  ==================  ==================  ==================
 
 Hold at FF is met at every port with the minimum delays of 0 ps outside. scan_en and test_mode are held by
@@ -185,11 +186,11 @@ case analysis in functional mode and are not timed there.
 8 Scan
 ======
 
-Full scan uses 16 chains, from scan_in[i] to scan_out[i], each within one clock domain. Fifteen chains hold
-1,289 clk flops each, and chain 7 holds the 105 axi_clk flops, 19,440 flops in all. The chains are stitched by
-location in the base outline, and the reduced outline keeps them, so one set of test patterns serves both.
-The flops have only an inverted output, so the data is inverted at every stage of a chain. All scan ports
-are on the north edge. The two modes are set by the pins below.
+Full scan uses 16 chains, from scan_in[i] to scan_out[i], each within one clock domain. Fourteen chains hold
+1,284 clk flops and chain 0 holds 1,283, and chain 8 holds the 105 axi_clk flops, 19,364 flops in all. The
+chains are stitched by location in the base outline, and the reduced outline keeps them, so one set of test
+patterns serves both. The flops have only an inverted output, so the data is inverted at every stage of a
+chain. All scan ports are on the north edge. The two modes are set by the pins below.
 
 .. table:: Modes
 
@@ -200,8 +201,16 @@ are on the north edge. The two modes are set by the pins below.
    shift   1        1          clk and axi_clk at 100 MHz, clock gates enabled
    ======  =======  =========  =======================================================
 
-A shift through every chain of the routed netlist of each outline is simulated by ``make scan-sim``. A chain
-takes 1,289 shift cycles to load, which is 12.9 us at 100 MHz.
+Synthesis lets a register store the complement of its RTL value where that saves a gate, and 6,085 of the
+19,364 flops do. Such a flop takes the complement of its reset value, and the bit that it shifts is the
+complement of the RTL value. The chain table of each outline, ``build/base/scan_chains.tsv`` (the reduced
+outline's is the same), gives for every flop its chain, clock, position, instance and stored polarity
+(``value`` or ``complement``), and test patterns must apply that polarity.
+
+``make scan-sim`` first resets the routed netlist of each outline functionally and holds every flop whose RTL
+reset value is known (9,192 flops, and 76 registers joined into them) to that value and its stored polarity.
+It then simulates a shift through every chain. A chain takes 1,284 shift cycles to load, which is 12.8 us at
+100 MHz.
 
 9 Supplies
 ==========
@@ -229,16 +238,16 @@ own drop, measured by sign-off with the supply held at its M9 pins on the worklo
 the specification's 3% per rail for the chip grid down to those pins. The plan's allocation was 2% for the
 block and 1% for the chip.
 
-.. table:: Static IR drop per rail (run 10, sign-off)
+.. table:: Static IR drop per rail (run 12, sign-off)
 
    ======  ==============  ==============  ==========================================
    Rail    Base            Reduced         Left to the chip grid, of 3%
    ======  ==============  ==============  ==========================================
-   VDD     0.97%           1.00%           2.03% (base), 2.00% (reduced)
-   VSS     0.68%           0.44%           2.32% (base), 2.56% (reduced)
+   VDD     0.76%           1.33%           2.24% (base), 1.67% (reduced)
+   VSS     0.50%           0.45%           2.50% (base), 2.55% (reduced)
    ======  ==============  ==============  ==========================================
 
-The block draws 151.5 mW in the base outline and 150.4 mW in the reduced one on the workload at TT, the
+The block draws 149.7 mW in the base outline and 151.4 mW in the reduced one on the workload at TT, the
 corner of sign-off's power check, of which sign-off gives 109.5 mW to the SRAMs. The SRAM views are typical only, so the macros' power and
 the drop near them are estimates.
 
@@ -270,8 +279,8 @@ before it judges each outline.
 
 The Liberty views are written from the functional constraints without the drivers of the inputs, which would
 otherwise count into every arc. ``make check-views`` times each view in a one-instance wrapper and compares
-the port slacks with flat timing of the routed netlist, and holds the LEF pins to the layout's. Run 10 found
-every port within 3.9 ps (the scan inputs, whose long wires the model's lumped pin load leaves out of the
+the port slacks with flat timing of the routed netlist, and holds the LEF pins to the layout's. Run 12 found
+every port within 3.9 ps in the base outline and 3.4 ps in the reduced one ps (the scan inputs, whose long wires the model's lumped pin load leaves out of the
 driver's delay) and all 964 pins of each outline equal.
 
 The SDC files are the block's own constraints, for timing the routed netlist flat. Their port budgets refer
@@ -286,8 +295,8 @@ have, so the chip takes the budgets of section 7 into its own constraints instea
 - The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz, with at least 6.56 ns
   of setup slack in both outlines, and has no view of its own.
 - The timing views take no credit for the clock path that a port's reference register shares with the
-  register behind an output. Flat timing with that credit is up to 38 ps better on outputs at SS, so the
-  views are pessimistic there.
+  register behind an output. In run 10 flat timing with that credit was up to 38 ps better on outputs at SS,
+  so the views are pessimistic there; run 12 did not measure it again.
 
 .. _Sandbar-FE interface: interface.rst
 .. _Sandbar-FE plan: plan.rst

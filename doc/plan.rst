@@ -289,6 +289,9 @@ buffer 2k + 1 keeps its pins on its west edge. The row is listed below from west
 The row is 12 x 16.72 + 3 x 8.36 + 16.72 = 242.4 um wide and 84 um high, the stacked route tables matching a
 buffer. At S = 6,000 um2 this leaves about 35 um of the core width for the channels and the gap of the AXI
 block. Channels are for routing only (placement blockage), and macro signals leave over the macros on M5 to M7.
+Global placement takes macros and blockages only as density, so the placement stage holds every standard cell
+to the free rows by regions, one under the macro row and one for each free stretch of the row, before the
+cells are legalized.
 
 The south band holds each link's ingress, egress and buffer-side logic under that link's buffer and pins,
 and the link selector, credit tracker and matcher at its center. The AXI slave and the register block sit at the north
@@ -343,6 +346,8 @@ domain, so the axi_clk flops form separate chains. In shift both clock pins run 
 test_mode high, and test_mode also enables the clock gates. The chains and the scan ports are added after
 synthesis and declared as inserted logic. The chain lengths come from the scan insertion run (see runs/). The
 reduced outline keeps the chains of the base outline (section 11), so one set of test patterns serves both.
+Synthesis may let a register store the complement of its RTL value, so the chain table gives the stored
+polarity of every flop, which test patterns must apply.
 
 10 RTL freeze
 =============
@@ -352,6 +357,9 @@ needs a reason from a sign-off or flow report, a review finding or a failing tes
 commit. The outlines were derived from a placed standard-cell area of 14,088 um2 (section 7), and the
 frozen RTL places at 42.2% in the base outline (run 9), so they stand. Coverage joins the checks of every
 landing.
+
+Release 1.1 changes synthesis alone, which no longer spends an inverter behind every register output that
+logic reads as Q (run 12). The RTL and both outlines stand, so utilization falls with the recovered area.
 
 11 Late change
 ==============

@@ -37,4 +37,9 @@ and taps. A record of each run stands beside this table.
    10   whole sign-off, reduced         458e47b  sign-off    +47.4        0          +6.6 FF   0      0           14,809
    11   release 1.0, base               63bc84a  sign-off    +68.3        0          +9.3 FF   0      0           14,867
    11   release 1.0, reduced            63bc84a  sign-off    +47.4        0          +6.6 FF   0      0           14,809
+   12   macro row fix, 1.0 netlist      7a5b3b2  placement   -39.8        -501.8     not run   0      not run     14,137
+   12   new synthesis, base             7a5b3b2  placement   -32.6        -650.9     not run   0      not run     12,634
+   12   whole sign-off, base            60d1ffc  sign-off    +36.4        0          +5.9 FF   0      0           13,386
+   12   reduced, one slew over limit    60d1ffc  sign-off    met          0          met       0      not run     13,581
+   12   slew margin, reduced            9228ee2  sign-off    +46.2      0          +8.2    0      0           13,581.3
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
