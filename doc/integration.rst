@@ -90,9 +90,9 @@ their arcs.
    ========  ======  ==============  ==============  ==============================
    Clock     Corner  Base (ps)       Reduced (ps)    Registers
    ========  ======  ==============  ==============  ==============================
-   clk       SS      245.5           241.6        19,259
+   clk       SS      245.5           241.6           19,259
    clk       FF      151.2           153.2
-   axi_clk   SS      255.4           250.2        105
+   axi_clk   SS      255.4           250.2           105
    axi_clk   FF      144.3           141.0
    ========  ======  ==============  ==============  ==============================
 

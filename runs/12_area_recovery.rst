@@ -20,24 +20,24 @@ counts, and the readers of each inverter behind a flop).
 
 .. table:: Synthesis runs of the release 1.0 sources
 
-   =================================================  ============  ==========  ===========  ================
-   Settings                                           Cells         Area (um2)  Inverters    Registers that
-                                                                                behind flops store the
-                                                                                             complement
-   =================================================  ============  ==========  ===========  ================
-   release 1.0: policy keep, set_keep_registers,      87,961        12,239.3    13,919       0
+   =================================================  ============  ==========  ============  ================
+   Settings                                           Cells         Area (um2)  Inverters     Registers that
+                                                                                behind flops  store the
+                                                                                              complement
+   =================================================  ============  ==========  ============  ================
+   release 1.0: policy keep, set_keep_registers,      87,961        12,239.3    13,919        0
    -same_polarity
-   the same without -same_polarity                    87,961        12,239.3    13,919       0
-   policy keep alone                                  86,221        12,081.7    13,764       0
-   policy free, set_keep_registers                    84,949        12,032.2    12,438       0
-   policy free, -block                                85,342        12,083.2    12,541       0
-   policy free                                        84,571        12,026.6    10,650       6,869
-   policy free, effort max, goal area                 80,332        11,755.4    10,973       6,350
-   the same, reset stages and strobes kept apart      82,647        11,899.4    not counted  not counted
+   the same without -same_polarity                    87,961        12,239.3    13,919        0
+   policy keep alone                                  86,221        12,081.7    13,764        0
+   policy free, set_keep_registers                    84,949        12,032.2    12,438        0
+   policy free, -block                                85,342        12,083.2    12,541        0
+   policy free                                        84,571        12,026.6    10,650        6,869
+   policy free, effort max, goal area                 80,332        11,755.4    10,973        6,350
+   the same, reset stages and strobes kept apart      82,647        11,899.4    not counted   not counted
    (set_dont_touch)
-   policy free, effort max, goal area, inverting      77,666        10,490.0    5,335        6,085
+   policy free, effort max, goal area, inverting      77,666        10,490.0    5,335         6,085
    narrow gates free (release 1.1)
-   =================================================  ============  ==========  ===========  ================
+   =================================================  ============  ==========  ============  ================
 
 The classes and their causes are these:
 
@@ -87,7 +87,7 @@ without buffering, and removes the regions before legalization. The table gives 
 
    ===================================  ============  ============  ============  ============
    Figure                               1.0 base      1.0 base,     1.1 base      1.1 reduced
-                                                    fixed
+                                                      fixed
    ===================================  ============  ============  ============  ============
    cells off rows after global          344           69            59            71
    legalization move, max (um)          94.0          1.7           1.3           18.1

@@ -41,5 +41,7 @@ and taps. A record of each run stands beside this table.
    12   new synthesis, base             7a5b3b2  placement   -32.6        -650.9     not run   0      not run     12,634
    12   whole sign-off, base            60d1ffc  sign-off    +36.4        0          +5.9 FF   0      0           13,386
    12   reduced, one slew over limit    60d1ffc  sign-off    met          0          met       0      not run     13,581
-   12   slew margin, reduced            9228ee2  sign-off    +46.2      0          +8.2    0      0           13,581.3
+   12   slew margin, reduced            9228ee2  sign-off    +46.2        0          +8.2 FF   0      0           13,581
+   13   release 1.1, base               9eb71f0  sign-off    +36.4        0          +5.9 FF   0      0           13,386
+   13   release 1.1, reduced            9eb71f0  sign-off    +46.2        0          +8.2 FF   0      0           13,581
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================

@@ -21,10 +21,12 @@ Each release is named by its commit. The release table gives the sign-off run of
 | Release | Commit | Sign-off | Change |
 |---|---|---|---|
 | 1.0 | 63bc84a | `SIGNOFF PASS` with `--release` for both outlines (run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)) | first hand-off |
-| 1.1 | candidate | `--release` run from a clean checkout pending (run 13) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
+| 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
 
-Release 1.1 is the commit that records run 12. The table names its commit once the release run of that
-commit has passed.
+**Release 1.1** is commit 9eb71f0. From a clean checkout of it, the own checks and `signoff run --release` of
+each outline gave `SIGNOFF PASS` for `sandbar_fe` (29 checks passed) and `sandbar_fe-reduced` (30
+checks passed, its frozen check included), each comparing its figures with the record of run 12, and the pin
+comparison passed (run 13). Later commits change only the README and run records.
 
 The whole sign-off with `--record` gave `SIGNOFF PASS` for the base outline (`sandbar_fe`, 28 checks passed)
 from a clean checkout of commit 60d1ffc, and for the reduced outline (`sandbar_fe-reduced`, 29
