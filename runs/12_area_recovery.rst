@@ -176,8 +176,8 @@ beyond the stock blocks' rules with the narrow cells in place.
 The own checks passed on both outlines with their failing cases: the reset values and stored polarities of
 9,192 flops and 76 joined registers against the RTL and the shift through all 16 chains; the four-state reset
 check (433 cycles, RTL and netlist); SLVT share; the view check (base within 3.9 ps on every port, 964 pins
-equal; reduced within 3.4 ps, 964 pins equal); the final netlist of each outline proved equal to the RTL;
-and the pin comparison of the final DEFs (816 south, 1 east and 1 west pins identical, 144 north pins in order).
+equal; reduced within 3.4 ps, 964 pins equal); and the pin comparison of the final DEFs (816 south, 1 east and 1 west pins identical, 144 north pins in order).
+eqcheck proved the final netlist of each outline equal to the RTL; that step has no failing case of its own.
 
 4 Hold
 ======

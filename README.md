@@ -36,8 +36,8 @@ clear of their limit and leaves the base layout's final DEF unchanged (run 12,
 checks passed on the same builds, each also seen to fail on its bad case: the reset value and stored
 polarity of every flop with a reset, then the shift through all 16 chains of each routed netlist; the
 four-state reset check on RTL and netlist; SLVT share and utilization; the view check of each outline's
-Liberty and LEF; eqcheck of each final netlist against the RTL; and the pin comparison of the two outlines'
-final DEFs. The open-items list `tb/pending` is empty. RTL freeze was declared at commit c680b2d
+Liberty and LEF; and the pin comparison of the two outlines' final DEFs. eqcheck proved each final netlist
+equal to the RTL; that step has no failing case of its own. The open-items list `tb/pending` is empty. RTL freeze was declared at commit c680b2d
 ([plan, section 10](doc/plan.rst)), and release 1.1 changes no RTL.
 
 Synthesis now lets a register store the complement of its RTL value where that saves the inverter behind its
