@@ -103,3 +103,10 @@ max = 80000
 [[goal]]
 figure = "cell_area_um2"
 max = 14600
+
+# Power recovery of release 1.2. Release 1.1 drew 149.7 mW (base) and
+# 151.4 mW (reduced) on the workload at TT, of which about 40 mW in the
+# standard cells; its 89 clock gates served about 5,200 of 19,364 flops.
+[[goal]]
+figure = "power_mw"
+max = 144.0
