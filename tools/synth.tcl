@@ -22,10 +22,11 @@ read_lef -library {*}$::env(SC_LEFS) {*}$::env(MACRO_LEFS)
 # inverting gates (NAND, NOR, AOI, OAI) stay free in every size, because
 # they alone can take in the inversion of a flop's QN output. With them
 # barred, the multiplexing AO gates that read most registers cannot, and an
-# inverter stands between flop and reader. The layout's repair steps still
-# keep to the kit's list. Scan flops come in after the floorplan, so every
+# inverter stands between flop and reader. Layout repair frees the same
+# gates. Scan flops come in after the floorplan, so every
 # flop must have a scan twin with the same pins: no Q-output, falling-edge or
-# set/reset flops, and no latches.
+# set/reset flops, and no latches. The RVT ICGx1, which the RTL's clock gates
+# instantiate, is the one clock gate that synthesis may add.
 set_dont_use {
     *x1p*_ASAP7*
     INVxp*
@@ -37,7 +38,9 @@ set_dont_use {
     A2O1A1*
     O2A1O1*
     SDF*
-    ICG*
+    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    ICGx1_ASAP7_75t_L
+    ICGx1_ASAP7_75t_SL
     DFFHQx4_*
     DFFLQ*
     DFFASRHQNx1_*
@@ -58,6 +61,14 @@ set_thread_count $::env(THREADS)
 # of the flop where that saves a gate. The register record gives the stored
 # polarity of each flop for the scan chain tables.
 set_register_policy free
+
+# Register banks that hold behind a clock gate in place of a recirculating
+# multiplexer. A gate costs about as much clock energy as 1.5 holding flops
+# when shut and 1.5 more when open, so banks of fewer than four bits keep
+# their multiplexer. Up to 32 flops share one gate, which the clock tree
+# buffers where it must. The test enable is tied low here and wired to
+# test_mode in the floorplan stage.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 32
 
 # A tie cell for each constant port, so that stitching a chain to its scan_out
 # frees that port alone
@@ -84,6 +95,7 @@ report_self_check                > $reports/synth_self_check.txt
 
 write_netlist $build/1_synth.v
 write_register_record $reports/registers.txt
+write_hints $build/synth_hints
 
 # ==============================================================================
 # Summary
@@ -95,6 +107,7 @@ set standard [get_cells -filter {ref_name !~ fakeram*} *]
 set buffers  [get_cells -filter {ref_name =~ BUF*} *]
 set slvt     [get_cells -filter {ref_name =~ *_SL} *]
 set flops    [get_cells -filter {ref_name =~ DFF*} *]
+set gates    [get_cells -filter {ref_name =~ ICG*} *]
 
 # Inverters whose input is a flop output
 set inverters [get_cells -filter {ref_name =~ INV*} *]
@@ -117,6 +130,7 @@ puts $summary [format "%-28s %10d" "standard cells, no buffers" [expr {[llength 
 puts $summary [format "%-28s %10d" "flops"                     [llength $flops]]
 puts $summary [format "%-28s %10d" "inverters"                 [llength $inverters]]
 puts $summary [format "%-28s %10d" "inverters behind flops"    $behind]
+puts $summary [format "%-28s %10d" "clock gates"               [llength $gates]]
 puts $summary [format "%-28s %10d" "macros"                    [llength $macros]]
 puts $summary [format "%-28s %10.1f" "standard-cell area (um2)" $area]
 puts $summary [format "%-28s %10.1f" "SLVT share (%)"           [expr {100.0 * [llength $slvt] / [llength $standard]}]]
