@@ -23,7 +23,7 @@ set_wire_rc -clock -layer M5
 
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
 
 set block [ord::get_db_block]
 source flow/clock_report.tcl

@@ -22,7 +22,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_thread_count $::env(THREADS)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
 unset_dont_use {HB*xp67_ASAP7*}
 
 source flow/stage_report.tcl

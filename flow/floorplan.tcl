@@ -270,9 +270,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # ----------------------------------------------------------------------------
-# Scan flops
+# Scan flops and clock gate test enables
 # ----------------------------------------------------------------------------
 source flow/scan_swap.tcl
+source flow/gate_test.tcl
 
 # ----------------------------------------------------------------------------
 # Save

@@ -19,7 +19,7 @@ source $platform/setRC.tcl
 
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
 
 # ----------------------------------------------------------------------------
 # Global placement

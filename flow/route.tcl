@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 set_thread_count $::env(THREADS)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+source flow/dont_use.tcl
 unset_dont_use {HB*xp67_ASAP7*}
 
 source flow/stage_report.tcl
