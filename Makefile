@@ -95,7 +95,7 @@ SETTINGS         = $(OUTLINE) $(BUFFER_CELLS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPI
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/gate_test.tcl $(PIN_TABLE) $(SDC_FUNC)
 PDN_INPUTS       = flow/pdn.tcl flow/outline.tcl
-PLACE_INPUTS     = flow/place.tcl flow/dont_use.tcl flow/place_start.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC) \
+PLACE_INPUTS     = flow/place.tcl flow/dont_use.tcl flow/place_start.tcl flow/spares.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC) \
                    $(REGISTER_RECORD)
 PIN_TABLE        = flow/pin_order.csv
 REPORT_INPUTS    = flow/stage_report.tcl flow/clock_report.tcl flow/dont_use.tcl
@@ -284,6 +284,7 @@ signoff:
 	        signoff-outline || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	exit $$status
 
 signoff-outline: $(SIGNOFF_OWN) signoff-run
@@ -513,6 +514,31 @@ build/reduced/%.def: FORCE
 
 build/base/%.def: FORCE
 	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/base $@
+
+# Spare cells of the two outlines as handed off: the same instances and
+# masters, fixed, at 0.8% to 1.5% of the standard cells; seen to fail on a
+# reduced layout that lost, changed and freed a spare cell, and on a DEF cut
+# short in its components
+SPARE_REPORT = python3 scripts/spare_report.py $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS))
+
+.PHONY: check-spares check-spares-bad
+check-spares: build/base/$(PIN_STAGE).def build/reduced/$(PIN_STAGE).def
+	$(SPARE_REPORT) $^
+
+check-spares-bad:
+	@mkdir -p $(BUILD_DIR)/spares_bad
+	status=0; $(SPARE_REPORT) tests/cases/spares_base.def tests/cases/spares_reduced_bad.def \
+	    > $(BUILD_DIR)/spares_bad/compare.log || status=$$?; \
+	    grep '^FAIL' $(BUILD_DIR)/spares_bad/compare.log; \
+	    test $$status -eq 1 && grep -q '^FAIL .*missing, such as spare_0_nor_1$$' $(BUILD_DIR)/spares_bad/compare.log \
+	        && grep -q '^FAIL .*spare_0_inv is INVx2' $(BUILD_DIR)/spares_bad/compare.log \
+	        && grep -q '^FAIL .*not fixed, such as spare_1_buf$$' $(BUILD_DIR)/spares_bad/compare.log \
+	    || { cat $(BUILD_DIR)/spares_bad/compare.log; echo "spare check passed changed spares (exit $$status)"; exit 1; }
+	sed '/spare_1_mux/q' tests/cases/spares_reduced_bad.def > $(BUILD_DIR)/spares_bad/cut.def
+	status=0; $(SPARE_REPORT) $(BUILD_DIR)/spares_bad/cut.def > $(BUILD_DIR)/spares_bad/cut.log || status=$$?; \
+	    grep '^FAIL' $(BUILD_DIR)/spares_bad/cut.log; \
+	    test $$status -eq 1 && grep -q '^FAIL cannot read' $(BUILD_DIR)/spares_bad/cut.log \
+	    || { cat $(BUILD_DIR)/spares_bad/cut.log; echo "spare check passed a DEF cut short (exit $$status)"; exit 1; }
 
 # Model checks of the credit protocol and the matcher pipeline, outside CI
 .PHONY: model

@@ -21,7 +21,14 @@ link_design sandbar_fe
 # The reduced outline starts from the routed netlist of the base outline,
 # whose logic stays as it is. Its buffers, the clock trees included, are
 # placed anew with the rest, so they are taken out here.
+# The netlist carries no dont_touch, so the spare cells take it again first:
+# remove_buffers would strip the spare buffers, whose outputs are open.
 if {$::env(FROZEN_LOGIC)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   set_opt_config -keep_logic 1
   remove_buffers
 }

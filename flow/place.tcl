@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl  Global and detailed placement with scan stitching
+# place.tcl  Global and detailed placement, spares and scan stitching
 # ----------------------------------------------------------------------------
 
 set build    $::env(BUILD_DIR)
@@ -154,7 +154,8 @@ foreach group $groups {
 # ----------------------------------------------------------------------------
 # Global places
 # ----------------------------------------------------------------------------
-# Kept for the report, with the cells that are over no row
+# Kept for the report, with the cells that are over no row. Spare cells are
+# left out, since spares.tcl places them.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -166,7 +167,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set global_places {}
 set off_rows 0
 foreach inst [$block getInsts] {
-  if {[$inst isFixed]} {
+  if {[$inst isFixed] || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -206,6 +207,13 @@ proc place_moves {places} {
   list [expr {[tcl::mathfunc::max {*}$moves] / double($dbu)}] \
        [expr {[tcl::mathop::+ {*}$moves] / double($dbu) / [llength $moves]}]
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Placed and fixed ahead of the stitch, which leaves the spare flops off the
+# chains, and ahead of legalization, which then moves the cells under them
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains by location

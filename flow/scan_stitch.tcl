@@ -43,12 +43,20 @@ proc scan_clock_port {net} {
     return ""
 }
 
-set flops {}
+# Spare flops stay off the chains, their SE and SI tied low. A metal-only
+# change that takes one rewires its pins, and the chain order and the test
+# patterns must not change with it.
+set flops  {}
+set spares 0
 foreach clock $clocks {
     dict set flops $clock {}
 }
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
         continue
     }
     set port [scan_clock_port [[$inst findITerm CLK] getNet]]
@@ -71,7 +79,8 @@ set stitched [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""}
 set columns  "chain\tclock\tposition\tinstance\tstored"
 if {$stitched} {
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+            [[$inst findITerm SI] getNet] eq "NULL"} {
             error "scan_stitch: [$inst getName] is on no chain of the given netlist"
         }
     }
@@ -302,11 +311,13 @@ if {$stitched} {
 
     # Every scan flop must be on a chain
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+            [[$inst findITerm SI] getNet] eq "NULL"} {
             error "scan_stitch: [$inst getName] is on no chain"
         }
     }
 }
+puts "scan_stitch: $spares spare flops left off the chains"
 
 # ==============================================================================
 # Scan enable tree

@@ -560,6 +560,12 @@ def check_scan(design, masters):
              if any(p in masters[c["master"]]["pins"] for p in ("QN", "Q"))
              and "CLK" in masters[c["master"]]["pins"]
              and not masters[c["master"]]["class"].startswith("BLOCK")]
+    # Spare flops stay off the chains, so that a metal change that takes one
+    # leaves the chain order as it is
+    spares = [name for name in flops if name.startswith("spare_")]
+    print(f"      {len(spares)} spare flops off the chains")
+    check(not on_chain.intersection(spares), "no spare flop is on a chain")
+    flops = [name for name in flops if not name.startswith("spare_")]
     missing = [name for name in flops if name not in on_chain]
     check(not missing, f"every flop is on a chain ({len(missing)} of {len(flops)} are not: "
           f"{missing[:3]})")

@@ -16,6 +16,8 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 REGISTER = re.compile(r"[A-Za-z_]\w*(\[\d+\])*(\.[A-Za-z_]\w*(\[\d+\])*)*")
 RESET_LINE = re.compile(r"^reset ([01xz]) (\S+)$")
+SPARE = re.compile(r"^spare_\w+$")
+TIE_PINS = {"L": "0", "H": "1"}
 
 
 class CannotRun(Exception):
@@ -37,8 +39,10 @@ def verilog_name(name):
 # Netlist
 # ----------------------------------------------------------------------------
 def read_netlist(path):
-    """Master and pin connections of every scan flop (a cell with an SI pin)."""
+    """Master and pin connections of every scan flop (a cell with an SI pin),
+    and the spare flops apart."""
     flops = {}
+    ties = {}
     with open(path) as netlist:
         text = netlist.read()
     for statement in text.split(";"):
@@ -46,6 +50,10 @@ def read_netlist(path):
         if not found or found.group(1) in ("module", "input", "output", "wire", "assign"):
             continue
         pins = dict(PIN.findall(statement))
+        if found.group(1).startswith("TIE"):
+            for pin, value in TIE_PINS.items():
+                if pins.get(pin):
+                    ties[pins[pin]] = value
         if "SI" not in pins:
             continue
         name = found.group(2)
@@ -53,7 +61,13 @@ def read_netlist(path):
         flops[name] = {"master": found.group(1), "pins": pins}
     if not flops:
         raise CannotRun(f"{path}: no scan flop (no cell with an SI pin)")
-    return flops
+    spares = {name: flops.pop(name) for name in sorted(flops) if SPARE.match(name)}
+    for name, flop in spares.items():
+        for pin in ("SE", "SI"):
+            net = flop["pins"].get(pin, "")
+            if ties.get(net, {"1'b0": "0", "1'b1": "1"}.get(net)) is None:
+                raise CannotRun(f"spare flop {name} has {pin} on '{net}', which no tie cell holds")
+    return flops, spares
 
 
 def output_pin(flop, name):
@@ -263,7 +277,7 @@ def reset_checks(probes, record, values):
     return checks
 
 
-def write_include(path, chains, clocks, flops, record, values):
+def write_include(path, chains, clocks, flops, spares, record, values):
     probes = []
     lengths = []
     parities = []
@@ -275,6 +289,9 @@ def write_include(path, chains, clocks, flops, record, values):
             raise CannotRun(f"chain {chain}: positions are not 0 to {len(members) - 1}")
         parity = 0
         for position, name, stored in members:
+            if name in spares:
+                raise CannotRun(f"chain {chain} position {position}: {name} is a spare flop, "
+                                f"which stays off the chains")
             if name not in flops:
                 raise CannotRun(f"chain {chain} position {position}: {name} is no scan flop "
                                 f"of the netlist")
@@ -297,7 +314,8 @@ def write_include(path, chains, clocks, flops, record, values):
     with open(path, "w") as include:
         include.write(f"localparam int PROBES       = {len(probes)};\n")
         include.write(f"localparam int LONGEST      = {max(lengths)};\n")
-        include.write(f"localparam int RESET_CHECKS = {len(checks)};\n\n")
+        include.write(f"localparam int RESET_CHECKS = {len(checks)};\n")
+        include.write(f"localparam int SPARE_FLOPS  = {len(spares)};\n\n")
         include.write("initial begin\n")
         for chain in range(CHAINS):
             include.write(f"  chain_length[{chain}] = {lengths[chain]}; "
@@ -352,9 +370,9 @@ def run_chains(arguments):
     netlist = arguments.netlist
     if arguments.faults:
         netlist = apply_faults(arguments.faults, chains, clocks, record, values, netlist, arguments.out)
-    flops = read_netlist(netlist)
+    flops, spares = read_netlist(netlist)
     lengths, parities, checks = write_include(os.path.join(arguments.out, "scan_chains.svh"),
-                                              chains, clocks, flops, record, values)
+                                              chains, clocks, flops, spares, record, values)
     link = os.path.join(arguments.out, "netlist.v")
     if os.path.abspath(netlist) != os.path.abspath(link):
         if os.path.lexists(link):
@@ -368,6 +386,7 @@ def run_chains(arguments):
               f"{stored['value']:5d} value  {stored['complement']:5d} complement")
     known = sum(1 for check in checks if check[2] in "01")
     print(f"reset checks: {known} of {len(checks)} registers with a known reset value in the RTL run")
+    print(f"spare flops: {len(spares)} left off the chains, SE and SI held by tie cells")
 
 
 def main():

@@ -303,8 +303,8 @@ module scan_shift_tb;
     if (errors > 0) begin
       $fatal(1, "scan shift: %0d checks failed", errors);
     end
-    $display("scan shift: all %0d chains pass, %0d flops, %0d reset values", CHAINS, PROBES,
-             reset_checked);
+    $display("scan shift: all %0d chains pass, %0d flops, %0d reset values, %0d spare flops off the chains",
+             CHAINS, PROBES, reset_checked, SPARE_FLOPS);
     $finish;
   end
 
