@@ -87,6 +87,47 @@ if {[lindex [router_violations $build/6_route_drc.rpt] 0] > 0} {
   detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 lassign [router_violations $build/6_route_drc.rpt] signal grid
+
+# Pin-access knots that both calls leave. The cells that the markers name get
+# a site of room on each side and are legalized again, and the nets of every
+# cell that moved are routed anew from global routes.
+if {$signal > 0} {
+  set knotted {}
+  set report [open $build/6_route_drc.rpt]
+  foreach {match name} [regexp -all -inline {inst:(\S+)} [read $report]] {
+    lappend knotted [string map {\\ {}} $name]
+  }
+  close $report
+  set knotted [lsort -unique $knotted]
+  puts "route: cells at the markers: $knotted"
+
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [$inst getLocation]
+  }
+  global_route -start_incremental
+  set_placement_padding -instances [get_cells $knotted] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells $knotted] -left 0 -right 0
+  set moved -[llength $knotted]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getLocation] eq $before($name) && [lsearch -exact $knotted $name] < 0} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/6_global_congestion.rpt
+  puts "route: [llength $knotted] knotted cells and $moved others moved, their nets routed again"
+  detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  lassign [router_violations $build/6_route_drc.rpt] signal grid
+}
 puts "route: $signal violations on signal wires and $grid on the supply grid alone are left"
 
 # ----------------------------------------------------------------------------
