@@ -315,6 +315,25 @@ eqcheck: $(BUILD_DIR)/$(EQCHECK_STAGE).odb $(BUILD_DIR)/1_synth.v
 eqcheck-final:
 	$(MAKE) --no-print-directory EQCHECK_STAGE=7_final eqcheck
 
+# Modules edited for the clock gating of release 1.2, each proved equal to
+# its release 1.1 text register by register with test_mode at 0, and the
+# proof seen to fail on counter gates that the reset does not open
+RTL_PROOF_RELEASE = 9eb71f0
+RTL_PROOF_DIR     = $(BUILD_DIR)/rtl_proof
+
+include tools/rtl_proof.mk
+
+.PHONY: rtl-proof rtl-proof-bad
+rtl-proof:
+	$(call rtl_proof,csr_block,$(RTL_PROOF_DIR)/csr_block,rtl/csr_block.v rtl/clock_gate.v,0)
+
+rtl-proof-bad:
+	rm -rf $(RTL_PROOF_DIR)/bad_text
+	mkdir -p $(RTL_PROOF_DIR)/bad_text
+	cp --parents rtl/csr_block.v $(RTL_PROOF_DIR)/bad_text
+	patch -s -p1 -d $(RTL_PROOF_DIR)/bad_text < tests/cases/rtl_proof_gate_without_reset.patch
+	$(call rtl_proof,csr_block,$(RTL_PROOF_DIR)/csr_block_bad,$(RTL_PROOF_DIR)/bad_text/rtl/csr_block.v rtl/clock_gate.v,1)
+
 # Constraints and taps of the placed design at every mode and corner
 early: $(BUILD_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<

@@ -8,6 +8,7 @@ module csr_block #(
     input              clk,
     input              rst_n,
     input              rst_n_early,
+    input              test_mode,
 
     output [12*7-1:0]  cfg_buf_size,
     output [12*4-1:0]  cfg_queue_cap,
@@ -258,7 +259,6 @@ reg [71:0]      event_seen;
 reg             sync_event_seen;
 reg [72*32-1:0] count;
 reg [31:0]      sync_errors;
-integer         n;
 
 wire [71:0] events = {ev_tx_cell, ev_rx_overcommit, ev_rx_dropped, ev_rx_no_slot, ev_rx_framing, ev_rx_cell};
 
@@ -275,17 +275,43 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    for (n = 0; n < 72; n = n + 1) begin
-        if (!rst_n) begin
-            count[32*n +: 32] <= 32'd0;
-        end else if (event_seen[n]) begin
-            count[32*n +: 32] <= count[32*n +: 32] + 32'd1;
+// Each counter holds behind a clock gate of its own, which its event and the
+// reset open. Synthesis folds the enable of a counter into its increment and
+// would leave every counter clocked in every cycle.
+wire [71:0] count_clk;
+wire        sync_errors_clk;
+
+genvar c;
+generate
+    for (c = 0; c < 72; c = c + 1) begin : g_count
+        clock_gate u_gate (
+            .clk       (clk),
+            .enable    (event_seen[c] | ~rst_n),
+            .test_mode (test_mode),
+            .gated_clk (count_clk[c])
+        );
+
+        always @(posedge count_clk[c]) begin
+            if (!rst_n) begin
+                count[32*c +: 32] <= 32'd0;
+            end else begin
+                count[32*c +: 32] <= count[32*c +: 32] + 32'd1;
+            end
         end
     end
+endgenerate
+
+clock_gate u_sync_errors_gate (
+    .clk       (clk),
+    .enable    (sync_event_seen | ~rst_n),
+    .test_mode (test_mode),
+    .gated_clk (sync_errors_clk)
+);
+
+always @(posedge sync_errors_clk) begin
     if (!rst_n) begin
         sync_errors <= 32'd0;
-    end else if (sync_event_seen) begin
+    end else begin
         sync_errors <= sync_errors + 32'd1;
     end
 end

@@ -540,6 +540,7 @@ csr_block #(
     .clk              (clk),
     .rst_n            (csr_reset),
     .rst_n_early      (core_reset),
+    .test_mode        (test_mode),
     .cfg_buf_size     (cfg_buf_size),
     .cfg_queue_cap    (cfg_queue_cap),
     .cfg_window       (cfg_window),
