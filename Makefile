@@ -435,6 +435,34 @@ check-targets-bad:
 	    test $$status -eq 1 || { cat $(BUILD_DIR)/targets/bad.log; echo "target check passed a bad placement (exit $$status)"; exit 1; }
 
 # ==============================================================================
+# Clock gating report
+# ==============================================================================
+
+# Gating coverage of the final netlist, clock edges removed on the sign-off
+# workload and power by class; and the same script seen to fail on a flop
+# clocked from an undriven net and on activity without the gate's output
+.PHONY: gating-report gating-report-bad
+GATING_REPORT = python3 scripts/gating_report.py
+GATING_DIR    = $(BUILD_DIR)/reports
+
+gating-report: $(BUILD_DIR)/7_final.v
+	@mkdir -p $(GATING_DIR)
+	$(GATING_REPORT) $< --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	    --power $(SIGNOFF_OUT)/power/instances.tsv --out $(GATING_DIR)/gating.txt
+
+gating-report-bad:
+	@mkdir -p $(GATING_DIR)
+	status=0; $(GATING_REPORT) tests/cases/gating_untraced_clock.v > $(GATING_DIR)/gating_bad_clock.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $(GATING_DIR)/gating_bad_clock.log; \
+	    test $$status -eq 1 && grep -q '^FAIL .* not traced to a clock port' $(GATING_DIR)/gating_bad_clock.log \
+	    || { cat $(GATING_DIR)/gating_bad_clock.log; echo "gating report passed an untraced flop clock (exit $$status)"; exit 1; }
+	status=0; $(GATING_REPORT) tests/cases/gating_gated_clock.v --activity tests/cases/gating_no_gclk.tcl \
+	    > $(GATING_DIR)/gating_bad_activity.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $(GATING_DIR)/gating_bad_activity.log; \
+	    test $$status -eq 1 && grep -q '^FAIL .* no GCLK rate' $(GATING_DIR)/gating_bad_activity.log \
+	    || { cat $(GATING_DIR)/gating_bad_activity.log; echo "gating report passed activity without a gate's output (exit $$status)"; exit 1; }
+
+# ==============================================================================
 # View check: Liberty and LEF views against the routed layout
 # ==============================================================================
 
