@@ -95,7 +95,7 @@ SETTINGS         = $(OUTLINE) $(BUFFER_CELLS) $(LIB_SLOW) $(LIB_FAST) $(LIB_TYPI
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/gate_test.tcl $(PIN_TABLE) $(SDC_FUNC)
 PDN_INPUTS       = flow/pdn.tcl flow/outline.tcl
-PLACE_INPUTS     = flow/place.tcl flow/dont_use.tcl flow/place_start.tcl flow/spares.tcl flow/scan_stitch.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC) \
+PLACE_INPUTS     = flow/place.tcl flow/dont_use.tcl flow/place_start.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gate_split.tcl flow/picture.tcl signoff/sandbar_fe.limits.toml $(SDC_FUNC) \
                    $(REGISTER_RECORD)
 PIN_TABLE        = flow/pin_order.csv
 REPORT_INPUTS    = flow/stage_report.tcl flow/clock_report.tcl flow/dont_use.tcl

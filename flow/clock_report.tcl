@@ -76,6 +76,34 @@ proc port_registers {} {
 }
 
 # ----------------------------------------------------------------------------
+# Flops behind a clock gate
+# ----------------------------------------------------------------------------
+# Clock pins that the gate's output reaches through the tree's buffers
+proc gate_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 proc report_clock_trees {file} {
@@ -132,6 +160,59 @@ proc report_clock_trees {file} {
       puts $report ""
     }
   }
+
+  # Clock gates: kind, spread of the flops behind each, and the enable's
+  # setup at the gate's own clock arrival at the slow corner
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set written 0
+  set copies  0
+  set spread  0.0
+  set widest  ""
+  set enables {}
+  set buffers 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      incr buffers
+    }
+    if {![string match ICG* $master]} {
+      continue
+    }
+    if {[string match *_split* [$inst getName]]} {
+      incr copies
+    } elseif {[string match *.u_cell [$inst getName]]} {
+      incr written
+    }
+    lappend enables [sta::db_to_sta_pin [$inst findITerm ENA]]
+    set xs {}
+    set ys {}
+    foreach sink [gate_sinks [[$inst findITerm GCLK] getNet]] {
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs]} {
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span > $spread} {
+        set spread $span
+        set widest [$inst getName]
+      }
+    }
+  }
+  set gating ""
+  foreach path [find_timing_paths -to $enables -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+    set gating [format "%.1f ps  %s" [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+  }
+  puts $report "clock gates"
+  puts $report [format "  %-32s %8d" "in the RTL" $written]
+  puts $report [format "  %-32s %8d" "added by synthesis" [expr {[llength $enables] - $written - $copies}]]
+  puts $report [format "  %-32s %8d" "copies where a bank spreads" $copies]
+  puts $report [format "  %-32s %8.1f um  %s" "widest spread of flops" $spread $widest]
+  puts $report [format "  %-32s %s" "enable setup slack, slow" $gating]
+  puts $report [format "  %-32s %8d" "clock tree buffers" $buffers]
+  puts $report ""
 
   # Skew between registers joined by a path, CRPR and uncertainty included
   with_output_to_variable text {

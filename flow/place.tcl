@@ -221,6 +221,14 @@ source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Clock gates by their banks
+# ----------------------------------------------------------------------------
+# The reduced outline keeps the copies that the base layout made
+if {!$::env(FROZEN_LOGIC)} {
+  source flow/gate_split.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Legalisation and repair
 # ----------------------------------------------------------------------------
 # Repair follows legalisation, so that it sees the nets at their final
