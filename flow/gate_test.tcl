@@ -16,9 +16,9 @@ proc from_test_mode {net test} {
     }
     set driver [[lindex $drivers 0] getInst]
     set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
