@@ -468,7 +468,8 @@ gating-report-bad:
 
 # Port slacks of each corner's Liberty view, timed in a one-instance wrapper
 # under the hand-off constraints, against flat timing of the routed netlist
-# with its parasitics; and the abstract's pins against the final DEF
+# with its parasitics; the registers that the hand-off shift constraints leave
+# without a clock; and the abstract's pins against the final DEF
 .PHONY: check-views check-views-outline check-views-bad
 VIEW_CHECK_DIR = $(BUILD_DIR)/view_check
 CHECK_VIEWS    = python3 scripts/check_views.py
@@ -478,6 +479,16 @@ define view_timing
 	$(call time_view,flat,$(1),,$(3))
 	$(CHECK_VIEWS) sdc --sdc $(VIEW_DIR)/sandbar_fe_func.sdc --check $(3) --corner $(1)
 	$(call time_view,wrapper,$(1),$(2),$(3))
+endef
+
+# shift_clocks(SDC, folder): registers of the routed netlist without a clock
+# under shift constraints. It runs in OpenROAD, whose timer (OpenSTA) is the
+# one that integrators use. That timer stops the rising edge at a clock gate
+# whose test enable is held at 1, where the router's timer does not.
+define shift_clocks
+	CHECK_MODE=shift CHECK_CORNER=ss CHECK_SDC=$(1) CHECK_DIR=$(2) CHECK_DUMP=$(2)/shift_ss.txt \
+	    VIEW_DIR=$(VIEW_DIR) openroad -threads $(THREADS) -no_splash -exit scripts/view_timing.tcl \
+	    > $(2)/shift_ss.log 2>&1 || { tail -20 $(2)/shift_ss.log; exit 1; }
 endef
 
 check-views:
@@ -494,9 +505,11 @@ check-views-outline: $(VIEWS) $(BUILD_DIR)/7_final.def
 	    --liberty $(VIEW_DIR)/sandbar_fe_ss.lib --liberty $(VIEW_DIR)/sandbar_fe_ff.lib --out $(VIEW_CHECK_DIR)
 	$(call view_timing,ss,$(VIEW_DIR)/sandbar_fe_ss.lib,$(VIEW_CHECK_DIR))
 	$(call view_timing,ff,$(VIEW_DIR)/sandbar_fe_ff.lib,$(VIEW_CHECK_DIR))
+	$(call shift_clocks,$(VIEW_DIR)/sandbar_fe_shift.sdc,$(VIEW_CHECK_DIR))
 	status=0; \
 	$(CHECK_VIEWS) timing --outline $(OUTLINE) --netlist $(VIEW_DIR)/sandbar_fe.v \
 	    --sdc $(VIEW_DIR)/sandbar_fe_func.sdc --check $(VIEW_CHECK_DIR) ss ff || status=1; \
+	$(CHECK_VIEWS) clocks --outline $(OUTLINE) --dump $(VIEW_CHECK_DIR)/shift_ss.txt || status=1; \
 	$(CHECK_VIEWS) pins --lef $(VIEW_DIR)/sandbar_fe.lef --def $(BUILD_DIR)/7_final.def || status=1; \
 	exit $$status
 
@@ -517,6 +530,14 @@ check-views-bad: $(VIEWS) $(BUILD_DIR)/7_final.def
 	    grep '^view timing' $(VIEW_BAD_DIR)/timing.log; \
 	    test $$status -eq 1 && grep -q '^view timing .* ff: .* [1-9][0-9]* hold beyond .*FAIL$$' $(VIEW_BAD_DIR)/timing.log \
 	    || { cat $(VIEW_BAD_DIR)/timing.log; echo "view check passed a fast view timed with slow delays (exit $$status)"; exit 1; }
+	{ cat $(VIEW_DIR)/sandbar_fe_shift.sdc; echo 'set_case_analysis 1 [get_ports {test_mode}]'; } \
+	    > $(VIEW_BAD_DIR)/sandbar_fe_shift_test_held.sdc
+	$(call shift_clocks,$(VIEW_BAD_DIR)/sandbar_fe_shift_test_held.sdc,$(VIEW_BAD_DIR))
+	status=0; $(CHECK_VIEWS) clocks --outline $(OUTLINE) --dump $(VIEW_BAD_DIR)/shift_ss.txt \
+	    > $(VIEW_BAD_DIR)/clocks.log || status=$$?; \
+	    grep '^view clocks' $(VIEW_BAD_DIR)/clocks.log; \
+	    test $$status -eq 1 && grep -q '^view clocks .* [1-9][0-9]* without a clock: FAIL$$' $(VIEW_BAD_DIR)/clocks.log \
+	    || { cat $(VIEW_BAD_DIR)/clocks.log; echo "view check passed shift constraints with test_mode held at 1 (exit $$status)"; exit 1; }
 	awk '$$1 == "PIN" && $$2 == "rx_data[0]" { moved = 1 } $$1 == "END" { moved = 0 } \
 	     moved && $$1 == "RECT" { $$2 += 0.432; $$4 += 0.432 } { print }' \
 	    $(VIEW_DIR)/sandbar_fe.lef > $(VIEW_BAD_DIR)/sandbar_fe_moved.lef

@@ -18,8 +18,12 @@ set_clock_uncertainty -hold   8 [get_clocks {clk axi_clk}]
 
 # shift mode: every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
-# shift mode: clock gates held open
-set_case_analysis 1 [get_ports test_mode]
+
+# test_mode is high for the whole test but gets no case value. A clock gate
+# cell whose test enable is held at 1 passes no rising edge in OpenSTA, which
+# would leave every register behind a gate without a clock. It is timed
+# instead with the port budgets below, like any other input, and its only
+# loads are the test enables of the clock gates.
 
 # ==============================================================================
 # Derates

@@ -201,6 +201,15 @@ chain. All scan ports are on the north edge. The two modes are set by the pins b
    shift   1        1          clk and axi_clk at 100 MHz, clock gates enabled
    ======  =======  =========  =======================================================
 
+The shift constraints hold scan_en at 1 by case analysis, so that every flop takes its scan input. test_mode
+is high for the whole test, but it is a static input in these constraints and gets no case value. The kit's
+clock gate cell (ICGx1_ASAP7_75t_R and its sizes) passes no rising edge in OpenSTA when its test enable is
+held at 1, and every clock gate takes test_mode as its test enable, so a case value would leave every register
+behind a clock gate without a clock in an OpenSTA-based timer. test_mode instead has the input budget of the
+other shift-mode ports, and its paths to the test enables of the clock gates are timed like any other input.
+Every register behind a clock gate is thus timed in shift mode, and ``make check-views`` counts the registers
+that the hand-off shift constraints leave without a clock in OpenROAD and fails on any.
+
 Synthesis lets a register store the complement of its RTL value where that saves a gate, and 6,085 of the
 19,364 flops do. Such a flop takes the complement of its reset value, and the bit that it shifts is the
 complement of the RTL value. The chain table of each outline, ``build/base/scan_chains.tsv`` (the reduced
@@ -292,8 +301,10 @@ have, so the chip takes the budgets of section 7 into its own constraints instea
 
 - The SRAM views are typical only. The constraints derate the SRAMs' delays by 10% early and late at both
   corners, and paths through the SRAMs, the macros' power and the drop near them remain estimates.
-- The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz, with at least 6.56 ns
-  of setup slack in both outlines, and has no view of its own.
+- The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz and has no view of its
+  own. Run 12 found at least 6.56 ns of setup slack in both outlines with test_mode held at 1. With test_mode
+  timed as in section 8, sign-off finds 6.54 ns on the base layout of release 1.1, on the paths from test_mode
+  to the clock gates. The reduced outline has not been timed with these constraints.
 - The timing views take no credit for the clock path that a port's reference register shares with the
   register behind an output. In run 10 flat timing with that credit was up to 38 ps better on outputs at SS,
   so the views are pessimistic there; run 12 did not measure it again.

@@ -2,9 +2,10 @@
 # ------------------------------------------------------------------------------
 # check_views.py  Liberty and LEF views held to the layout
 # ------------------------------------------------------------------------------
-"""Exit 0 when the views agree with the layout, 1 when they differ, 2 when the
-check cannot run (a missing file, an unparsed line, a port missing from a
-timing run)."""
+"""Exit 0 when the views agree with the layout and every register is clocked in
+shift mode, 1 when they differ or a register is not clocked, 2 when the check
+cannot run (a missing file, an unparsed line, a port missing from a timing
+run)."""
 
 import argparse
 import math
@@ -332,6 +333,35 @@ def compare_timing(arguments):
 
 
 # ==============================================================================
+# clocks: registers without a clock in shift mode
+# ==============================================================================
+
+def compare_clocks(arguments):
+    """Registers that the hand-off shift constraints leave without a clock,
+    from the dump of view_timing.tcl in shift mode."""
+    registers = None
+    unclocked = []
+    for number, line in enumerate(read_text(arguments.dump).splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "registers" and fields[1].isdigit() and registers is None:
+            registers = int(fields[1])
+            continue
+        if len(fields) == 3 and fields[0] == "unclocked" and registers is not None:
+            unclocked.append((fields[1], fields[2]))
+            continue
+        raise CannotRun(f"{arguments.dump}:{number}: unparsed line: {line[:120]}")
+    if not registers:
+        raise CannotRun(f"{arguments.dump}: no registers")
+
+    for name, cell in unclocked[:20]:
+        print(f"FAIL {name} ({cell}) has no clock in shift mode")
+    verdict = "FAIL" if unclocked else "pass"
+    print(f"view clocks {arguments.outline} shift: {registers} registers and SRAMs, "
+          f"{len(unclocked)} without a clock: {verdict}")
+    return 1 if unclocked else 0
+
+
+# ==============================================================================
 # pins: LEF abstract against the final DEF
 # ==============================================================================
 
@@ -531,6 +561,11 @@ def main():
     command.add_argument("--check", required=True)
     command.add_argument("corners", nargs="+")
     command.set_defaults(run=compare_timing)
+
+    command = commands.add_parser("clocks", help="registers without a clock in shift mode")
+    command.add_argument("--outline", required=True)
+    command.add_argument("--dump", required=True)
+    command.set_defaults(run=compare_clocks)
 
     command = commands.add_parser("pins", help="LEF pins against the final DEF")
     command.add_argument("--lef", required=True)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# view_timing.tcl  Port slacks of the flat block or its wrapper
+# view_timing.tcl  Port slacks and shift-mode clocks of the block
 # ----------------------------------------------------------------------------
 
 set mode    $::env(CHECK_MODE)
@@ -32,8 +32,12 @@ if {$mode eq "flat"} {
   read_verilog $check/wrapper.v
   link_design sandbar_fe_wrapper
   read_sdc $check/wrapper_$corner.sdc
+} elseif {$mode eq "shift"} {
+  read_verilog $views/sandbar_fe.v
+  link_design sandbar_fe
+  read_sdc $::env(CHECK_SDC)
 } else {
-  error "CHECK_MODE is flat or wrapper, not $mode"
+  error "CHECK_MODE is flat, wrapper or shift, not $mode"
 }
 
 # The hand-off constraints measure every port budget from a register clock
@@ -78,22 +82,59 @@ if {$mode eq "flat"} {
 # ----------------------------------------------------------------------------
 # Port slacks
 # ----------------------------------------------------------------------------
-set dump [open $::env(CHECK_DUMP) w]
+if {$mode ne "shift"} {
+  set dump [open $::env(CHECK_DUMP) w]
 
-# Clock arrival at each reference pin, so that the wrapper can take the
-# budgets as plain numbers
-if {$mode eq "flat"} {
-  set source [open $check/reference_pins.txt]
-  foreach name [split [string trim [read $source]] \n] {
-    set pin [get_pins $name]
-    puts $dump [format "reference %s %s %s" $name \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  # Clock arrival at each reference pin, so that the wrapper can take the
+  # budgets as plain numbers
+  if {$mode eq "flat"} {
+    set source [open $check/reference_pins.txt]
+    foreach name [split [string trim [read $source]] \n] {
+      set pin [get_pins $name]
+      puts $dump [format "reference %s %s %s" $name \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    close $source
   }
-  close $source
+
+  foreach port [get_ports *] {
+    puts $dump [format "port %s %s %s %s" [get_full_name $port] [get_property $port direction] \
+      [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  close $dump
 }
 
-foreach port [get_ports *] {
-  puts $dump [format "port %s %s %s %s" [get_full_name $port] [get_property $port direction] \
-    [get_property $port slack_max] [get_property $port slack_min]]
+# ----------------------------------------------------------------------------
+# Register clocks in shift mode
+# ----------------------------------------------------------------------------
+# A register counts as clocked when its clock pin carries a clock and that
+# clock launches data at one of its outputs. A clock gate whose test enable is
+# held at 1 passes only the falling edge in OpenSTA, so the rising-edge flops
+# behind it have the first and not the second. Wires play no part in this, so
+# no parasitics are read.
+if {$mode eq "shift"} {
+
+  # Arrivals asked for pin by pin are not all found in a session of one
+  # thread (5,975 registers of a clean netlist had none), so every endpoint
+  # is timed first
+  report_worst_slack -max
+
+  set dump [open $::env(CHECK_DUMP) w]
+  set registers [all_registers -clock_pins]
+  puts $dump "registers [llength $registers]"
+  foreach pin $registers {
+    set cell     [get_cells -of_objects $pin]
+    set launched 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach edge {rise fall} {
+        if {[get_property $output arrival_max_$edge] ni {INF -INF}} {
+          set launched 1
+        }
+      }
+    }
+    if {![llength [get_property $pin clocks]] || !$launched} {
+      puts $dump [format "unclocked %s %s" [get_full_name $cell] [get_property $cell ref_name]]
+    }
+  }
+  close $dump
 }
-close $dump
