@@ -42,6 +42,17 @@ proc extract_corners {file} {
 extract_corners $build/6_eco_before.spef
 report_stage $build/6_eco_before.rpt
 
+# Input ports keep 7 ps more hold in hand than other paths. Their budgets
+# count from the register nearest the mean clock arrival, and sign-off, on its
+# own extraction, can pick another register whose arrival at the fast corner
+# lies several ps away: it read one link input 6.3 ps worse than this stage.
+# The tighter budget holds in this stage alone.
+set port_hold_room 7
+set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_room \
+  [get_ports {rx_data[*] rx_start[*] rx_valid[*] rst_n cell_sync_in scan_en test_mode scan_in[*]}]
+set_input_delay {*}[at_mean_arrival axi_clk] -min -$port_hold_room \
+  [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
+
 # Hold is kept 5 ps clear of zero, since sign-off read hold up to 2 ps
 # lower than this stage on the same wires
 set hold_margin 5.0
