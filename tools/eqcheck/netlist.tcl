@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# netlist.tcl  Netlist of a layout stage for the equivalence check
+# netlist.tcl  Netlist of a stage for the equivalence check
 # ------------------------------------------------------------------------------
 
 foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEFS) $::env(MACRO_LEFS)] {
@@ -8,7 +8,14 @@ foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEFS) $::env(MACRO_LEFS)] 
 foreach lib $::env(LIB_SLOW) {
     read_liberty $lib
 }
-read_db $::env(EQCHECK_DB)
+
+# A layout database, or the synthesized netlist
+if {[file extension $::env(EQCHECK_DB)] eq ".v"} {
+    read_verilog $::env(EQCHECK_DB)
+    link_design sandbar_fe
+} else {
+    read_db $::env(EQCHECK_DB)
+}
 
 # The RTL ties scan_out low, so the stitched outputs are taken off both sides
 set block [ord::get_db_block]
