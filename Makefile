@@ -270,7 +270,7 @@ $(VIEW_DIR)/sandbar_fe_ss.spef $(VIEW_DIR)/sandbar_fe_ff.spef: $(VIEW_DIR)/sandb
 # judged even when the first fails. The reduced outline has a configuration
 # of its own, which compares its logic with the base layout.
 SIGNOFF_OWN    ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
-                  check-views-outline check-views-bad eqcheck-final
+                  check-views-outline check-views-bad eqcheck-final eqcheck-final-bad retimed-list
 SIGNOFF_OUT    ?= build/signoff/$(OUTLINE)
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CONFIG  = signoff/sandbar_fe$(if $(filter reduced,$(OUTLINE)),-reduced,).toml
@@ -314,6 +314,30 @@ eqcheck: $(BUILD_DIR)/$(EQCHECK_STAGE).odb $(BUILD_DIR)/1_synth.v
 .PHONY: eqcheck-final
 eqcheck-final:
 	$(MAKE) --no-print-directory EQCHECK_STAGE=7_final eqcheck
+
+# The same proof seen to fail on a copy of the final netlist with the NOR2
+# that drives s_axi_bvalid made a NAND2
+.PHONY: eqcheck-final-bad
+eqcheck-final-bad: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/1_synth.v
+	$(call run_eqcheck_failing,$<,s_axi_bvalid,$(BUILD_DIR)/eqcheck_bad)
+
+# Modules whose registers the rtl check of sign-off cannot pair, written anew
+# from the register record and compared with the committed list; and the
+# comparison seen to fail on the record with the polarity of one register of
+# the AXI slave, which holds none, flipped
+RETIMED_LIST = signoff/sandbar_fe.retimed.toml
+RETIMED_DIR  = $(BUILD_DIR)/retimed
+
+.PHONY: retimed-list
+retimed-list: $(REGISTER_RECORD)
+	@mkdir -p $(RETIMED_DIR)
+	python3 scripts/retimed_list.py --record $< --out $(RETIMED_DIR)/sandbar_fe.retimed.toml
+	python3 scripts/retimed_list.py --record $< --out $(RETIMED_LIST) --check
+	awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^u_axi_slave\./ && $$2 == "kept" { $$5 = ($$5 == "same" ? "inverted" : "same"); done = 1 } { print }' \
+	    $< > $(RETIMED_DIR)/flipped.txt
+	status=0; python3 scripts/retimed_list.py --record $(RETIMED_DIR)/flipped.txt --out $(RETIMED_LIST) --check \
+	    > $(RETIMED_DIR)/flipped.log || status=$$?; \
+	    test $$status -eq 1 || { cat $(RETIMED_DIR)/flipped.log; echo "retimed list matched a flipped record (exit $$status)"; exit 1; }
 
 # Modules edited for the clock gating of release 1.2, each proved equal to
 # its release 1.1 text register by register with test_mode at 0, and the
@@ -514,8 +538,10 @@ check-views-outline: $(VIEWS) $(BUILD_DIR)/7_final.def
 	exit $$status
 
 # The same check seen to fail on a fast view written with the slow libraries
-# loaded, where hold at FF must differ, and on the abstract with one pin moved
-# by 0.432 um (nine M5 tracks)
+# loaded, where hold at FF must differ, on the shift constraints with test_mode
+# held at 1 as in release 1.1, where the registers behind every clock gate
+# lose their clock, and on the abstract with one pin moved by 0.432 um (nine
+# M5 tracks)
 VIEW_BAD_DIR = $(BUILD_DIR)/view_check_bad
 
 check-views-bad: $(VIEWS) $(BUILD_DIR)/7_final.def

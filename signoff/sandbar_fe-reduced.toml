@@ -2,7 +2,7 @@
 # sandbar_fe-reduced.toml  Sign-off configuration of the reduced outline
 # ------------------------------------------------------------------------------
 
-include = ["signoff/sandbar_fe.limits.toml", "signoff/sandbar_fe.common.toml"]
+include = ["signoff/sandbar_fe.limits.toml", "signoff/sandbar_fe.common.toml", "signoff/sandbar_fe.retimed.toml"]
 
 [files]
 synth = "build/reduced/1_synth.v"

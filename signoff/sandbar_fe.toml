@@ -2,7 +2,7 @@
 # sandbar_fe.toml  Sign-off configuration of the base outline
 # ------------------------------------------------------------------------------
 
-include = ["signoff/sandbar_fe.limits.toml", "signoff/sandbar_fe.common.toml"]
+include = ["signoff/sandbar_fe.limits.toml", "signoff/sandbar_fe.common.toml", "signoff/sandbar_fe.retimed.toml"]
 
 [files]
 synth = "build/base/1_synth.v"
