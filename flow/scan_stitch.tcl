@@ -274,12 +274,40 @@ if {$stitched} {
         }
     }
 
+    # A flop whose clock comes from a clock gate
+    proc scan_gated {inst} {
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+        return 0
+    }
+
     set dbu    [$block getDbUnitsPerMicron]
     set report [open $::env(BUILD_DIR)/scan_chains.tsv w]
     puts $report $columns
+    set moved_heads 0
     foreach port $ports strip $strips {
         lassign $port index
         lassign $strip center clock chain
+
+        # The first flop of a chain is one on the clock tree itself. The
+        # Liberty view times the clock of a flop behind a gate a few ps later
+        # than flat timing does, which showed at the scan inputs (5.4 ps of
+        # setup at FF), so the first ungated flop in chain order comes first.
+        for {set first 0} {$first < [llength $chain]} {incr first} {
+            if {![scan_gated [lindex $chain $first 0]]} {
+                break
+            }
+        }
+        if {$first == [llength $chain]} {
+            error "scan_stitch: every flop of chain $index is behind a clock gate"
+        }
+        if {$first > 0} {
+            set chain [linsert [lreplace $chain $first $first] 0 [lindex $chain $first]]
+            incr moved_heads
+        }
 
         # scan_in to the first flop
         set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -308,6 +336,7 @@ if {$stitched} {
         puts [format "scan_stitch: chain %2d  %-7s %5d flops  %8.1f um" $index $clock [llength $chain] $length]
     }
     close $report
+    puts "scan_stitch: $moved_heads chains start at a flop taken ahead of gated ones"
 
     # Every scan flop must be on a chain
     foreach inst [$block getInsts] {
