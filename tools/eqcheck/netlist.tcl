@@ -26,4 +26,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Spare cells drive nothing, so they take no part in the function, and
+# make check-spares counts them in the layouts
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQCHECK_NETLIST)
