@@ -152,9 +152,30 @@ foreach group $groups {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Placed and fixed ahead of the stitch, which leaves the spare flops off the
+# chains, and ahead of legalization, which then moves the cells under them
+source flow/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains by location
+# ----------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock gates by their banks
+# ----------------------------------------------------------------------------
+# The reduced outline keeps the copies that the base layout made
+if {!$::env(FROZEN_LOGIC)} {
+  source flow/gate_split.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Global places
 # ----------------------------------------------------------------------------
-# Kept for the report, with the cells that are over no row. Spare cells are
+# Kept for the report, with the cells that are over no row, once the spare
+# cells and the copies of clock gates stand at their places. Spare cells are
 # left out, since spares.tcl places them.
 set rows {}
 foreach row [$block getRows] {
@@ -206,26 +227,6 @@ proc place_moves {places} {
   }
   list [expr {[tcl::mathfunc::max {*}$moves] / double($dbu)}] \
        [expr {[tcl::mathop::+ {*}$moves] / double($dbu) / [llength $moves]}]
-}
-
-# ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-# Placed and fixed ahead of the stitch, which leaves the spare flops off the
-# chains, and ahead of legalization, which then moves the cells under them
-source flow/spares.tcl
-
-# ----------------------------------------------------------------------------
-# Scan chains by location
-# ----------------------------------------------------------------------------
-source flow/scan_stitch.tcl
-
-# ----------------------------------------------------------------------------
-# Clock gates by their banks
-# ----------------------------------------------------------------------------
-# The reduced outline keeps the copies that the base layout made
-if {!$::env(FROZEN_LOGIC)} {
-  source flow/gate_split.tcl
 }
 
 # ----------------------------------------------------------------------------
