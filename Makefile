@@ -270,7 +270,8 @@ $(VIEW_DIR)/sandbar_fe_ss.spef $(VIEW_DIR)/sandbar_fe_ff.spef: $(VIEW_DIR)/sandb
 # judged even when the first fails. The reduced outline has a configuration
 # of its own, which compares its logic with the base layout.
 SIGNOFF_OWN    ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
-                  check-views-outline check-views-bad eqcheck-final eqcheck-final-bad retimed-list
+                  check-views-outline check-views-bad eqcheck-final eqcheck-final-bad retimed-list \
+                  rtl-proof rtl-proof-bad check-spares-bad gating-report-bad
 SIGNOFF_OUT    ?= build/signoff/$(OUTLINE)
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CONFIG  = signoff/sandbar_fe$(if $(filter reduced,$(OUTLINE)),-reduced,).toml
