@@ -212,3 +212,66 @@ run showed and what changed.
        an address accepted before r + 4 may end with SLVERR.
      - ``reset_core`` run: one-cycle clk-domain resets on either clk phase across a route-table read and
        a write; ``reset_axi`` run: one- and two-cycle axi_clk-domain resets
+
+4 Release 1.2 plan review
+=========================
+
+The plan for release 1.2 (clock gating at synthesis and spare cells) was read against the requirements
+before the work began. Each finding below names the case that would have failed, the change made for it, and
+the test or run that covers it. The run figures are those of run 14 (runs/14_power_recovery.rst).
+
+.. list-table:: Release 1.2 plan review
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A register behind an inferred gate, enable low, test_mode high and scan_en low. With the gate's test
+       enable on test_mode the netlist loads D in every cycle where the RTL holds, so eqcheck and sign-off's
+       equiv and rtl checks, which held only scan_en, fail.
+     - high
+     - The floorplan stage (``flow/gate_test.tcl``) wires the test enable of every inferred gate to
+       test_mode. The eqcheck job and sign-off's ``[[inserted]]`` entry hold test_mode at 0, each with its
+       reason, and the scan shift runs cover test_mode high.
+     - ``make eqcheck`` and ``eqcheck-final`` (exit 0 on the synthesized and both final netlists), the equiv
+       and rtl checks of both sign-off runs, and ``make scan-sim`` through all 16 chains of each routed
+       netlist
+   * - P2
+     - Spare flops with a tied clock stop the stitcher and leave an unclocked register. Clocked ones are
+       taken into chains without a register-record entry, and the chain tables cannot be written. The reduced
+       outline's buffer removal strips spare buffers, which the frozen check allows unseen.
+     - high
+     - Spare flops take clk and no dont_touch; spare gates, buffers and ties carry dont_touch, set again in
+       the reduced floorplan ahead of buffer removal. The stitcher, the chain table and the floorplan check
+       exempt the spare flops by name and count them. The reduced outline re-places the base's spares and
+       inserts none.
+     - ``make check-spares`` (the same 900 spare cells, fixed, in both final layouts) and ``make scan-sim``
+       with the spare flops counted off the chains
+   * - P3
+     - An enable on a 32-bit counter's upper bits drops a carry. A mutant on a counter's bit 23 already
+       survives, and eqcheck compares the netlist with the new RTL, so nothing sees it.
+     - medium
+     - Each edited module is proved equal to its release 1.1 text, registers paired by name, before
+       synthesis. The register block is the one module edited.
+     - ``make rtl-proof`` (exit 0) and ``rtl-proof-bad`` (exit 1 on counter gates that the reset does not
+       open); the result stands beside the report line that asked for the edit in run 14
+   * - P4
+     - power_mw stays above the goal after three attempts and is listed as pending. ``--release`` allows
+       nothing open, so the release cannot pass.
+     - medium
+     - The goal is 144.0 mW. A miss would be listed with its best figure and handed off as SIGNOFF OPEN with
+       that row alone.
+     - The power breakdown of releases 1.1 and 1.2 and the share of clock edges removed (run 14)
+   * - P5
+     - The shift SDC holds test_mode at 1, and a clock gate whose test enable is held at 1 passes no rising
+       edge in OpenSTA, so the flow's shift timing and an integrator's timer on the hand-off SDC leave most
+       registers untimed, while sign-off times them.
+     - medium
+     - The shift constraints take test_mode as a static input, not a case value. The flow times shift
+       with the functional constraints and test_mode free.
+     - The view check counts the registers without a clock in shift mode and fails on the shift SDC with
+       test_mode held at 1 (``make check-views``, ``check-views-bad``)

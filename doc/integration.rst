@@ -44,8 +44,9 @@ outline is the base one less a north strip of 7.776 um (5% of the die height, ro
 grid), and its sign-off checks that its logic and its pin order on every edge are those of the base layout.
 The pins of the two outlines are compared by a script of the project (``make check-pins``), which finds the
 south, east and west pins identical and the north pins in the same order. Figures in this document are those of
-release 1.1 and come from run 12 unless a table says otherwise. Release 1.1 recovered standard-cell area in
-synthesis and kept both outlines, so utilization fell from the 42.1% and 47.0% placed of release 1.0.
+release 1.2 and come from run 14 unless a table says otherwise. Releases 1.1 and 1.2 recovered standard-cell
+area in synthesis and kept both outlines, so utilization fell from the 42.1% and 47.0% placed of release 1.0
+to 36.9% and 41.2%.
 
 3 Pins
 ======
@@ -85,21 +86,20 @@ that of the clk tree. The table below gives the mean arrival at the registers, m
 as sign-off reports it. The chip tree is balanced to these figures, which the Liberty views also carry in
 their arcs.
 
-.. table:: Clock arrival at the registers (run 12, sign-off's figures)
+.. table:: Clock arrival at the registers (run 14, sign-off's figures)
 
    ========  ======  ==============  ==============  ==============================
    Clock     Corner  Base (ps)       Reduced (ps)    Registers
    ========  ======  ==============  ==============  ==============================
-   clk       SS      245.5           241.6           19,259
-   clk       FF      151.2           153.2
-   axi_clk   SS      255.4           250.2           105
-   axi_clk   FF      144.3           141.0
+   clk       SS      270.8           274.0           19,336
+   clk       FF      167.4           166.3
+   axi_clk   SS      271.0           285.6           105
+   axi_clk   FF      154.5           157.9
    ========  ======  ==============  ==============  ==============================
 
-The arrival at the registers spreads by 32 ps in the base outline and 20 ps in the reduced one, and
-the registers at the ports lie within 12 ps and 6 ps of the mean. By the flow's clock report, the SRAM
-clock pins are reached from 39 ps before to 1 ps after the mean register arrival at SS in the base outline, and
-from 27 ps before to 7 ps after in the reduced one.
+Most registers are clocked through a clock gate, which the tree counts as part of itself, so these figures
+include the gates' delays. The arrival at the registers spreads by 31 ps in the base outline and 35 ps in the
+reduced one, and the registers at the ports lie within 12 ps and 18 ps of the mean.
 
 The AXI4-Lite ports are timed against axi_clk itself. The management block must therefore launch and capture
 them on axi_clk, not on clk. Port budgets count from the mean clock arrival at the block's registers.
@@ -162,22 +162,22 @@ agrees with the views within 5 ps on every port (``make check-views``). Each sla
 block once the outside has used its whole budget, so a chip path that uses less of its budget gains the
 difference.
 
-.. table:: Port slack under the budgets (run 12, Liberty views)
+.. table:: Port slack under the budgets (run 14, Liberty views)
 
    ====================  ========  ==================  ==================  ==================  ==================
    Ports                 Clock     Setup SS, base      Setup SS, reduced   Hold FF, base       Hold FF, reduced
                                    (ps)                (ps)                (ps)                (ps)
    ====================  ========  ==================  ==================  ==================  ==================
-   rx_*                  clk       226.5               250.4               12.1                22.7
-   tx_*                  clk       167.0               138.0               36.9                37.0
-   s_axi_* inputs        axi_clk   613.8               622.7               9.9                 10.9
-   s_axi_* outputs       axi_clk   554.1               601.8               41.1                40.7
-   rst_n                 clk       314.1               315.8               39.6                34.5
-   axi_rst_n             axi_clk   1263.2              1268.5              12.7                18.1
-   cell_sync_in          clk       327.8               307.5               25.2                31.1
-   cell_sync_out         clk       249.7               169.8               89.1                121.4
-   scan_in               clk       234.1               147.2               16.8                22.0
-   scan_out              clk       175.9               143.9               26.4                49.3
+   rx_*                  clk       173.4               144.9               24.6                28.5
+   tx_*                  clk       133.2               158.7               35.3                15.8
+   s_axi_* inputs        axi_clk   607.5               577.5               15.9                15.2
+   s_axi_* outputs       axi_clk   582.2               610.0               38.6                28.5
+   rst_n                 clk       316.7               314.1               34.0                37.7
+   axi_rst_n             axi_clk   1233.7              1227.9              26.6                26.0
+   cell_sync_in          clk       280.2               304.1               51.6                46.4
+   cell_sync_out         clk       320.0               370.9               47.6                26.1
+   scan_in               clk       246.0               221.1               30.1                34.3
+   scan_out              clk       123.6               196.0               48.3                25.1
    ====================  ========  ==================  ==================  ==================  ==================
 
 Hold at FF is met at every port with the minimum delays of 0 ps outside. scan_en and test_mode are held by
@@ -187,7 +187,8 @@ case analysis in functional mode and are not timed there.
 ======
 
 Full scan uses 16 chains, from scan_in[i] to scan_out[i], each within one clock domain. Fourteen chains hold
-1,284 clk flops and chain 0 holds 1,283, and chain 8 holds the 105 axi_clk flops, 19,364 flops in all. The
+1,284 clk flops and chain 15 holds 1,285, and chain 8 holds the 105 axi_clk flops, 19,366 flops in all. Each
+chain starts at a flop that no clock gate drives. The 75 spare flops of section 12 are on no chain. The
 chains are stitched by location in the base outline, and the reduced outline keeps them, so one set of test
 patterns serves both. The flops have only an inverted output, so the data is inverted at every stage of a
 chain. All scan ports are on the north edge. The two modes are set by the pins below.
@@ -210,16 +211,16 @@ other shift-mode ports, and its paths to the test enables of the clock gates are
 Every register behind a clock gate is thus timed in shift mode, and ``make check-views`` counts the registers
 that the hand-off shift constraints leave without a clock in OpenROAD and fails on any.
 
-Synthesis lets a register store the complement of its RTL value where that saves a gate, and 6,085 of the
-19,364 flops do. Such a flop takes the complement of its reset value, and the bit that it shifts is the
+Synthesis lets a register store the complement of its RTL value where that saves a gate, and 7,063 of the
+19,366 flops do. Such a flop takes the complement of its reset value, and the bit that it shifts is the
 complement of the RTL value. The chain table of each outline, ``build/base/scan_chains.tsv`` (the reduced
 outline's is the same), gives for every flop its chain, clock, position, instance and stored polarity
 (``value`` or ``complement``), and test patterns must apply that polarity.
 
 ``make scan-sim`` first resets the routed netlist of each outline functionally and holds every flop whose RTL
-reset value is known (9,192 flops, and 76 registers joined into them) to that value and its stored polarity.
-It then simulates a shift through every chain. A chain takes 1,284 shift cycles to load, which is 12.8 us at
-100 MHz.
+reset value is known (9,194 flops, and 74 registers joined into them) to that value and its stored polarity.
+It then simulates a shift through every chain with test_mode high, which opens every clock gate. A chain takes
+1,285 shift cycles to load, which is 12.9 us at 100 MHz.
 
 9 Supplies
 ==========
@@ -247,17 +248,18 @@ own drop, measured by sign-off with the supply held at its M9 pins on the worklo
 the specification's 3% per rail for the chip grid down to those pins. The plan's allocation was 2% for the
 block and 1% for the chip.
 
-.. table:: Static IR drop per rail (run 12, sign-off)
+.. table:: Static IR drop per rail (run 14, sign-off)
 
    ======  ==============  ==============  ==========================================
    Rail    Base            Reduced         Left to the chip grid, of 3%
    ======  ==============  ==============  ==========================================
-   VDD     0.76%           1.33%           2.24% (base), 1.67% (reduced)
-   VSS     0.50%           0.45%           2.50% (base), 2.55% (reduced)
+   VDD     0.66%           0.79%           2.34% (base), 2.21% (reduced)
+   VSS     0.52%           0.59%           2.48% (base), 2.41% (reduced)
    ======  ==============  ==============  ==========================================
 
-The block draws 149.7 mW in the base outline and 151.4 mW in the reduced one on the workload at TT, the
-corner of sign-off's power check, of which sign-off gives 109.5 mW to the SRAMs. The SRAM views are typical only, so the macros' power and
+The block draws 139.5 mW in the base outline and 139.3 mW in the reduced one on the workload at TT, the
+corner of sign-off's power check, of which sign-off gives 109.5 mW to the SRAMs (release 1.1: 149.7 mW and
+151.4 mW). Clock gates remove 60% of the flops' clock edges on that workload. The SRAM views are typical only, so the macros' power and
 the drop near them are estimates.
 
 10 Hand-off views
@@ -288,9 +290,9 @@ before it judges each outline.
 
 The Liberty views are written from the functional constraints without the drivers of the inputs, which would
 otherwise count into every arc. ``make check-views`` times each view in a one-instance wrapper and compares
-the port slacks with flat timing of the routed netlist, and holds the LEF pins to the layout's. Run 12 found
-every port within 3.9 ps in the base outline and 3.4 ps in the reduced one ps (the scan inputs, whose long wires the model's lumped pin load leaves out of the
-driver's delay) and all 964 pins of each outline equal.
+the port slacks with flat timing of the routed netlist, and holds the LEF pins to the layout's. Run 14 found
+every port within 2.8 ps in the base outline and 3.7 ps in the reduced one (the scan inputs) and all 964 pins
+of each outline equal.
 
 The SDC files are the block's own constraints, for timing the routed netlist flat. Their port budgets refer
 to the clock pins of registers inside the block, which a chip netlist holding the Liberty cell does not
@@ -302,12 +304,39 @@ have, so the chip takes the budgets of section 7 into its own constraints instea
 - The SRAM views are typical only. The constraints derate the SRAMs' delays by 10% early and late at both
   corners, and paths through the SRAMs, the macros' power and the drop near them remain estimates.
 - The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz and has no view of its
-  own. Run 12 found at least 6.56 ns of setup slack in both outlines with test_mode held at 1. With test_mode
-  timed as in section 8, sign-off finds 6.54 ns on the base layout of release 1.1, on the paths from test_mode
-  to the clock gates. The reduced outline has not been timed with these constraints.
+  own. With test_mode timed as in section 8, run 14 found 6.51 ns of setup slack in the base outline and
+  6.54 ns in the reduced one.
 - The timing views take no credit for the clock path that a port's reference register shares with the
   register behind an output. In run 10 flat timing with that credit was up to 38 ps better on outputs at SS,
-  so the views are pessimistic there; run 12 did not measure it again.
+  so the views are pessimistic there; runs 12 and 14 did not measure it again.
 
 .. _Sandbar-FE interface: interface.rst
 .. _Sandbar-FE plan: plan.rst
+
+12 Spare cells
+==============
+
+Both outlines carry the same 900 spare cells for changes in metal alone, in 75 clusters on a grid of 18.6 um
+over the standard-cell area, so that no standard cell lies more than about 30 um from one. The table below
+gives one cluster. Instances are named ``spare_N_ROLE`` (for example ``spare_12_nand_0``), inputs are tied to
+the cluster's own tie cells, outputs are open, and every spare cell is fixed.
+
+.. table:: One spare cluster
+
+   ============  ======================  ==============================================================
+   Role          Cell                    Connections
+   ============  ======================  ==============================================================
+   nand_0, 1     NAND2xp5_ASAP7_75t_R    inputs high
+   nor_0, 1      NOR2xp67_ASAP7_75t_R    inputs low
+   aoi           AOI21xp5_ASAP7_75t_R    inputs low
+   oai           OAI21xp5_ASAP7_75t_R    inputs high
+   inv           INVx1_ASAP7_75t_R       input low
+   buf           BUFx2_ASAP7_75t_R       input low
+   mux           AO22x1_ASAP7_75t_R      inputs low, a 2:1 multiplexer with the inverter on its select
+   flop          SDFHx1_ASAP7_75t_R      CLK on clk (in the clock tree), D, SE and SI low
+   tie_low       TIELOx1_ASAP7_75t_R     drives the cluster's low inputs
+   tie_high      TIEHIx1_ASAP7_75t_R     drives the cluster's high inputs
+   ============  ======================  ==============================================================
+
+The spare flops are on no scan chain, so a change that uses one leaves the chain order and the test patterns
+as they are. A change that puts a spare flop on a chain must add it to the chain table.

@@ -332,7 +332,10 @@ macros' M4 supply pins, and the M9 straps are the block's supply pins.
 
 Static IR drop is at most 3% of the supply on each rail, 21 mV at the nominal 0.70 V. It is computed at the
 workload's activity, with each fakeram_256x128 at 4 mW and each other macro at 1.5 mW, so the macros draw
-12 x 4 + 5 x 1.5 = 55.5 mW. The standard-cell power has not been measured yet.
+12 x 4 + 5 x 1.5 = 55.5 mW. The block's power on the workload at TT is at most 144.0 mW, the goal of the
+specification's limits from release 1.2 on. Register banks that hold in most cycles therefore stand behind
+clock gates: those of the RTL's wrappers, and those that synthesis infers for banks of 4 to 32 flops that
+share an enable. The SRAMs' clocks stay ungated.
 
 The drops of the chip grid and the block grid add. The plan allocates 2% of the 3% to the block grid,
 from its M9 pins to the cells, and 1% to the chip grid down to those pins. This is a planning figure, and the
@@ -343,7 +346,8 @@ integration notes give it for the chip team. The block's sign-off bar stays at t
 
 Full scan uses 16 chains from scan_in[i] to scan_out[i], stitched by location. Each chain lies in one clock
 domain, so the axi_clk flops form separate chains. In shift both clock pins run at 100 MHz with scan_en and
-test_mode high, and test_mode also enables the clock gates. The chains and the scan ports are added after
+test_mode high, and test_mode also enables every clock gate, those that synthesis infers included. The
+spare flops stay off the chains. The chains and the scan ports are added after
 synthesis and declared as inserted logic. The chain lengths come from the scan insertion run (see runs/). The
 reduced outline keeps the chains of the base outline (section 11), so one set of test patterns serves both.
 Synthesis may let a register store the complement of its RTL value, so the chain table gives the stored
@@ -356,7 +360,9 @@ The RTL was frozen at commit c680b2d, whose last RTL change is commit 4844166. F
 needs a reason from a sign-off or flow report, a review finding or a failing test, and cites it in its
 commit. The outlines were derived from a placed standard-cell area of 14,088 um2 (section 7), and the
 frozen RTL places at 42.2% in the base outline (run 9), so they stand. Coverage joins the checks of every
-landing.
+landing. Release 1.2 changed one module after the freeze: the register block's counters take clock gates,
+because the gating coverage report showed none of their 2,336 flops behind a gate, and the new text is proved
+equal to the frozen one register by register (run 14).
 
 Release 1.1 changes synthesis alone, which no longer spends an inverter behind every register output that
 logic reads as Q (run 12). The RTL and both outlines stand, so utilization falls with the recovered area.

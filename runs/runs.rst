@@ -44,4 +44,10 @@ and taps. A record of each run stands beside this table.
    12   slew margin, reduced            9228ee2  sign-off    +46.2        0          +8.2 FF   0      0           13,581
    13   release 1.1, base               9eb71f0  sign-off    +36.4        0          +5.9 FF   0      0           13,386
    13   release 1.1, reduced            9eb71f0  sign-off    +46.2        0          +8.2 FF   0      0           13,581
+   14   repair sizes narrow gates,      a60d12a  final       +31.1        0          +5.8 FF   0      0           13,187
+        release 1.1 netlist
+   14   clock gating and spares, base   873bcd0  final       +14.3        0          +9.8 FF   0      0           13,309
+   14   gate copies, base               3b32280  final       +52.4        0          +5.9 FF   0      0           13,243
+   14   whole sign-off, base            5a90ffa  sign-off    +46.2        0          +9.9 FF   0      0           13,168
+   14   whole sign-off, reduced         5a90ffa  sign-off    +49.5        0          +9.8 FF   0      0           13,283
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================

@@ -4,32 +4,32 @@ sandbar_fe,bench_circuit_cells_per_cell_time,12
 sandbar_fe,bench_cycles,14491
 sandbar_fe,bench_workload_end_ns,7755
 sandbar_fe,bench_workload_start_ns,1937
-sandbar_fe,cell_area_um2,13385.9
+sandbar_fe,cell_area_um2,13167.9
 sandbar_fe,core_area_um2,52858.9
 sandbar_fe,die_area_um2,55041
 sandbar_fe,excepted_endpoints,0
-sandbar_fe,exceptions,4
-sandbar_fe,hold_slack_ns,0.005912
+sandbar_fe,exceptions,3
+sandbar_fe,hold_slack_ns,0.009942
 sandbar_fe,period_ns,0.909
-sandbar_fe,power_mw,149.72
-sandbar_fe,setup_slack_ns,0.036426
-sandbar_fe,synth_cells,77666
-sandbar_fe,timed_endpoints,82290
-sandbar_fe,wire_length_um,834242
+sandbar_fe,power_mw,139.504
+sandbar_fe,setup_slack_ns,0.046203
+sandbar_fe,synth_cells,72756
+sandbar_fe,timed_endpoints,84571
+sandbar_fe,wire_length_um,839907
 sandbar_fe-reduced,bench_cells_per_cell_time,12
 sandbar_fe-reduced,bench_circuit_cells_per_cell_time,12
 sandbar_fe-reduced,bench_cycles,14491
 sandbar_fe-reduced,bench_workload_end_ns,7755
 sandbar_fe-reduced,bench_workload_start_ns,1937
-sandbar_fe-reduced,cell_area_um2,13581.3
+sandbar_fe-reduced,cell_area_um2,13282.7
 sandbar_fe-reduced,core_area_um2,49838.4
 sandbar_fe-reduced,die_area_um2,52289
 sandbar_fe-reduced,excepted_endpoints,0
-sandbar_fe-reduced,exceptions,4
-sandbar_fe-reduced,hold_slack_ns,0.008168
+sandbar_fe-reduced,exceptions,3
+sandbar_fe-reduced,hold_slack_ns,0.009798
 sandbar_fe-reduced,period_ns,0.909
-sandbar_fe-reduced,power_mw,151.399
-sandbar_fe-reduced,setup_slack_ns,0.046206
-sandbar_fe-reduced,synth_cells,77666
-sandbar_fe-reduced,timed_endpoints,82290
-sandbar_fe-reduced,wire_length_um,845347
+sandbar_fe-reduced,power_mw,139.312
+sandbar_fe-reduced,setup_slack_ns,0.049468
+sandbar_fe-reduced,synth_cells,72756
+sandbar_fe-reduced,timed_endpoints,84571
+sandbar_fe-reduced,wire_length_um,854195
