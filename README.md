@@ -10,9 +10,9 @@ height to a grown neighbor.
 
 ![Routed base outline](doc/images/base_7_final.png)
 
-The picture is the routed base outline of release 1.1 (run 12, commit 60d1ffc): the macro row of cell
-buffers, descriptor SRAMs and route tables along the north edge, the link logic below it, and the link pins
-on the south edge. Congestion maps and the reduced outline are in [doc/images](doc/images/).
+The picture is the routed base outline of release 1.2 (run 14): the macro row of cell buffers, descriptor
+SRAMs and route tables along the north edge, the link logic below it, and the link pins on the south edge.
+Congestion maps and the reduced outline are in [doc/images](doc/images/).
 
 ## Status
 
@@ -22,66 +22,74 @@ Each release is named by its commit. The release table gives the sign-off run of
 |---|---|---|---|
 | 1.0 | 63bc84a | `SIGNOFF PASS` with `--release` for both outlines (run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)) | first hand-off |
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
+| 1.2 | c42163f | `SIGNOFF PASS` with `--record` for both outlines (run 14, [runs/14_power_recovery.rst](runs/14_power_recovery.rst)); the `--release` run of this commit is still to be run | power recovery: clock gating, spare cells |
 
-**Release 1.1** is commit 9eb71f0. From a clean checkout of it, the own checks and `signoff run --release` of
-each outline gave `SIGNOFF PASS` for `sandbar_fe` (29 checks passed) and `sandbar_fe-reduced` (30
-checks passed, its frozen check included), each comparing its figures with the record of run 12, and the pin
-comparison passed (run 13). Later commits change only the README and run records.
+**Release 1.2** is commit c42163f, and it is not yet released with `--release`. The whole sign-off with `--record`
+gave `SIGNOFF PASS` for both outlines from a clean checkout of commit 5a90ffa: `sandbar_fe` with 28 checks
+passed and `sandbar_fe-reduced` with 29, its frozen check included (run 14). The commits from 5a90ffa to
+c42163f change the scripts of the own checks, the placement report and documents; c42163f rebuilds both final
+DEFs unchanged (same digests) and holds the recorded figures in `runs/signoff.csv`. The `--release` run of
+both outlines from a clean checkout of c42163f was not run in this session, since it takes about two hours
+after the record run. The
+project's own checks passed on builds with the same final DEFs, each also seen to fail on its bad case: the reset value and
+stored polarity of every flop with a reset, then the shift through all 16 chains of each routed netlist with
+the 75 spare flops counted off them; the four-state reset check; SLVT share and utilization; the view check of
+each outline's Liberty, LEF and shift constraints; eqcheck of the synthesized netlist against the RTL and of
+each final netlist against the synthesized one; the proof of the edited register block against its release
+1.1 text; the retimed list; and the pin and spare comparisons of the two outlines' final DEFs. The first form
+of the final-netlist proof ended without an answer in the record run and was replaced (run 14, section 3).
+The open-items list `tb/pending` is empty. Release 1.1 (9eb71f0) stays in the table and buildable at its
+commit.
 
-The whole sign-off with `--record` gave `SIGNOFF PASS` for the base outline (`sandbar_fe`, 28 checks passed)
-from a clean checkout of commit 60d1ffc, and for the reduced outline (`sandbar_fe-reduced`, 29
-checks passed, its frozen check included) from a clean checkout of commit 9228ee2, whose ECO stage keeps slews
-clear of their limit and leaves the base layout's final DEF unchanged (run 12,
-[runs/12_area_recovery.rst](runs/12_area_recovery.rst)). The project's own
-checks passed on the same builds, each also seen to fail on its bad case: the reset value and stored
-polarity of every flop with a reset, then the shift through all 16 chains of each routed netlist; the
-four-state reset check on RTL and netlist; SLVT share and utilization; the view check of each outline's
-Liberty and LEF; and the pin comparison of the two outlines' final DEFs. eqcheck proved each final netlist
-equal to the RTL; that step has no failing case of its own. The open-items list `tb/pending` is empty. RTL freeze was declared at commit c680b2d
-([plan, section 10](doc/plan.rst)), and release 1.1 changes no RTL.
-
-Synthesis now lets a register store the complement of its RTL value where that saves the inverter behind its
-QN output, and frees the kit's inverting narrow gates (NAND, NOR, AOI, OAI) so that readers can take in the
-inversion. The netlist fell from 87,961 to 77,666 cells and the inverters behind flops from 13,919 to 5,335.
-Sign-off's rtl check cannot pair registers that store the complement, so their modules are listed as retimed
-in `signoff/sandbar_fe.common.toml`, and eqcheck proves each final netlist equal to the RTL. The chain tables
-(`build/base/scan_chains.tsv`) give each flop's stored polarity.
+Release 1.2 recovers clock power. Synthesis infers clock gates for register banks of 4 to 32 flops that hold
+behind a recirculating multiplexer, the register block's 73 counters have clock gates in the RTL, and layout
+wires each inferred gate's test enable to test_mode and copies gates whose flops spread. 12,892 of 19,441
+flops now stand behind a gate, against 5,150 in release 1.1, and the gates remove 60.2% of the flop clock
+edges on the workload, against 22.2%. Both outlines carry 900 spare cells for changes in metal alone. The
+shift constraints now time every register behind a clock gate, and layout repair may size the narrow
+inverting gates that synthesis uses. Run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) gives
+the causes and the figures.
 
 Open points, none of which fails a check:
 
+- Release 1.2 has not yet passed `signoff run --release` from a clean checkout of its commit.
 - The SRAM views are typical only, so paths through the SRAMs, the macros' power and the IR drop near them
-  are estimates.
-- The rtl check leaves 3,036 of 16,317 compare points to random cycles behind the retimed modules; eqcheck
-  proves the whole netlist.
+  are estimates. The SRAMs' clocks stay ungated, since their views charge the clock pin on every edge.
+- Sign-off's rtl check cannot pair registers that store the complement, so the modules that hold them are
+  listed as retimed; a list of single registers failed it on release 1.1 (run 14, section 7). It leaves
+  2,523 of 4,551 compare points to random cycles. eqcheck proves each final netlist equal to the RTL, through
+  the synthesized netlist.
+- 6,549 flops stay ungated: data pipelines that load whenever a cell moves, 4- and 5-bit per-queue counts,
+  and registers with a synchronous reset and an enable, which synthesis does not gate (run 14, section 9).
 - Three mutants survive within the bars (an SRAM read-capture enable, bit 23 of a counter, and a reset flag
   of the register block); run 9 gives why no test within the interface reaches them.
-- 5,335 inverters remain behind flops: 4,742 where logic reads both polarities, 443 that drive output ports,
-  and 150 on timing paths or SRAM pins (run 12, section 1).
 - The Liberty views take no credit for common clock paths, so they are pessimistic on outputs, and the
   hand-off SDC refers to register pins inside the block ([integration notes, section
   10](doc/integration.rst)).
 
-Figures below are sign-off's from run 12 (base outline at commit 60d1ffc, reduced outline at 9228ee2) unless
-the row says otherwise.
+Figures below are sign-off's from run 14 (both outlines from a clean checkout of commit 5a90ffa, whose final
+DEFs the release commit rebuilds unchanged) unless the row says otherwise.
 
 | Target (specification) | Base outline | Reduced outline | Run | State |
 |---|---|---|---|---|
-| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack +36.4 ps | +46.2 ps | run 12 | met |
-| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | slack check passes (36 of 36 items) | passes | run 12 | met |
-| Scan shift 100 MHz | setup slack +6.59 ns | +6.56 ns | run 12 | met |
-| Hold 8 ps at SS and FF | hold slack +5.9 ps (FF) | +8.2 ps (FF) | run 12 | met |
-| Link ports 320 ps, AXI ports 900 ps | port budgets in the slack check; port skew 12 ps | port skew 6 ps | run 12 | met |
-| Throughput at full load, at least 11.9 cells per cell time | 12.0 (workload run), 12.0 (circuit run) | same RTL | run 12 | met |
-| SLVT at most 32% of cells | 9.8% routed (own check) | 9.2% | run 12 | met |
-| Outline 2.3:1, 42% utilization at freeze | die 353.916 x 155.520 um (55,041 um2); 42.1% placed at release 1.0, 37.7% placed and 39.9% routed at 1.1 | \- | runs 10 and 12 | met at freeze; outline kept |
-| Reduced outline, north 5% removed, 48% utilization | \- | die 353.916 x 147.744 um (52,289 um2); 47.0% placed and 48.5% routed at 1.0, 42.5% placed and 44.5% routed at 1.1 | runs 10 and 12 | met at 1.0; outline kept |
-| Reduced outline, logic frozen | \- | frozen check: 0 changes in logic and pin order against the base layout | run 12 | met |
-| Pins identical on south, east and west edges | 816 south, 1 east, 1 west identical; 144 north in order (final DEFs) | \- | check-pins, run 12 | met |
-| Routing M1 to M7, supply on M8 and M9 | routing and drc pass, 0 judged markers | same | run 12 | met |
-| Static IR drop 3% per rail | VDD 0.76%, VSS 0.50% | 1.33%, 0.45% | run 12 | met |
-| Cells at synthesis at most 80,000 (locked goal) | 77,666 | same netlist | run 12 | met |
-| Standard-cell area at most 14,600 um2 (locked goal) | 13,386 um2 routed | 13,581.3 um2 | run 12 | met |
-| About 47,000 standard cells (estimate) | 77,666 at synthesis, 93,633 placed and routed, BUFFE96,148 = 48 | 96,148 placed and routed, from the base layout's netlist | run 12 | planned size corrected (runs/01_first_synthesis.rst) |
+| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack +46.2 ps | +49.5 ps | run 14 | met |
+| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | slack check passes (36 of 36 items) | passes | run 14 | met |
+| Scan shift 100 MHz | setup slack +6.51 ns, every register behind a clock gate timed | +6.54 ns | run 14 | met |
+| Hold 8 ps at SS and FF | hold slack +9.9 ps (FF) | +9.8 ps (FF) | run 14 | met |
+| Link ports 320 ps, AXI ports 900 ps | port budgets in the slack check; port skew 12 ps | port skew 18 ps | run 14 | met |
+| Throughput at full load, at least 11.9 cells per cell time | 12.0 (workload run), 12.0 (circuit run) | same RTL | run 14 | met |
+| SLVT at most 32% of cells | 13.6% routed (own check) | 15.8% | run 14 | met |
+| Power at most 144.0 mW on the workload at TT (locked goal) | 139.5 mW (149.7 at 1.1) | 139.3 mW (151.4 at 1.1) | run 14 | met |
+| Outline 2.3:1, 42% utilization at freeze | die 353.916 x 155.520 um (55,041 um2); 42.1% placed at release 1.0, 36.9% placed and 39.3% routed at 1.2 | \- | runs 10 and 14 | met at freeze; outline kept |
+| Reduced outline, north 5% removed, 48% utilization | \- | die 353.916 x 147.744 um (52,289 um2); 47.0% placed and 48.5% routed at 1.0, 41.2% placed and 43.5% routed at 1.2 | runs 10 and 14 | met at 1.0; outline kept |
+| Reduced outline, logic frozen | \- | frozen check: 0 changes in logic and pin order against the base layout | run 14 | met |
+| Pins identical on south, east and west edges | 816 south, 1 east, 1 west identical; 144 north in order (final DEFs) | \- | check-pins, run 14 | met |
+| Spare cells for metal-only changes | 900 (750 gates and flops, 0.81% of the cells), 85.3 um2, every cell within 29.9 um of a cluster | the same 900 cells, within 31.2 um | check-spares, run 14 | in place |
+| Routing M1 to M7, supply on M8 and M9 | routing and drc pass, 0 judged markers | same | run 14 | met |
+| Static IR drop 3% per rail | VDD 0.66%, VSS 0.52% | 0.79%, 0.59% | run 14 | met |
+| Cells at synthesis at most 80,000 (locked goal) | 72,756 | same netlist | run 14 | met |
+| Standard-cell area at most 14,600 um2 (locked goal) | 13,168 um2 routed | 13,283 um2 | run 14 | met |
+| About 47,000 standard cells (estimate) | 72,756 at synthesis, 92,545 placed and routed, BUFFER_CELLS = 48 | 92,855 placed and routed, from the base layout's netlist | run 14 | planned size corrected (runs/01_first_synthesis.rst) |
 
 ## Use
 
@@ -96,8 +104,11 @@ which names the tool of each step. The model checks need the Debian package `rum
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views-outline` | one stage each, into `build/$(OUTLINE)/` (`OUTLINE=base` or `reduced`) |
 | `make views` | the hand-off views of both outlines |
 | `make signoff` | both outlines from the sources to GDS and views, the project's own checks and the sign-off command on each (`signoff/sandbar_fe.toml`, `signoff/sandbar_fe-reduced.toml`), then the pin comparison; `SIGNOFF_FLAGS` passes options such as `--record` or `--release` |
-| `make eqcheck`, `eqcheck-final` | the placed netlist (or the stage that `EQCHECK_STAGE` names) and the final netlist proved equal to the RTL |
-| `make check-pins` | the pins of the two outlines' final DEFs compared |
+| `make eqcheck`, `eqcheck-final` | the synthesized netlist proved equal to the RTL, and the placed netlist (or the stage that `EQCHECK_STAGE` names) or the final one equal to the synthesized one |
+| `make check-pins`, `check-spares` | the pins and the spare cells of the two outlines' final DEFs compared |
+| `make rtl-proof`, `rtl-proof-bad` | each module edited since release 1.1 proved equal to its release 1.1 text, register by register |
+| `make gating-report` | clock gating coverage per module, clock edges removed on sign-off's workload and power by class, after `make signoff` |
+| `make retimed-list` | the modules listed as retimed for sign-off's rtl check, written from the register record and compared with the committed list |
 | `make scan-sim`, `xcheck`, `check-targets` | the reset value and stored polarity of every flop against the RTL, then scan shift through every chain; four-state reset check; SLVT share and utilization |
 | `make check-views`, `check-views-bad` | port slacks of each Liberty view in a one-instance wrapper against flat timing of the routed netlist at SS and FF, and the LEF pins against the final DEF, for both outlines; the same check seen to fail on a fast view with slow delays and on a moved pin |
 | `make model` | the Murphi models of the credit protocol and the matcher pipeline, outside CI |
