@@ -24,22 +24,21 @@ Each release is named by its commit. The release table gives the sign-off run of
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
 | 1.2 | c42163f | `SIGNOFF PASS` with `--record` for both outlines (run 14, [runs/14_power_recovery.rst](runs/14_power_recovery.rst)); the `--release` run of this commit is still to be run | power recovery: clock gating, spare cells |
 
-**Release 1.2** is commit c42163f, and it is not yet released with `--release`. The whole sign-off with `--record`
-gave `SIGNOFF PASS` for both outlines from a clean checkout of commit 5a90ffa: `sandbar_fe` with 28 checks
-passed and `sandbar_fe-reduced` with 29, its frozen check included (run 14). The commits from 5a90ffa to
-c42163f change the scripts of the own checks, the placement report and documents; c42163f rebuilds both final
-DEFs unchanged (same digests) and holds the recorded figures in `runs/signoff.csv`. The `--release` run of
-both outlines from a clean checkout of c42163f was not run in this session, since it takes about two hours
-after the record run. The
-project's own checks passed on builds with the same final DEFs, each also seen to fail on its bad case: the reset value and
-stored polarity of every flop with a reset, then the shift through all 16 chains of each routed netlist with
-the 75 spare flops counted off them; the four-state reset check; SLVT share and utilization; the view check of
-each outline's Liberty, LEF and shift constraints; eqcheck of the synthesized netlist against the RTL and of
-each final netlist against the synthesized one; the proof of the edited register block against its release
-1.1 text; the retimed list; and the pin and spare comparisons of the two outlines' final DEFs. The first form
-of the final-netlist proof ended without an answer in the record run and was replaced (run 14, section 3).
-The open-items list `tb/pending` is empty. Release 1.1 (9eb71f0) stays in the table and buildable at its
-commit.
+**Release 1.2** is commit c42163f, and it is not yet released with `--release`. The whole sign-off with
+`--record` gave `SIGNOFF PASS` for both outlines from a clean checkout of commit 5a90ffa: `sandbar_fe` with 28
+checks passed and `sandbar_fe-reduced` with 29, its frozen check included (run 14). The commits from 5a90ffa
+to c42163f change the scripts of the own checks, the placement report and documents; c42163f rebuilds both
+final DEFs unchanged (same digests) and holds the recorded figures in `runs/signoff.csv`. The `--release` run
+of both outlines from a clean checkout of c42163f was not run in this session, since it takes about two hours
+after the record run. The project's own checks passed on builds with the same final DEFs, each also seen to
+fail on its bad case: the reset value and stored polarity of every flop with a reset, then the shift through
+all 16 chains of each routed netlist with the 75 spare flops counted off them; the four-state reset check;
+SLVT share and utilization; the view check of each outline's Liberty, LEF and shift constraints; eqcheck of
+the synthesized netlist against the RTL and of each final netlist against the synthesized one; the proof of
+the edited register block against its release 1.1 text; the retimed list; and the pin and spare comparisons of
+the two outlines' final DEFs. The first form of the final-netlist proof ended without an answer in the record
+run and was replaced (run 14, section 3). The open-items list `tb/pending` is empty. Release 1.1 (9eb71f0)
+stays in the table and buildable at its commit.
 
 Release 1.2 recovers clock power. Synthesis infers clock gates for register banks of 4 to 32 flops that hold
 behind a recirculating multiplexer, the register block's 73 counters have clock gates in the RTL, and layout
