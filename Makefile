@@ -487,6 +487,24 @@ gating-report-bad:
 	    test $$status -eq 1 && grep -q '^FAIL .* no GCLK rate' $(GATING_DIR)/gating_bad_activity.log \
 	    || { cat $(GATING_DIR)/gating_bad_activity.log; echo "gating report passed activity without a gate's output (exit $$status)"; exit 1; }
 
+# Where the hold buffers of the final netlist end, and how many stand on scan
+# hops between flops of the same or of different clock branches; and the same
+# script seen to fail on a hold buffer that drives nothing
+.PHONY: hold-report hold-report-bad
+HOLD_REPORT = python3 scripts/hold_report.py
+
+hold-report: $(BUILD_DIR)/7_final.v
+	@mkdir -p $(GATING_DIR)
+	$(HOLD_REPORT) $< > $(GATING_DIR)/hold.txt
+	cat $(GATING_DIR)/hold.txt
+
+hold-report-bad:
+	@mkdir -p $(GATING_DIR)
+	status=0; $(HOLD_REPORT) tests/cases/hold_dangling.v > $(GATING_DIR)/hold_bad.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $(GATING_DIR)/hold_bad.log; \
+	    test $$status -eq 1 && grep -q '^FAIL .* drives nothing' $(GATING_DIR)/hold_bad.log \
+	    || { cat $(GATING_DIR)/hold_bad.log; echo "hold report passed a hold buffer without loads (exit $$status)"; exit 1; }
+
 # ==============================================================================
 # View check: Liberty and LEF views against the routed layout
 # ==============================================================================

@@ -107,6 +107,7 @@ which names the tool of each step. The model checks need the Debian package `rum
 | `make check-pins`, `check-spares` | the pins and the spare cells of the two outlines' final DEFs compared |
 | `make rtl-proof`, `rtl-proof-bad` | each module edited since release 1.1 proved equal to its release 1.1 text, register by register |
 | `make gating-report` | clock gating coverage per module, clock edges removed on sign-off's workload and power by class, after `make signoff` |
+| `make hold-report`, `hold-report-bad` | where the hold buffers of the final netlist end, and how many stand on scan hops within one clock branch and between branches, after a layout; the same script seen to fail on a hold buffer that drives nothing |
 | `make retimed-list` | the modules listed as retimed for sign-off's rtl check, written from the register record and compared with the committed list |
 | `make scan-sim`, `xcheck`, `check-targets` | the reset value and stored polarity of every flop against the RTL, then scan shift through every chain; four-state reset check; SLVT share and utilization |
 | `make check-views`, `check-views-bad` | port slacks of each Liberty view in a one-instance wrapper against flat timing of the routed netlist at SS and FF, and the LEF pins against the final DEF, for both outlines; the same check seen to fail on a fast view with slow delays and on a moved pin |
