@@ -179,6 +179,11 @@ $(STAMPS)/3_pdn: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/3_pdn
 	$(call run_layout,flow/pdn.tcl,3_pdn)
 
+# Scan order of the base outline: location (serpentine by place, the order of
+# release 1.2) or branch (each clock gate's flops in one run)
+export SCAN_GROUP ?= location
+$(STAMPS)/4_place: private SETTINGS += $(SCAN_GROUP)
+
 $(STAMPS)/4_place: $(BUILD_DIR)/3_pdn.odb $(SCAN_ORDER) $(PLACE_START) $(REGISTER_RECORD) FORCE
 	$(call stamp,$< $(SCAN_ORDER) $(PLACE_START) $(PLACE_INPUTS))
 

@@ -147,6 +147,74 @@ if {$stitched} {
         return $result
     }
 
+    # With SCAN_GROUP = branch, the flops behind one clock gate are taken as
+    # one unit at their centre, so that a chain passes through each gate's
+    # bank in one run. A hop between flops of different clock branches takes
+    # a hold buffer about every third hop, one within a branch about every
+    # fiftieth (hold report of release 1.2). Flops on the free tree stay units
+    # of their own. Within a unit, each next flop is the nearest to the last.
+    set ::scan_group [expr {[info exists ::env(SCAN_GROUP)] ? $::env(SCAN_GROUP) : "location"}]
+    if {$::scan_group ni {location branch}} {
+        error "scan_stitch: SCAN_GROUP is '$::scan_group', not location or branch"
+    }
+
+    proc scan_gate_net {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                return [$net getName]
+            }
+        }
+        return ""
+    }
+
+    proc scan_units {members} {
+        set banks {}
+        set units {}
+        foreach member $members {
+            set key [scan_gate_net [lindex $member 0]]
+            if {$key eq ""} {
+                lappend units [list [list $member] [lindex $member 1] [lindex $member 2]]
+            } else {
+                dict lappend banks $key $member
+            }
+        }
+        dict for {key bank} $banks {
+            set x [expr {[tcl::mathop::+ {*}[lmap member $bank {lindex $member 1}]] / [llength $bank]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $bank {lindex $member 2}]] / [llength $bank]}]
+            lappend units [list $bank $x $y]
+        }
+        return $units
+    }
+
+    proc scan_expand {units} {
+        set result {}
+        foreach unit $units {
+            set left [lindex $unit 0]
+            while {[llength $left]} {
+                set best 0
+                if {[llength $result]} {
+                    lassign [lindex $result end] -> px py
+                    set distance {}
+                    foreach member $left {
+                        lappend distance [expr {abs([lindex $member 1] - $px) + abs([lindex $member 2] - $py)}]
+                    }
+                    set best [lsearch -exact $distance [tcl::mathfunc::min {*}$distance]]
+                }
+                lappend result [lindex $left $best]
+                set left [lreplace $left $best $best]
+            }
+        }
+        return $result
+    }
+
+    proc scan_order {members direction} {
+        if {$::scan_group eq "location"} {
+            return [scan_serpentine $members $direction]
+        }
+        return [scan_expand [scan_serpentine [scan_units $members] $direction]]
+    }
+
     # Each domain is cut into vertical strips of equal flop count, one a chain.
     # A chain runs down the west half of its strip and back up the east half, so
     # that both ends lie near the north edge with the scan ports.
@@ -161,7 +229,7 @@ if {$stitched} {
             set middle [expr {[llength $part] / 2}]
             set west  [lrange $part 0 [expr {$middle - 1}]]
             set east  [lrange $part $middle end]
-            set chain [concat [scan_serpentine $west down] [scan_serpentine $east up]]
+            set chain [concat [scan_order $west down] [scan_order $east up]]
             set center [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
             lappend strips [list $center $clock $chain]
         }
