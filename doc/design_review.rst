@@ -218,7 +218,8 @@ run showed and what changed.
 
 The plan for release 1.2 (clock gating at synthesis and spare cells) was read against the requirements
 before the work began. Each finding below names the case that would have failed, the change made for it, and
-the test or run that covers it. The run figures are those of run 14 (runs/14_power_recovery.rst).
+the test or run that covers it. The run figures are those of run 14 (runs/14_power_recovery.rst) and of the
+release run 15 (runs/15_release_1_2.rst).
 
 .. list-table:: Release 1.2 plan review
    :header-rows: 1
@@ -265,7 +266,8 @@ the test or run that covers it. The run figures are those of run 14 (runs/14_pow
      - medium
      - The goal is 144.0 mW. A miss would be listed with its best figure and handed off as SIGNOFF OPEN with
        that row alone.
-     - The power breakdown of releases 1.1 and 1.2 and the share of clock edges removed (run 14)
+     - The power breakdown of releases 1.1 and 1.2 and the share of clock edges removed (run 14); the goals
+       check of the ``--release`` runs of both outlines, power_mw 139.5 and 139.3 mW, nothing open (run 15)
    * - P5
      - The shift SDC holds test_mode at 1, and a clock gate whose test enable is held at 1 passes no rising
        edge in OpenSTA, so the flow's shift timing and an integrator's timer on the hand-off SDC leave most

@@ -44,7 +44,8 @@ outline is the base one less a north strip of 7.776 um (5% of the die height, ro
 grid), and its sign-off checks that its logic and its pin order on every edge are those of the base layout.
 The pins of the two outlines are compared by a script of the project (``make check-pins``), which finds the
 south, east and west pins identical and the north pins in the same order. Figures in this document are those of
-release 1.2 and come from run 14 unless a table says otherwise. Releases 1.1 and 1.2 recovered standard-cell
+release 1.2 (commit c42163f, signed off with ``--release`` in run 15) and come from run 14, whose layouts that
+commit rebuilds unchanged, unless a table says otherwise. Releases 1.1 and 1.2 recovered standard-cell
 area in synthesis and kept both outlines, so utilization fell from the 42.1% and 47.0% placed of release 1.0
 to 36.9% and 41.2%.
 

@@ -50,4 +50,7 @@ and taps. A record of each run stands beside this table.
    14   gate copies, base               3b32280  final       +52.4        0          +5.9 FF   0      0           13,243
    14   whole sign-off, base            5a90ffa  sign-off    +46.2        0          +9.9 FF   0      0           13,168
    14   whole sign-off, reduced         5a90ffa  sign-off    +49.5        0          +9.8 FF   0      0           13,283
+   15   release 1.2, base               c42163f  sign-off    +46.2        0          +9.9 FF   0      0           13,168
+   15   release 1.2, reduced            c42163f  sign-off    +49.5        0          +9.8 FF   0      0           13,283
+   15   scan order by branch, base      7ac9212  final       +26.9        0          +10.2 FF  0      0           13,029
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================

@@ -22,23 +22,22 @@ Each release is named by its commit. The release table gives the sign-off run of
 |---|---|---|---|
 | 1.0 | 63bc84a | `SIGNOFF PASS` with `--release` for both outlines (run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)) | first hand-off |
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
-| 1.2 | c42163f | `SIGNOFF PASS` with `--record` for both outlines (run 14, [runs/14_power_recovery.rst](runs/14_power_recovery.rst)); the `--release` run of this commit is still to be run | power recovery: clock gating, spare cells |
+| 1.2 | c42163f | `SIGNOFF PASS` with `--release` for both outlines (run 15, [runs/15_release_1_2.rst](runs/15_release_1_2.rst)), figures recorded in run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) | power recovery: clock gating, spare cells |
 
-**Release 1.2** is commit c42163f, and it is not yet released with `--release`. The whole sign-off with
-`--record` gave `SIGNOFF PASS` for both outlines from a clean checkout of commit 5a90ffa: `sandbar_fe` with 28
-checks passed and `sandbar_fe-reduced` with 29, its frozen check included (run 14). The commits from 5a90ffa
-to c42163f change the scripts of the own checks, the placement report and documents; c42163f rebuilds both
-final DEFs unchanged (same digests) and holds the recorded figures in `runs/signoff.csv`. The `--release` run
-of both outlines from a clean checkout of c42163f was not run in this session, since it takes about two hours
-after the record run. The project's own checks passed on builds with the same final DEFs, each also seen to
-fail on its bad case: the reset value and stored polarity of every flop with a reset, then the shift through
-all 16 chains of each routed netlist with the 75 spare flops counted off them; the four-state reset check;
-SLVT share and utilization; the view check of each outline's Liberty, LEF and shift constraints; eqcheck of
-the synthesized netlist against the RTL and of each final netlist against the synthesized one; the proof of
-the edited register block against its release 1.1 text; the retimed list; and the pin and spare comparisons of
-the two outlines' final DEFs. The first form of the final-netlist proof ended without an answer in the record
-run and was replaced (run 14, section 3). The open-items list `tb/pending` is empty. Release 1.1 (9eb71f0)
-stays in the table and buildable at its commit.
+**Release 1.2** is commit c42163f. A clean checkout of it gave `SIGNOFF PASS` with `--release` for both
+outlines (run 15): `sandbar_fe` with 29 checks passed and `sandbar_fe-reduced` with 30, its frozen check
+included; both reports mark the run as a release and list no check as not run. The release bars compared the
+figures with those that run 14 recorded with `--record` from a clean checkout of commit 5a90ffa, and c42163f
+rebuilds both final DEFs of that run unchanged (same digests). The project's own checks passed on the same
+builds, each also seen to fail on its bad case: the reset value and stored polarity of every flop with a
+reset, then the shift through all 16 chains of each routed netlist with the 75 spare flops counted off them;
+the four-state reset check; SLVT share and utilization; the view check of each outline's Liberty, LEF and
+shift constraints; eqcheck of the synthesized netlist against the RTL and of each final netlist against the
+synthesized one; the proof of the edited register block against its release 1.1 text; the retimed list; and
+the pin and spare comparisons of the two outlines' final DEFs. The open-items list `tb/pending` is empty.
+Releases 1.1 (9eb71f0) and 1.0 (63bc84a) stay in the table and buildable at their commits. The commits after
+c42163f add the hold report and an optional scan order (below) and leave the layouts of release 1.2
+unchanged.
 
 Release 1.2 recovers clock power. Synthesis infers clock gates for register banks of 4 to 32 flops that hold
 behind a recirculating multiplexer, the register block's 73 counters have clock gates in the RTL, and layout
@@ -51,7 +50,12 @@ the causes and the figures.
 
 Open points, none of which fails a check:
 
-- Release 1.2 has not yet passed `signoff run --release` from a clean checkout of its commit.
+- Release 1.2 has 6,694 hold buffers in the base outline against 4,098 in release 1.1. The hold report
+  (run 15, section 3) puts 2,849 of them on the 7,383 scan hops that join flops of different clock
+  branches. The stitcher's `SCAN_GROUP = branch` runs each gate's flops in one piece of the chain and, in
+  one base layout, left 4,288 hold buffers and 139 um2 less cell area, with 7.5 ps less setup slack in the
+  flow, lost on the clk to axi_clk crossing that is the worst path of both layouts. Sign-off has not judged that layout, so release 1.2 keeps the order
+  by place.
 - The SRAM views are typical only, so paths through the SRAMs, the macros' power and the IR drop near them
   are estimates. The SRAMs' clocks stay ungated, since their views charge the clock pin on every edge.
 - Sign-off's rtl check cannot pair registers that store the complement, so the modules that hold them are
@@ -67,7 +71,8 @@ Open points, none of which fails a check:
   10](doc/integration.rst)).
 
 Figures below are sign-off's from run 14 (both outlines from a clean checkout of commit 5a90ffa, whose final
-DEFs the release commit rebuilds unchanged) unless the row says otherwise.
+DEFs the release commit c42163f rebuilds unchanged; run 15 signed that commit off with `--release` against
+them) unless the row says otherwise.
 
 | Target (specification) | Base outline | Reduced outline | Run | State |
 |---|---|---|---|---|
@@ -113,6 +118,8 @@ which names the tool of each step. The model checks need the Debian package `rum
 | `make check-views`, `check-views-bad` | port slacks of each Liberty view in a one-instance wrapper against flat timing of the routed netlist at SS and FF, and the LEF pins against the final DEF, for both outlines; the same check seen to fail on a fast view with slow delays and on a moved pin |
 | `make model` | the Murphi models of the credit protocol and the matcher pipeline, outside CI |
 
+`SCAN_GROUP=branch` on the command line stitches the base outline's scan chains through each clock gate's
+flops in one run (run 15, section 4); the default, `location`, is the order of every release so far.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files. Layout runs
 repeat exactly only at a fixed thread count, so `THREADS` defaults to 8, the count of the recorded runs. The hand-off
 of each outline is in `build/$(OUTLINE)/views/`: the GDS `sandbar_fe.gds`, the routed netlist `sandbar_fe.v`,
