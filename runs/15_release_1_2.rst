@@ -111,9 +111,10 @@ hops crossed a branch.
 ============================================================
 
 The stitcher now takes ``SCAN_GROUP = branch`` (default ``location``, the order of release 1.2, which leaves
-the layout unchanged: the base final DEF rebuilt at 8 threads with the option in the
-flow has the digest ab1c3a2528a3bec4b000691fb368c746 of this run). With it, the flops behind one clock gate are one unit at their centre in the
-serpentine, and the chain passes through each gate's flops in one run, each next flop the nearest to the last.
+the layout unchanged: the base final DEF rebuilt at 8 threads with the option in the flow has the digest
+ab1c3a2528a3bec4b000691fb368c746 of this run). With it, the flops behind one clock gate are one unit at their
+centre in the serpentine, and the chain passes through each gate's flops in one run, each next flop the
+nearest to the last.
 The base outline, built from the same synthesis with this option, gave at the end of the flow:
 
 .. table:: Base outline, scan order by place (release 1.2) and by clock branch (flow, 8 threads)
@@ -136,21 +137,35 @@ The base outline, built from the same synthesis with this option, gave at the en
    ======================================  ===================  ===================
 
 The order by branch takes 2,406 hold cells and 139 um2 of cell area out of the base layout, for chains 29%
-longer. The worst setup path at SS is in both layouts the same crossing from the core clock's reset pipe of
+longer. The flow's worst setup path at SS is in both layouts the same crossing from the core clock's reset pipe of
 the register block to the AXI slave's ``rvalid`` (clk to axi_clk), whose slack follows the balance of the two
-trees and which took one hold cell more in the new layout; the 7.5 ps of setup lost lie on that path, not on
-the chains. The SLVT share rose by 2.6 points for reasons not yet read from the repair logs.
+trees and which took one hold cell more in the new layout; in the flow's timing the 7.5 ps of setup lost lie
+on that path, not on the chains. The SLVT share rose by 2.6 points for reasons not yet read from the repair logs.
 
-These are the flow's figures of one layout; sign-off has not judged it, and release 1.2 keeps the order by
-place. The option changes the chains and the test patterns, and the reduced outline would follow it from the
-base layout.
+The sign-off command then judged that layout in part (``signoff run signoff/sandbar_fe.toml --only
+power,slack,clocks,electrical``, from a checkout of commit d87b1b6 whose build held this layout): SIGNOFF
+PARTIAL with those 4 checks passed, not signed off.
+
+.. code-block:: text
+
+                              location (1.2, run 14)   branch (partial sign-off)
+   power_mw at TT, workload   139.5                    138.9
+   setup slack SS             +46.2 ps                 +37.3 ps
+   hold slack FF              +9.9 ps                  +9.3 ps
+   shift setup slack SS       6.51 ns                  6.49 ns
+
+In sign-off the worst setup path of both layouts ends on an outstanding count of the credit tracker (from
+the register block's ``window`` in release 1.2, from the tracker's own ``window_last`` in the new layout),
+not on the crossing that the flow reports; why it lost 8.9 ps was not read from the paths. Release 1.2
+keeps the order by place. The option changes the chains and the test patterns, and the reduced outline would
+follow it from the base layout.
 
 5 What was not run
 ==================
 
-- The layout with the scan order by branch was judged by the flow's figures alone: sign-off (power, timing,
-  hold at FF, the scan shift and the four-state checks) has not run on it, and the reduced outline has not
-  been built from it. Its power saving is therefore not known.
+- The layout with the scan order by branch was judged by the flow's figures and by four of sign-off's
+  checks (power, slack, clocks, electrical). The other checks of sign-off, the scan shift, the four-state
+  check and eqcheck have not run on it, and the reduced outline has not been built from it.
 - The share of the hold cells of release 1.2 that serve hold in shift mode alone, as against the functional
   mode, was not separated: the hold report counts where the cells stand, not which mode needed them.
 - The figures of release 1.2 were not measured again: the final DEF files equal those of run 14, whose

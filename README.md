@@ -52,10 +52,11 @@ Open points, none of which fails a check:
 
 - Release 1.2 has 6,694 hold buffers in the base outline against 4,098 in release 1.1. The hold report
   (run 15, section 3) puts 2,849 of them on the 7,383 scan hops that join flops of different clock
-  branches. The stitcher's `SCAN_GROUP = branch` runs each gate's flops in one piece of the chain and, in
-  one base layout, left 4,288 hold buffers and 139 um2 less cell area, with 7.5 ps less setup slack in the
-  flow, lost on the clk to axi_clk crossing that is the worst path of both layouts. Sign-off has not judged that layout, so release 1.2 keeps the order
-  by place.
+  branches. The stitcher's `SCAN_GROUP = branch` runs each gate's flops in one piece of the chain; in one
+  base layout it left 4,288 hold buffers and 139 um2 less cell area, and four of sign-off's checks on it
+  (power, slack, clocks, electrical) passed with 138.9 mW against 139.5 and +37.3 ps of setup slack at SS
+  against +46.2 (the worst path in both is a credit tracker's outstanding count; the cause of the loss was
+  not read). The rest of sign-off has not judged it, so release 1.2 keeps the order by place.
 - The SRAM views are typical only, so paths through the SRAMs, the macros' power and the IR drop near them
   are estimates. The SRAMs' clocks stay ungated, since their views charge the clock pin on every edge.
 - Sign-off's rtl check cannot pair registers that store the complement, so the modules that hold them are
