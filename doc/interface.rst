@@ -209,6 +209,13 @@ ingress *i*, with reach mask REACH and downstream queue DQUEUE:
    fewer than 15 cells, charges it and counts RX_OVERCOMMIT.
 4. When none remains, or REACH is zero, the cell is discarded, its slot freed and RX_DROPPED counts it.
 
+A tx link whose LINK_OFF bit is set is never chosen, neither in step 1 nor in step 3, so a cell whose
+reachable links are all off or full is discarded as in step 4. LINK_OFF changes nothing else: cells already
+queued for the link are still matched and sent, and its committed count and credit tracking go on, so its
+queues drain. A write of LINK_CFG[*e*] that changes LINK_OFF is seen by every link selection from the clk cycle
+in which s_axi_bvalid of that write is first high, and by no selection before it: a fixed latency of zero
+cycles from the write's response, well within one cell time.
+
 The queues of one buffer together hold at most ``BUFFER_CELLS`` cells, the free list's size.
 
 6.2 Credit tracking
@@ -319,7 +326,9 @@ register, returns SLVERR with no effect (read data zero). s_axi_wstrb selects th
    0xF04           SYNC_ERRORS  RO    cell_sync_in pulses at an unexpected phase
    ==============  ===========  ====  ==========================================================
 
-The fields of LINK_CFG[e] are given below. Unlisted bits read as zero.
+The fields of LINK_CFG[e] are given below. Unlisted bits read as zero. LINK_OFF is new in release 1.3. It is
+a disable bit with reset value 0, so software of release 1.2, which writes whole words with bit 25 at 0, keeps
+every link on. s_axi_wstrb[3] writes CREDIT_EN and LINK_OFF together.
 
 .. table:: LINK_CFG fields
 
@@ -330,6 +339,7 @@ The fields of LINK_CFG[e] are given below. Unlisted bits read as zero.
    11:8    QUEUE_CAP  15              downstream queue cap, in cells
    18:16   WINDOW     5               credit window W minus one (W = 1 to 8 cell times)
    24      CREDIT_EN  1               credit flow control on this link
+   25      LINK_OFF   0               the link selector never chooses this link (section 6.1)
    ======  =========  ==============  ========================================================
 
 LINK_STS[e] holds NO_CREDIT in bit 0 and committed[*e*] in bits 14:8, which saturate at 127.
