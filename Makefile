@@ -41,6 +41,11 @@ export BUILD_DIR    ?= build/$(OUTLINE)
 export BUFFER_CELLS ?= 48
 export THREADS      ?= 8
 
+# A build folder under build/eco/ holds a layout of release 1.3, the metal-only
+# ECO of release 1.2 (section ECO below)
+ECO_MODE := $(if $(filter build/eco/%,$(BUILD_DIR)),1,)
+ECO_SRC   = build/eco/src
+
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 export TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -54,8 +59,11 @@ export RCX_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
 
 export SDC_FUNC      = constraints/sandbar_fe_func.sdc
 export SDC_SHIFT     = constraints/sandbar_fe_shift.sdc
-ifndef RTL_FILES
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RELEASE_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+# The RTL of the build folder's release, unless given on the command line. A
+# value from the environment is that of a calling make and is set again.
+ifneq ($(origin RTL_FILES),command line)
+RTL_FILES := $(if $(ECO_MODE),$(addprefix $(ECO_SRC)/,$(RELEASE_RTL)),$(RELEASE_RTL))
 endif
 export RTL_FILES
 
@@ -78,7 +86,7 @@ kit_libs = $(foreach vt,RVT LVT SLVT,\
 LOGS        = $(BUILD_DIR)/logs
 STAMPS      = $(BUILD_DIR)/stamps
 EQCHECK_DIR = $(BUILD_DIR)/eqcheck
-SYNTH_DIR   = $(if $(filter base,$(OUTLINE)),$(BUILD_DIR),$(dir $(BUILD_DIR))base)
+SYNTH_DIR   = $(if $(ECO_MODE),build/eco/synth,$(if $(filter base,$(OUTLINE)),$(BUILD_DIR),$(dir $(BUILD_DIR))base))
 
 include tools/flow.mk
 
@@ -127,8 +135,9 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 place:     $(BUILD_DIR)/4_place.odb
 
-# The reduced outline keeps the base netlist
-ifeq ($(OUTLINE),base)
+# The reduced outline keeps the base netlist, and the ECO layouts take the
+# patched RTL's
+ifeq ($(BUILD_DIR),$(SYNTH_DIR))
 $(STAMPS)/1_synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
@@ -144,7 +153,8 @@ endif
 # The reduced outline is a late change of the base outline: it starts from
 # the base outline's routed netlist, keeps its logic and scan chains, and
 # starts placement from its places
-ifeq ($(OUTLINE),base)
+ifneq ($(ECO_MODE),)
+else ifeq ($(OUTLINE),base)
 export NETLIST      = $(BUILD_DIR)/1_synth.v
 export FROZEN_LOGIC = 0
 export SCAN_ORDER   =
@@ -231,11 +241,13 @@ $(STAMPS)/6_route: $(BUILD_DIR)/5_cts.odb FORCE
 $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_route.def &: $(STAMPS)/6_route
 	$(call run_layout,flow/route.tcl,6_route)
 
+ifeq ($(ECO_MODE),)
 $(STAMPS)/6_eco: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,$< $(ECO_INPUTS))
 
 $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.def &: $(STAMPS)/6_eco
 	$(call run_layout,flow/eco.tcl,6_eco)
+endif
 
 $(STAMPS)/7_final: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,$< $(FINAL_INPUTS))
@@ -269,6 +281,112 @@ $(VIEW_DIR)/sandbar_fe.v: $(BUILD_DIR)/7_final.v
 $(VIEW_DIR)/sandbar_fe_ss.spef $(VIEW_DIR)/sandbar_fe_ff.spef: $(VIEW_DIR)/sandbar_fe_%.spef: $(BUILD_DIR)/7_final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/7_final_$*.spef $@
+
+# ==============================================================================
+# ECO: release 1.3, LINK_OFF in metal only
+# ==============================================================================
+
+# Release 1.3 adds LINK_OFF to both release 1.2 layouts with their spare cells
+# alone. The frozen sources stay as they are: the RTL, bench and model patches
+# of eco/ are applied to a copy, whose synthesized netlist the equivalence
+# checks read but which is not laid out. The layouts of release 1.3 are built
+# in build/eco/base and build/eco/reduced:
+#
+#   eco-src   scripts/eco_src.py      rtl/ tb/ model/ + eco/*.patch  build/eco/src
+#   synth     tools/synth.tcl         build/eco/src/rtl              build/eco/synth/1_synth.v
+#   eco       flow/eco_metal.tcl      release 1.2 7_final.def        6_eco_route.def
+#             scripts/eco_splice.py   7_final.def + 6_eco_route.def  6_eco.def
+#             flow/eco_read.tcl       6_eco.def                      6_eco.odb
+#   final     flow/final.tcl and the release 1.2 stages after it
+ECO_PATCHES    = eco/link_off_rtl.patch eco/link_off_bench.patch
+ECO_SRC_INPUTS = scripts/eco_src.py design.json $(ECO_PATCHES) $(sort $(shell find rtl tb model -type f))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/design.json
+
+build/eco/stamps/src: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SRC_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json: build/eco/stamps/src
+	python3 scripts/eco_src.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_SRC) > build/eco/src.log \
+	    || { cat build/eco/src.log; exit 1; }
+	@tail -1 build/eco/src.log
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/eco/synth synth
+
+# The patch table, pairing list and scan hops of eco/, written anew from the
+# release 1.2 layouts by scripts/eco_patch.py. The masks of links 2, 7 and 8
+# keep out of spare clusters 28 and 46, where routes of earlier plans of the
+# patch missed setup at SS on the stage_open paths (link 0 through cluster 28
+# by 13.8 ps).
+ECO_AVOID       = 2:28,8:28,8:46,7:28
+ECO_PATCH_FILES = eco/link_off_patch.tsv eco/link_off_pairing.tsv eco/link_off_scan_hops.tsv
+
+.PHONY: eco-patch
+eco-patch: build/base/7_final.def build/reduced/7_final.def
+	@mkdir -p build/eco/patch/logs
+	for outline in base reduced; do \
+	    ECO_DB=build/$$outline/7_final.odb ECO_SLACKS=build/eco/patch/slacks_$$outline.tsv \
+	        $(MAKE) --no-print-directory BUILD_DIR=build/eco/patch eco-slacks; \
+	done
+	python3 scripts/eco_patch.py --netlist build/base/7_final.v --def build/base/7_final.def \
+	    --record build/base/reports/registers.txt --other-netlist build/reduced/7_final.v \
+	    --other-def build/reduced/7_final.def --chains build/base/scan_chains.tsv \
+	    --slacks build/eco/patch/slacks_base.tsv --other-slacks build/eco/patch/slacks_reduced.tsv --avoid=$(ECO_AVOID) \
+	    --patch eco/link_off_patch.tsv --pairing eco/link_off_pairing.tsv --hops eco/link_off_scan_hops.tsv
+
+.PHONY: eco-slacks
+eco-slacks:
+	$(call run_layout,flow/eco_slacks.tcl,eco_slacks)
+
+ifneq ($(ECO_MODE),)
+$(STAMPS)/1_synth: $(ECO_SRC)/design.json
+
+# The start is the outline's release 1.2 layout as make rebuilds it from the
+# frozen sources, identified by the final DEF digests of run 14
+export ECO_START    = build/$(OUTLINE)/7_final.def
+export ECO_PATCH    = eco/link_off_patch.tsv
+export ECO_SCRATCH  = $(BUILD_DIR)/6_eco_route.def
+export ECO_CHANGED  = $(BUILD_DIR)/6_eco_nets.txt
+export ECO_DRC      = $(BUILD_DIR)/6_eco_drc.rpt
+export ECO_LAYERS  ?= M2-M7
+ECO_DIGEST_base     = ab1c3a2528a3bec4b000691fb368c746
+ECO_DIGEST_reduced  = 4ed047a9c1bfca4c14f50add242c5e8e
+ECO_STAGE_INPUTS    = flow/eco_metal.tcl flow/eco_read.tcl scripts/eco_splice.py $(ECO_PATCH)
+$(STAMPS)/6_eco: private SETTINGS += $(ECO_LAYERS)
+
+$(STAMPS)/6_eco: $(ECO_START) FORCE
+	$(call stamp,$< $(ECO_STAGE_INPUTS))
+
+$(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.def &: $(STAMPS)/6_eco
+	@digest=$$(md5sum < $(ECO_START) | cut -c1-32); test "$$digest" = "$(ECO_DIGEST_$(OUTLINE))" \
+	    || { echo "FAIL $(ECO_START) has digest $$digest, not that of release 1.2 ($(ECO_DIGEST_$(OUTLINE)))"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	@date +%s > $(LOGS)/6_eco.time
+	$(call run_layout,flow/eco_metal.tcl,6_eco_route)
+	@grep '^eco:' $(LOGS)/6_eco_route.log
+	python3 scripts/eco_splice.py --released $(ECO_START) --routed $(ECO_SCRATCH) --changed $(ECO_CHANGED) \
+	    --out $(BUILD_DIR)/6_eco.def
+	$(call run_layout,flow/eco_read.tcl,6_eco)
+	@date +%s >> $(LOGS)/6_eco.time
+	@awk 'NR == 1 { start = $$1 } NR == 2 { print "eco stage: " $$1 - start " s" }' $(LOGS)/6_eco.time
+endif
+
+# Both ECO layouts through the hand-off views
+.PHONY: eco-views
+eco-views:
+	for outline in base reduced; do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/eco/$$outline views-outline; \
+	done
+
+build/eco/reduced/%.def: FORCE
+	$(MAKE) --no-print-directory OUTLINE=reduced BUILD_DIR=build/eco/reduced $@
+
+build/eco/base/%.def: FORCE
+	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/eco/base $@
 
 # Sign-off of both routed outlines: for each, the project's own scripts and
 # then the command, and last the pin comparison of the two. Every outline is
