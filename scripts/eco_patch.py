@@ -649,7 +649,7 @@ def build(layout, other, hops, slacks, avoid):
             numbers = {cluster(bits[link]) for link in group}
             patch.rows = [(instance, pin, f"new:link_off_{name}_{side}"
                            if connection == f"new:link_off_{name}" and instance.startswith("spare_")
-                           and cluster(instance) in numbers and not (instance, pin) == (buffer, "A") else connection)
+                           and cluster(instance) in numbers and instance not in (buffer, middle) else connection)
                           for instance, pin, connection in patch.rows]
 
     # off leaves each bit through a buffer on the way to its mask
