@@ -388,20 +388,33 @@ build/eco/reduced/%.def: FORCE
 build/eco/base/%.def: FORCE
 	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/eco/base $@
 
-# Sign-off of both routed outlines: for each, the project's own scripts and
-# then the command, and last the pin comparison of the two. Every outline is
-# judged even when the first fails. The reduced outline has a configuration
-# of its own, which compares its logic with the base layout.
-SIGNOFF_OWN    ?= scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
+# Sign-off of both routed outlines of release 1.2 and then of both ECO
+# layouts of release 1.3: for each, the project's own scripts and then the
+# command, and after each pair the pin and spare comparisons of the two.
+# Every layout is judged even when one fails. The reduced outline has a
+# configuration of its own, which compares its logic with the base layout;
+# each ECO layout has one whose frozen table is its release 1.2 layout, and
+# the reduced ECO layout's logic is compared with the base ECO layout by an
+# own frozen run (eco-logic).
+RELEASE_OWN     = scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
                   check-views-outline check-views-bad eqcheck-final eqcheck-final-bad retimed-list \
                   rtl-proof rtl-proof-bad check-spares-bad gating-report-bad
-SIGNOFF_OUT    ?= build/signoff/$(OUTLINE)
+ECO_OWN         = scan-sim scan-sim-bad xcheck check-targets check-views-outline eqcheck-final \
+                  eco-eqcheck-bad eco-masks
+SIGNOFF_OWN    ?= $(if $(ECO_MODE),$(ECO_OWN),$(RELEASE_OWN))
+SIGNOFF_OUT    ?= build/signoff/$(if $(ECO_MODE),eco_,)$(OUTLINE)
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CONFIG  = signoff/sandbar_fe$(if $(filter reduced,$(OUTLINE)),-reduced,).toml
-SIGNOFF_START   = $(if $(filter reduced,$(OUTLINE)),build/base/7_final.def,)
+SIGNOFF_CONFIG  = signoff/sandbar_fe$(if $(filter reduced,$(OUTLINE)),-reduced,)$(if $(ECO_MODE),-eco,).toml
+SIGNOFF_START   = $(if $(ECO_MODE),build/$(OUTLINE)/7_final.def,$(if $(filter reduced,$(OUTLINE)),build/base/7_final.def,))
 
-.PHONY: signoff signoff-outline signoff-run
+.PHONY: signoff signoff-release signoff-eco signoff-outline signoff-run eco-logic
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-release:
 	status=0; \
 	for outline in base reduced; do \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/$$outline CHECK_STAGE=7_final \
@@ -410,6 +423,22 @@ signoff:
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	exit $$status
+
+signoff-eco:
+	status=0; \
+	for outline in base reduced; do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline BUILD_DIR=build/eco/$$outline CHECK_STAGE=7_final \
+	        signoff-outline || status=1; \
+	done; \
+	$(MAKE) --no-print-directory PIN_BASE=build/eco/base PIN_REDUCED=build/eco/reduced check-pins || status=1; \
+	$(MAKE) --no-print-directory PIN_BASE=build/eco/base PIN_REDUCED=build/eco/reduced check-spares || status=1; \
+	$(MAKE) --no-print-directory eco-logic || status=1; \
+	$(MAKE) --no-print-directory eco-masks-bad eco-rtl-proof eco-rtl-proof-bad || status=1; \
+	exit $$status
+
+# The reduced ECO layout keeps the logic and pin order of the base ECO layout
+eco-logic: build/eco/base/7_final.def build/eco/reduced/7_final.def
+	signoff run signoff/sandbar_fe-reduced-eco-logic.toml --only frozen --out build/signoff/eco_logic
 
 signoff-outline: $(SIGNOFF_OWN) signoff-run
 
@@ -739,7 +768,9 @@ ci:
 # on a moved pin
 PIN_STAGE ?= 7_final
 .PHONY: check-pins
-check-pins: build/base/$(PIN_STAGE).def build/reduced/$(PIN_STAGE).def
+PIN_BASE    ?= build/base
+PIN_REDUCED ?= build/reduced
+check-pins: $(PIN_BASE)/$(PIN_STAGE).def $(PIN_REDUCED)/$(PIN_STAGE).def
 	python3 scripts/compare_pins.py $^
 	status=0; python3 scripts/compare_pins.py tests/cases/pins_base.def tests/cases/pins_reduced_moved.def \
 	    > build/pins_bad.log || status=$$?; \
@@ -758,7 +789,7 @@ build/base/%.def: FORCE
 SPARE_REPORT = python3 scripts/spare_report.py $(addprefix --lef ,$(SC_LEFS) $(MACRO_LEFS))
 
 .PHONY: check-spares check-spares-bad
-check-spares: build/base/$(PIN_STAGE).def build/reduced/$(PIN_STAGE).def
+check-spares: $(PIN_BASE)/$(PIN_STAGE).def $(PIN_REDUCED)/$(PIN_STAGE).def
 	$(SPARE_REPORT) $^
 
 check-spares-bad:
@@ -775,6 +806,56 @@ check-spares-bad:
 	    grep '^FAIL' $(BUILD_DIR)/spares_bad/cut.log; \
 	    test $$status -eq 1 && grep -q '^FAIL cannot read' $(BUILD_DIR)/spares_bad/cut.log \
 	    || { cat $(BUILD_DIR)/spares_bad/cut.log; echo "spare check passed a DEF cut short (exit $$status)"; exit 1; }
+
+# ==============================================================================
+# Mask report
+# ==============================================================================
+
+# Layers that differ between an outline's release 1.2 GDS and its release 1.3
+# GDS, found by XOR in KLayout. They are the masks of the re-spin.
+MASK_DIFF   = klayout -zz -r scripts/mask_diff.py -rd threads=$(THREADS)
+MASK_MAP    = -rd map=$(KLAYOUT_TECH) -rd extra=$(MASK_EXTRA)
+MASK_BEFORE = build/$(OUTLINE)/7_final.gds
+MASK_AFTER  = build/eco/$(OUTLINE)/7_final.gds
+MASK_DIR    = build/eco/$(OUTLINE)/masks
+MASK_CASES  = build/eco/masks_bad
+
+# The GDS merge writes the DEF's placement blockages on 31/0, which the kit's
+# map does not name. No mask is made from that layer, so it is reported apart
+# from the mask layers.
+MASK_EXTRA  = 31/0:PLACEMENT_BLK
+
+.PHONY: eco-masks eco-masks-bad
+eco-masks: $(MASK_BEFORE) $(MASK_AFTER) scripts/mask_diff.py
+	$(MASK_DIFF) $(MASK_MAP) -rd before=$(MASK_BEFORE) -rd after=$(MASK_AFTER) -rd out=$(MASK_DIR)
+
+# mask_failing(case, options, message, fault): the report of good.gds against
+# the case must exit 1 and show its FAIL line
+define mask_failing
+	status=0; $(MASK_DIFF) -rd before=$(MASK_CASES)/good.gds $(2) -rd out=$(MASK_CASES)/$(1) \
+	    > $(MASK_CASES)/$(1).log 2>&1 || status=$$?; \
+	    test $$status -eq 1 && grep '^FAIL $(3)' $(MASK_CASES)/$(1).log \
+	    || { cat $(MASK_CASES)/$(1).log; echo "mask report passed $(4) (exit $$status)"; exit 1; }
+endef
+
+# The same report seen to fail on a GDS cut short, a layer map cut short, a
+# layer that neither the map nor MASK_EXTRA names, an extra layer that the
+# map names, and another top cell. It must also find the one M3 box that
+# added.gds adds.
+eco-masks-bad: tests/cases/mask_layouts.py scripts/mask_diff.py
+	rm -rf $(MASK_CASES)
+	python3 tests/cases/mask_layouts.py $(MASK_CASES) $(KLAYOUT_TECH)
+	$(call mask_failing,cut,$(MASK_MAP) -rd after=$(MASK_CASES)/cut.gds,cannot read .*/cut.gds: ,a cut GDS)
+	$(call mask_failing,broken,-rd map=$(MASK_CASES)/broken.lyt -rd after=$(MASK_CASES)/good.gds,cannot read layer map ,a cut map)
+	$(call mask_failing,unnamed,$(MASK_MAP) -rd after=$(MASK_CASES)/unnamed.gds,.* do not name 63/0 ,an unnamed layer)
+	$(call mask_failing,hidden,-rd map=$(KLAYOUT_TECH) -rd extra=30/0:M3 -rd after=$(MASK_CASES)/good.gds,extra layer 30/0:M3 is M3 ,M3 as an extra)
+	$(call mask_failing,renamed,$(MASK_MAP) -rd after=$(MASK_CASES)/renamed.gds,top cell sandbar_fe_eco ,another top cell)
+	$(MASK_DIFF) $(MASK_MAP) -rd before=$(MASK_CASES)/good.gds -rd after=$(MASK_CASES)/added.gds -rd out=$(MASK_CASES)/added \
+	    > $(MASK_CASES)/added.log 2>&1 || { cat $(MASK_CASES)/added.log; exit 1; }
+	awk '$$1 == "M3" && $$3 == "30/0" && $$7 == 1 && $$10 == "differs" { box = 1 } \
+	     /^differing layers \(1\): M3 drawing 30\/0$$/ { listed = 1 } END { exit !(box && listed) }' $(MASK_CASES)/added.log \
+	    || { cat $(MASK_CASES)/added.log; echo "mask report missed the added M3 box"; exit 1; }
+	@grep '^M3 drawing\|^differing' $(MASK_CASES)/added.log
 
 # Model checks of the credit protocol and the matcher pipeline, outside CI
 .PHONY: model
