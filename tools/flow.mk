@@ -13,11 +13,27 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 # Synthesis
 # ==============================================================================
 
-# Writes 1_synth.v, the stages that guide the equivalence check, and reports
+# Writes 1_synth.v, the stages that guide the equivalence check, and reports.
+# The ECO's synthesis follows the choices of the release synthesis
+# (tools/synth_like.tcl with SYNTH_LIKE).
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_ENV    ?=
+
 define run_synthesis
-	$(FLOW_ENV) gatesyn tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+	$(FLOW_ENV) $(SYNTH_ENV) gatesyn $(SYNTH_SCRIPT) > $(LOGS)/1_synth.log 2>&1 \
 	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -o 'FLOW-063.*' $(LOGS)/1_synth.log || true
 	@cat $(BUILD_DIR)/reports/synth_summary.txt
+endef
+
+# run_synthesis_choices(folder, netlist): the release RTL synthesized again
+# with its choices written to folder/choices.txt; fails unless the netlist
+# equals the release netlist, which the choices must describe
+define run_synthesis_choices
+	@mkdir -p $(1)/reports
+	BUILD_DIR=$(1) RTL_FILES="$(RELEASE_RTL)" SYNTH_CHOICES=$(1)/choices.txt $(FLOW_ENV) \
+	    gatesyn tools/synth_like.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	cmp $(1)/1_synth.v $(2) || { echo "FAIL the synthesis that wrote $(1)/choices.txt differs from $(2)"; exit 1; }
 endef
 
 # ==============================================================================
@@ -36,6 +52,13 @@ define run_layout_check
 	$(FLOW_ENV) CHECK_SCRIPT=$(1) laypnr -threads $(THREADS) -no_splash --no-guess -exit tools/layout_check.tcl \
 	    > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 	@grep '^check_place' $(LOGS)/$(2).log
+endef
+
+# run_report(script, log): a report script in laypnr, with the constraints
+# read as sign-off reads them, without FLOW_SCAN_FREE
+define run_report
+	laypnr -threads $(THREADS) -no_splash -exit $(1) > $(LOGS)/$(2).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(2).log; exit 1; }
 endef
 
 # run_view(corner, mode): hand-off views of one corner or mode, read as
@@ -57,6 +80,12 @@ endef
 # Equivalence
 # ==============================================================================
 
+# An ECO layout keeps the spare cells of its patch, names each paired spare
+# flop after the synthesized flop of its register, and turns the flops whose
+# stored polarity in the chain table differs from that of synthesis
+eqcheck_eco_netlist = $(if $(ECO_MODE),EQCHECK_PATCH=$(ECO_PATCH) EQCHECK_PAIRING=$(ECO_PAIRING) \
+                          EQCHECK_RECORD=$(REGISTER_RECORD) EQCHECK_CHAINS=$(BUILD_DIR)/scan_chains.tsv)
+
 # eqcheck_inputs(database, folder): two jobs. In rtl/ the RTL, as reference
 # and without scan_out, against the synthesized netlist, with the hints of
 # synthesis, which hold its stages. In layout/ the synthesized netlist against
@@ -75,8 +104,9 @@ define eqcheck_inputs
 	@EQCHECK_DB=$(SYNTH_DIR)/1_synth.v EQCHECK_NETLIST=$(2)/rtl/in/net.v laypnr -no_splash \
 	    -exit tools/eqcheck/netlist.tcl > $(2)/synth_netlist.log 2>&1 || { tail -20 $(2)/synth_netlist.log; exit 1; }
 	@cp $(2)/rtl/in/net.v $(2)/layout/in/synth.v
-	@EQCHECK_DB=$(1) EQCHECK_NETLIST=$(2)/layout/in/net.v laypnr -no_splash -exit tools/eqcheck/netlist.tcl \
+	@$(eqcheck_eco_netlist) EQCHECK_DB=$(1) EQCHECK_NETLIST=$(2)/layout/in/net.v laypnr -no_splash -exit tools/eqcheck/netlist.tcl \
 	    > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; exit 1; }
+	$(if $(ECO_MODE),@grep '^eqcheck netlist:' $(2)/netlist.log)
 	@cp -r $(SYNTH_DIR)/synth_hints $(2)/rtl/in/hints
 	@cd $(2)/rtl && tclsh $(CURDIR)/tools/eqcheck/job.tcl > job.yaml
 	@cd $(2)/layout && tclsh $(CURDIR)/tools/eqcheck/job_layout.tcl > job.yaml
@@ -104,6 +134,21 @@ endef
 define run_eqcheck_failing
 	$(call eqcheck_inputs,$(1),$(3))
 	@python3 tests/cases/eqcheck_swap_gate.py $(3)/layout/in/net.v $(3)/layout/in/swapped.v $(2)
+	@mv $(3)/layout/in/swapped.v $(3)/layout/in/net.v
+	@echo "eqcheck: proving in $(3)/layout, expecting a difference"
+	@status=0; cd $$(realpath $(3)/layout) && eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	    { grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 || true; }; \
+	    test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' eqcheck.log \
+	    || { tail -5 run.log; echo "eqcheck found no difference in the swapped netlist (exit $$status)"; exit 1; }
+endef
+
+# run_eqcheck_swapped(database, rows, folder): the layout job of an ECO
+# layout on its netlist with the nets of two patch rows swapped, by
+# tests/cases/eco_swap_nets.py. Passes only on exit 1 with a verdict of not
+# equivalent.
+define run_eqcheck_swapped
+	$(call eqcheck_inputs,$(1),$(3))
+	@python3 tests/cases/eco_swap_nets.py $(ECO_PATCH) $(3)/layout/in/net.v $(3)/layout/in/swapped.v $(2)
 	@mv $(3)/layout/in/swapped.v $(3)/layout/in/net.v
 	@echo "eqcheck: proving in $(3)/layout, expecting a difference"
 	@status=0; cd $$(realpath $(3)/layout) && eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
