@@ -342,8 +342,34 @@ eco-patch: build/base/7_final.def build/reduced/7_final.def
 eco-slacks:
 	$(call run_layout,flow/eco_slacks.tcl,eco_slacks)
 
+# The patched RTL is synthesized as the release RTL was, operator by operator
+# and with the stored polarity of every register that both hold, so that the
+# equivalence checks pair the ECO layouts with it register by register. The
+# choices come from the release RTL synthesized again, which must give the
+# release netlist unchanged.
+ECO_CHOICES = build/eco/choices/choices.txt
+
+build/eco/stamps/choices: build/base/1_synth.v FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(SETTINGS)"; sha256sum $(RELEASE_RTL) $(SDC_FUNC) tools/synth.tcl tools/synth_like.tcl $<; } \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_CHOICES): build/eco/stamps/choices
+	$(call run_synthesis_choices,$(@D),build/base/1_synth.v)
+
+ifneq ($(BUILD_DIR),build/base)
+build/base/1_synth.v: FORCE
+	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/base $@
+endif
+
 ifneq ($(ECO_MODE),)
-$(STAMPS)/1_synth: $(ECO_SRC)/design.json
+EQCHECK_STAGE = 7_final
+SYNTH_SCRIPT  = tools/synth_like.tcl
+SYNTH_ENV     = SYNTH_LIKE=$(ECO_CHOICES)
+SYNTH_INPUTS += tools/synth_like.tcl $(ECO_CHOICES)
+
+$(STAMPS)/1_synth: $(ECO_SRC)/design.json $(ECO_CHOICES)
 
 # The start is the outline's release 1.2 layout as make rebuilds it from the
 # frozen sources, identified by the final DEF digests of run 14
@@ -374,6 +400,24 @@ $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco.def &: $(STAMPS)/6_eco
 	@date +%s >> $(LOGS)/6_eco.time
 	@awk 'NR == 1 { start = $$1 } NR == 2 { print "eco stage: " $$1 - start " s" }' $(LOGS)/6_eco.time
 endif
+
+# Setup at SS and hold at FF of an ECO layout in both modes, overall, on the
+# worst path through the patch's spare cells and into the scan hops that it
+# cuts: one corner and mode a session, with the constraints as sign-off reads
+# them
+.PHONY: eco-timing
+eco-timing: $(BUILD_DIR)/7_final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	for run in func:slow func:fast shift:slow shift:fast; do \
+	    ECO_MODE_NAME=$${run%:*} ECO_CORNER=$${run#*:} ECO_REPORT=$(BUILD_DIR)/reports/eco_timing_$${run%:*}_$${run#*:}.txt \
+	        $(MAKE) --no-print-directory eco-timing-run || exit 1; \
+	done
+	cat $(BUILD_DIR)/reports/eco_timing_*.txt > $(BUILD_DIR)/reports/eco_timing.txt
+	cat $(BUILD_DIR)/reports/eco_timing.txt
+
+.PHONY: eco-timing-run
+eco-timing-run:
+	$(call run_report,flow/eco_timing.tcl,eco_timing_$(ECO_MODE_NAME)_$(ECO_CORNER))
 
 # Both ECO layouts through the hand-off views
 .PHONY: eco-views
@@ -530,6 +574,13 @@ ci-signoff:
 	signoff run signoff/sandbar_fe.toml --only $(CI_CHECKS) --out build/ci/signoff_function
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+# The same for the patched copy of release 1.3, beside the release bench
+.PHONY: ci-signoff-eco
+ci-signoff-eco: eco-src
+	signoff run signoff/sandbar_fe-eco.toml --only $(CI_ECO_CHECKS) --out build/ci/signoff_eco
+
+CI_ECO_CHECKS ?= design,bench,coverage
 
 # ==============================================================================
 # Own checks: scan shift, four-state reset, targets
@@ -806,6 +857,104 @@ check-spares-bad:
 	    grep '^FAIL' $(BUILD_DIR)/spares_bad/cut.log; \
 	    test $$status -eq 1 && grep -q '^FAIL cannot read' $(BUILD_DIR)/spares_bad/cut.log \
 	    || { cat $(BUILD_DIR)/spares_bad/cut.log; echo "spare check passed a DEF cut short (exit $$status)"; exit 1; }
+
+# ==============================================================================
+# ECO checks: chain table, scan shift and equivalence of release 1.3
+# ==============================================================================
+
+# The ECO layouts keep the release 1.2 flops and chains, with each paired
+# spare flop put into the chain between the two flops of its scan hop. The
+# reduced outline keeps the base chain order, so the same hops apply.
+ECO_PAIRING = eco/link_off_pairing.tsv
+ECO_HOPS    = eco/link_off_scan_hops.tsv
+
+# The failing case of the equivalence check swaps the first loads of the
+# masks of links 0 and 1
+ECO_SWAPPED = link_off_0 link_off_1
+
+ifneq ($(ECO_MODE),)
+$(BUILD_DIR)/scan_chains.tsv: build/$(OUTLINE)/scan_chains.tsv $(ECO_HOPS) $(ECO_PAIRING) scripts/eco_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_chains.py --release $< --hops $(ECO_HOPS) --pairing $(ECO_PAIRING) --out $@
+
+# Scan shift and reset values with each paired spare flop standing for its
+# register; the failing cases add a paired flop given the other stored
+# polarity and a hop whose neighbours are not adjacent
+SCAN_TABLE += --pairing $(ECO_PAIRING)
+
+scan-sim $(addprefix scan-case-,$(SCAN_CASES) scan_flipped_spare): $(BUILD_DIR)/scan_chains.tsv
+scan-sim-bad: scan-case-scan_flipped_spare eco-chains-bad
+
+# Equivalence of the ECO layout with the patched synthesis, and the same job
+# seen to fail on the netlist with two patch connections swapped
+eqcheck: $(BUILD_DIR)/scan_chains.tsv
+
+.PHONY: eco-eqcheck-bad
+eco-eqcheck-bad: $(BUILD_DIR)/$(EQCHECK_STAGE).odb $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/scan_chains.tsv
+	$(call run_eqcheck_swapped,$<,$(ECO_SWAPPED),$(BUILD_DIR)/eqcheck_bad)
+
+# The chain table seen to fail on a hop whose position is one off
+.PHONY: eco-chains-bad
+ECO_CHAINS_BAD = $(BUILD_DIR)/eco_chains_bad
+
+eco-chains-bad:
+	@mkdir -p $(ECO_CHAINS_BAD)
+	awk -F '\t' -v OFS='\t' '!done && $$1 !~ /^#/ { $$2 += 1; done = 1 } { print }' $(ECO_HOPS) \
+	    > $(ECO_CHAINS_BAD)/hops.tsv
+	status=0; python3 scripts/eco_chains.py --release build/$(OUTLINE)/scan_chains.tsv --hops $(ECO_CHAINS_BAD)/hops.tsv \
+	    --pairing $(ECO_PAIRING) --out $(ECO_CHAINS_BAD)/scan_chains.tsv > $(ECO_CHAINS_BAD)/run.log || status=$$?; \
+	    grep '^FAIL' $(ECO_CHAINS_BAD)/run.log; \
+	    test $$status -eq 1 && grep -q '^FAIL .* are not adjacent at chain' $(ECO_CHAINS_BAD)/run.log \
+	    || { cat $(ECO_CHAINS_BAD)/run.log; echo "chain table took a hop one position off (exit $$status)"; exit 1; }
+endif
+
+# ==============================================================================
+# ECO RTL proofs
+# ==============================================================================
+
+# Modules that release 1.3 edits, each proved equal to its release 1.2 text
+# register by register. link_selector is compared with link_off held at 0,
+# on a released text that gets the input unread. csr_block is compared inside
+# csr_block_common, which leaves out cfg_link_off and bit 25 of the read data.
+# The registers that only those outputs read stay unpaired: link_off[11:0],
+# link_cfg[15], read_data[25] and bit 25 of the six link_count words, 20 in
+# the patched text and 7 in the released one. The failing cases take the
+# patched texts with LINK_OFF made wrong: a write of bit 25 that also clears
+# CREDIT_EN, and a link that is open only while LINK_OFF is set.
+ECO_PROOF_DIR    = build/eco/rtl_proof
+ECO_PROOF_COMMON = tests/cases/csr_block_common.v
+
+include tools/eco_proof.mk
+
+# selector_text(folder): release 1.2 link_selector with link_off unread
+define selector_text
+	@mkdir -p $(1)
+	sed '/^\( *\)input \( *\)\[11:0\] \( *\)credit_enable,$$/a\    input  [11:0]      link_off,' \
+	    rtl/link_selector.v > $(1)/link_selector.v
+	test "$$(grep -c 'input *\[11:0\] *link_off,' $(1)/link_selector.v)" -eq 1
+endef
+
+.PHONY: eco-rtl-proof eco-rtl-proof-bad
+eco-rtl-proof: eco-src
+	$(call selector_text,$(ECO_PROOF_DIR)/released)
+	$(call eco_proof,link_selector,$(ECO_PROOF_DIR)/link_selector,$(ECO_PROOF_DIR)/released/link_selector.v,\
+	    $(ECO_SRC)/rtl/link_selector.v,,link_off[11:0]=0,0,0 0)
+	$(call eco_proof,csr_block_common,$(ECO_PROOF_DIR)/csr_block,\
+	    $(ECO_PROOF_COMMON) rtl/csr_block.v rtl/clock_gate.v,\
+	    $(ECO_PROOF_COMMON) $(ECO_SRC)/rtl/csr_block.v $(ECO_SRC)/rtl/clock_gate.v,test_mode=0,test_mode=0,0,20 7)
+
+eco-rtl-proof-bad: eco-src
+	$(call selector_text,$(ECO_PROOF_DIR)/released)
+	rm -rf $(ECO_PROOF_DIR)/bad_text
+	mkdir -p $(ECO_PROOF_DIR)/bad_text/rtl
+	cp $(ECO_SRC)/rtl/link_selector.v $(ECO_SRC)/rtl/csr_block.v $(ECO_PROOF_DIR)/bad_text/rtl
+	patch -s -p1 -F 0 -d $(ECO_PROOF_DIR)/bad_text < tests/cases/link_off_open_inverted.patch
+	patch -s -p1 -F 0 -d $(ECO_PROOF_DIR)/bad_text < tests/cases/link_off_clears_credit.patch
+	$(call eco_proof,link_selector,$(ECO_PROOF_DIR)/link_selector_bad,$(ECO_PROOF_DIR)/released/link_selector.v,\
+	    $(ECO_PROOF_DIR)/bad_text/rtl/link_selector.v,,link_off[11:0]=0,1)
+	$(call eco_proof,csr_block_common,$(ECO_PROOF_DIR)/csr_block_bad,\
+	    $(ECO_PROOF_COMMON) rtl/csr_block.v rtl/clock_gate.v,\
+	    $(ECO_PROOF_COMMON) $(ECO_PROOF_DIR)/bad_text/rtl/csr_block.v $(ECO_SRC)/rtl/clock_gate.v,test_mode=0,test_mode=0,1)
 
 # ==============================================================================
 # Mask report

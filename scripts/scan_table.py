@@ -38,9 +38,9 @@ def verilog_name(name):
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-def read_netlist(path):
+def read_netlist(path, paired=()):
     """Master and pin connections of every scan flop (a cell with an SI pin),
-    and the spare flops apart."""
+    and the spare flops apart. A paired spare flop serves as a scan flop."""
     flops = {}
     ties = {}
     with open(path) as netlist:
@@ -61,7 +61,10 @@ def read_netlist(path):
         flops[name] = {"master": found.group(1), "pins": pins}
     if not flops:
         raise CannotRun(f"{path}: no scan flop (no cell with an SI pin)")
-    spares = {name: flops.pop(name) for name in sorted(flops) if SPARE.match(name)}
+    spares = {name: flops.pop(name) for name in sorted(flops) if SPARE.match(name) and name not in paired}
+    missing = sorted(name for name in paired if name not in flops)
+    if missing:
+        raise CannotRun(f"{path}: {len(missing)} paired spare flops are no scan flops, such as {missing[0]}")
     for name, flop in spares.items():
         for pin in ("SE", "SI"):
             net = flop["pins"].get(pin, "")
@@ -121,6 +124,50 @@ class Record:
         if alone:
             raise CannotRun(f"{path}: {len(alone)} flops hold merged registers and no kept one, "
                             f"such as {alone[0]}")
+
+    def pair(self, pairing):
+        """Each paired spare flop keeps its register in place of the flop
+        that synthesis made for it, which the layout lacks."""
+        instances = {source: instance for instance, (source, _) in self.kept.items()}
+        for spare, source, _ in pairing:
+            if source not in instances:
+                raise CannotRun(f"{spare} is paired with {source}, which no flop of the record keeps")
+            instance = instances.pop(source)
+            self.kept[spare] = self.kept.pop(instance)
+            if instance in self.merged:
+                self.merged[spare] = self.merged.pop(instance)
+
+
+def read_pairing(path):
+    """Spare flop, register and stored polarity, as the record gives it."""
+    pairing = []
+    with open(path) as table:
+        for number, line in enumerate(table, start=1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not SPARE.match(fields[0]) or fields[2] not in ("inverted", "same"):
+                raise CannotRun(f"{path}:{number}: cannot read '{line.strip()}'")
+            pairing.append(tuple(fields))
+    if not pairing:
+        raise CannotRun(f"{path}: no pairs")
+    names = Counter(spare for spare, _, _ in pairing) + Counter(source for _, source, _ in pairing)
+    twice = [name for name, count in names.items() if count > 1]
+    if twice:
+        raise CannotRun(f"{path}: {twice[0]} stands in two pairs")
+    return pairing
+
+
+def check_pairing(pairing, chains):
+    """The chain file gives each paired flop the polarity of its pair."""
+    stored = {name: value for members in chains.values() for _, name, value in members}
+    for spare, source, polarity in pairing:
+        expected = "value" if polarity == "inverted" else "complement"
+        if spare not in stored:
+            raise CannotRun(f"{spare} (paired with {source}) is on no chain")
+        if stored[spare] != expected:
+            raise CannotRun(f"{spare} stores the {stored[spare]} in the chain file, and its pair "
+                            f"gives polarity {polarity}")
 
 
 def write_register_include(path, record):
@@ -277,7 +324,7 @@ def reset_checks(probes, record, values):
     return checks
 
 
-def write_include(path, chains, clocks, flops, spares, record, values):
+def write_include(path, chains, clocks, flops, spares, record, values, every_register=False):
     probes = []
     lengths = []
     parities = []
@@ -309,6 +356,10 @@ def write_include(path, chains, clocks, flops, spares, record, values):
     if missing:
         raise CannotRun(f"{len(missing)} scan flops of the netlist are on no chain, "
                         f"such as {missing[0]}")
+    if every_register:
+        unchained = sorted(set(record.kept) - set(listed))
+        if unchained:
+            raise CannotRun(f"{len(unchained)} flops of the record are on no chain, such as {unchained[0]}")
     checks = reset_checks(probes, record, values)
 
     with open(path, "w") as include:
@@ -355,8 +406,9 @@ def write_include(path, chains, clocks, flops, spares, record, values):
 # record after reset. chains: the shift testbench's include, from the chain
 # file, the layout netlist, the record and the RTL run's log. OUT/netlist.v
 # is the netlist that the shift testbench must read: a link to the given one,
-# or its copy with the planted cuts. Exit 0 when the include is written, 2
-# when the inputs cannot be read or do not agree.
+# or its copy with the planted cuts. With a pairing list, each paired spare
+# flop stands for its register. Exit 0 when the include is written, 2 when
+# the inputs cannot be read or do not agree.
 def run_registers(arguments):
     record = Record(arguments.record)
     write_register_include(os.path.join(arguments.out, "registers.svh"), record)
@@ -367,12 +419,18 @@ def run_chains(arguments):
     record = Record(arguments.record)
     values = read_reset_values(arguments.reset_log, record)
     chains, clocks = read_chains(arguments.chains)
+    pairing = []
+    if arguments.pairing:
+        pairing = read_pairing(arguments.pairing)
+        record.pair(pairing)
+        check_pairing(pairing, chains)
     netlist = arguments.netlist
     if arguments.faults:
         netlist = apply_faults(arguments.faults, chains, clocks, record, values, netlist, arguments.out)
-    flops, spares = read_netlist(netlist)
+    flops, spares = read_netlist(netlist, {spare for spare, _, _ in pairing})
     lengths, parities, checks = write_include(os.path.join(arguments.out, "scan_chains.svh"),
-                                              chains, clocks, flops, spares, record, values)
+                                              chains, clocks, flops, spares, record, values,
+                                              every_register=bool(pairing))
     link = os.path.join(arguments.out, "netlist.v")
     if os.path.abspath(netlist) != os.path.abspath(link):
         if os.path.lexists(link):
@@ -386,6 +444,8 @@ def run_chains(arguments):
               f"{stored['value']:5d} value  {stored['complement']:5d} complement")
     known = sum(1 for check in checks if check[2] in "01")
     print(f"reset checks: {known} of {len(checks)} registers with a known reset value in the RTL run")
+    if pairing:
+        print(f"spare flops: {len(pairing)} paired with registers of the record, on the chains")
     print(f"spare flops: {len(spares)} left off the chains, SE and SI held by tie cells")
 
 
@@ -403,6 +463,7 @@ def main():
     command.add_argument("--reset-log", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--faults")
+    command.add_argument("--pairing", help="spare flops paired with registers of the record")
     command.set_defaults(run=run_chains)
     arguments = parser.parse_args()
     try:
