@@ -486,7 +486,7 @@ eco-logic: build/eco/base/7_final.def build/eco/reduced/7_final.def
 
 signoff-outline: $(SIGNOFF_OWN) signoff-run
 
-signoff-run: $(BUILD_DIR)/7_final.gds $(VIEWS) $(SIGNOFF_START)
+signoff-run: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/7_final.gds $(VIEWS) $(SIGNOFF_START)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # ==============================================================================
