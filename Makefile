@@ -419,6 +419,11 @@ eco-timing: $(BUILD_DIR)/7_final.odb
 eco-timing-run:
 	$(call run_report,flow/eco_timing.tcl,eco_timing_$(ECO_MODE_NAME)_$(ECO_CORNER))
 
+# The ECO layout's LEF abstract against the pins of its release 1.2 layout
+.PHONY: eco-lef-pins
+eco-lef-pins: $(VIEW_DIR)/sandbar_fe.lef build/$(OUTLINE)/7_final.def
+	python3 scripts/check_views.py pins --lef $< --def build/$(OUTLINE)/7_final.def
+
 # Both ECO layouts through the hand-off views
 .PHONY: eco-views
 eco-views:
@@ -443,8 +448,8 @@ build/eco/base/%.def: FORCE
 RELEASE_OWN     = scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
                   check-views-outline check-views-bad eqcheck-final eqcheck-final-bad retimed-list \
                   rtl-proof rtl-proof-bad check-spares-bad gating-report-bad
-ECO_OWN         = scan-sim scan-sim-bad xcheck check-targets check-views-outline eqcheck-final \
-                  eco-eqcheck-bad eco-masks
+ECO_OWN         = scan-sim scan-sim-bad xcheck check-targets check-views-outline eco-lef-pins \
+                  eqcheck-final eco-eqcheck-bad eco-masks
 SIGNOFF_OWN    ?= $(if $(ECO_MODE),$(ECO_OWN),$(RELEASE_OWN))
 SIGNOFF_OUT    ?= build/signoff/$(if $(ECO_MODE),eco_,)$(OUTLINE)
 SIGNOFF_FLAGS  ?=

@@ -381,4 +381,35 @@ of the two south bands (0.88). The clock trees, timing repair and routing are th
 The reduced outline is judged with a sign-off configuration of its own. It holds the logic and the pin order
 of every edge to the base layout, and its die area to 52,289 um2, the base outline less the north strip.
 
+12 Metal-only ECO
+================
+
+Release 1.3 adds LINK_OFF (bit 25 of LINK_CFG[*e*], reset 0) to both layouts of release 1.2 by changing metal
+and via layers alone, with the spare cells that release 1.2 placed. The field is a disable bit, because
+software of release 1.2 writes whole LINK_CFG words with the unlisted bits at 0, and with it at 0 the block
+behaves as release 1.2. The sources of release 1.2 stay as they are. The RTL, model and testbench change is a
+patch in ``eco/`` that the build applies to a copy, and the ECO is a stage on the rebuilt release 1.2
+database, which must have the final DEF digests of run 14.
+
+The link selector's open set is masked one stage ahead of its pick-and-charge loop, at the register
+stage_open, so that the loop gets no new gate. Release 1.2 leaves 59.7 ps to 112.8 ps of setup slack at SS at
+the D pins of stage_open, and more at the inputs of the gates before them, so each link's mask is an OR
+folded into the input of the gate before stage_open[*e*] that keeps the most slack once the spare gate and
+its detour are paid. A link whose stage_open stores the complement takes an AND in its place. Every
+selection from the clk cycle in which s_axi_bvalid of the write rises sees the new value, a latency of zero
+cycles from the response and well within one cell time.
+
+Each LINK_OFF bit is a spare flop beside the decode of its link. Its next state is written in a few spare
+gates as reset_n & (load | hold), with load = cfg_write & strobe 3 & data 25 & decode and hold = ~write &
+off, so that cfg_write, the latest input, passes two gates. The field reads back through a registered copy,
+link_cfg[15], which takes LINK_OFF of the decoded link in each cycle, as the copy of the other fields does.
+Reading the bits themselves in the gather cycle would save one flop, but that form missed setup by about 400
+ps in the spare cells' places (a trial route of that form in run 16), so the registered form is built. The 13 new flops
+join the scan chains, each between two ungated flops of one chain, so that no new hop crosses clock
+branches.
+
+The patch uses 169 of the 900 spare cells (section 12 of the integration notes) and changes the masks of
+M2 to M7 and V1 to V6. The reduced layout takes the same named patch as the base layout, and the mask points
+are chosen by the worse slack of the two.
+
 .. _Sandbar-FE interface: interface.rst
