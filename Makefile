@@ -804,13 +804,14 @@ check-views-bad: $(VIEWS) $(BUILD_DIR)/7_final.def
 # Small copies of the layout pictures for the README and run records
 # (ImageMagick's convert)
 PICTURE_STAGE ?= 4_place
+PICTURE_NAME   = $(if $(ECO_MODE),eco_,)$(OUTLINE)_$(PICTURE_STAGE)
 .PHONY: pictures
 pictures: $(BUILD_DIR)/$(PICTURE_STAGE).odb
 	mkdir -p doc/images
-	convert $(BUILD_DIR)/$(PICTURE_STAGE).png -resize 900x -colors 32 -strip doc/images/$(OUTLINE)_$(PICTURE_STAGE).png
+	convert $(BUILD_DIR)/$(PICTURE_STAGE).png -resize 900x -colors 32 -strip doc/images/$(PICTURE_NAME).png
 	if [ -f $(BUILD_DIR)/$(PICTURE_STAGE)_congestion.png ]; then \
 	    convert $(BUILD_DIR)/$(PICTURE_STAGE)_congestion.png -resize 900x -colors 32 -strip \
-	        doc/images/$(OUTLINE)_$(PICTURE_STAGE)_congestion.png; \
+	        doc/images/$(PICTURE_NAME)_congestion.png; \
 	fi
 
 # Every landing: the sources' sign-off, the flow through placement and the

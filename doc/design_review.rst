@@ -277,3 +277,71 @@ release run 15 (runs/15_release_1_2.rst).
        with the functional constraints and test_mode free.
      - The view check counts the registers without a clock in shift mode and fails on the shift SDC with
        test_mode held at 1 (``make check-views``, ``check-views-bad``)
+
+5 Release 1.3 plan review
+=========================
+
+The plan for release 1.3 (LINK_OFF as a functional ECO in metal only) was read against the requirements before
+the work began. Each finding below names the case that would have failed, the change made for it, and the
+test or run that covers it. The run figures are those of run 16 (runs/16_link_off_eco.rst).
+
+.. list-table:: Release 1.3 plan review
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An enable bit at bit 25, reset to 1, is written as 0 by software of release 1.2 and by the release 1.2
+       testbench, which write whole LINK_CFG words with the unlisted bits at 0. Every link then turns off,
+       every later cell is dropped, and a model with the same rule agrees, so the test passes while checking
+       nothing.
+     - high
+     - The field is a disable bit, LINK_OFF, reset 0. With it at 0 the block behaves as release 1.2.
+     - The patched bench (``eco/link_off_bench.patch``): every release 1.2 test passes on the patched RTL,
+       and the registers test names the four release 1.2 lines that write bit 25 as 1 (the all-ones write,
+       whose read-back now expects 0x0307_0F7F, the byte-lane writes, the zero-strobe write and the write at
+       an unaligned address)
+   * - E2
+     - Each outline picks its own spares and scan hops. The reduced outline's spares moved with every other
+       cell, so the nearest free spare and the nearest hop can differ, and the reduced layout's logic and
+       chains no longer match the base layout's register by register.
+     - high
+     - The spare instances and scan hops are chosen once, by name, on the base layout
+       (``scripts/eco_patch.py``), and the same named patch is applied to the reduced layout. The mask
+       points are chosen by the worse slack and detour of the two outlines.
+     - ``make eco-logic`` (sign-off's frozen logic and pin-order check of the reduced ECO layout against the
+       base ECO layout), ``make check-spares`` and ``check-pins`` on the ECO DEFs
+   * - E3
+     - Spare flops sit on the ungated clock, while most registers near them sit behind clock gates. A new
+       flop in the nearest hop joins an ungated flop to gated ones, where release 1.2 measured 0.39 hold cells
+       for each hop between clock branches, and the spare stock has no delay cell.
+     - medium
+     - Each new flop goes between two ungated flops of the same chain (the 13 hops of
+       ``eco/link_off_scan_hops.tsv``), and shift hold at FF is read before sign-off.
+     - ``make eco-timing`` (shift hold at FF into the new hops) and ``make scan-sim`` through all 16 chains
+       of each ECO netlist
+   * - E4
+     - The patch's registers are spare_* instances in the final netlist and register-block registers in the
+       patched synthesized netlist. The layout equivalence job and the chain table pair registers by name
+       and cannot prove or place them, and renaming the instances would make the base-layer check see cells
+       removed and added.
+     - medium
+     - The ECO stage writes a pairing list (``eco/link_off_pairing.tsv``: spare instance, patched RTL
+       register, stored polarity) that the layout equivalence job and the chain table read.
+     - ``make eqcheck-final`` on each ECO layout (exit 0), ``eco-eqcheck-bad`` (exit 1 with one patch
+       connection swapped), and the chain tables of ``make scan-sim`` with the new flops
+   * - E5
+     - Editing rtl/, tb/ and model/ in place leaves no tree from which make can rebuild the release 1.2
+       database that the ECO starts from, and replacing the reduced outline's only frozen table drops its
+       logic check against the base.
+     - medium
+     - The release 1.2 sources and configurations stay as they are. The change is a patch in eco/ that make
+       applies to a copy (``scripts/eco_src.py``), the ECO is a stage on the rebuilt database, and each ECO
+       layout has its own configuration with the same limits, a frozen table against its release 1.2
+       layout, and goals of no cell added, removed, moved or resized.
+     - ``make signoff`` (all four configurations); the ECO stage stops unless the start DEF has the release
+       1.2 digest

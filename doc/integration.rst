@@ -218,6 +218,14 @@ complement of the RTL value. The chain table of each outline, ``build/base/scan_
 outline's is the same), gives for every flop its chain, clock, position, instance and stored polarity
 (``value`` or ``complement``), and test patterns must apply that polarity.
 
+Release 1.3 puts its 13 new flops, spare flops of section 12, into the chains in metal, each between two
+ungated flops of one chain (``eco/link_off_scan_hops.tsv``). Chains 6 and 13 then hold 1,285 flops, chains
+11 and 12 hold 1,286, chain 7 holds 1,287 and chain 10 holds 1,288, 19,379 flops in all, and a chain takes
+1,288 shift cycles to load (12.9 us at 100 MHz). The chain table of each ECO layout,
+``build/eco/base/scan_chains.tsv``, names the new flops by their spare instances, with the LINK_OFF register
+and the stored polarity of each from ``eco/link_off_pairing.tsv``: every new flop stores the value of its
+register.
+
 ``make scan-sim`` first resets the routed netlist of each outline functionally and holds every flop whose RTL
 reset value is known (9,194 flops, and 74 registers joined into them) to that value and its stored polarity.
 It then simulates a shift through every chain with test_mode high, which opens every clock gate. A chain takes
@@ -341,3 +349,71 @@ the cluster's own tie cells, outputs are open, and every spare cell is fixed.
 
 The spare flops are on no scan chain, so a change that uses one leaves the chain order and the test patterns
 as they are. A change that puts a spare flop on a chain must add it to the chain table.
+
+Release 1.3 uses 169 of these cells for LINK_OFF (section 13) and leaves 731 for later changes, as the table
+below gives by cell. The tie cells are all left in place, since the patch takes its constants from the tie
+nets of the clusters that it uses.
+
+.. table:: Spare cells after release 1.3 (both outlines)
+
+   ======================  ======  ======
+   Cell                    Used    Left
+   ======================  ======  ======
+   AO22x1_ASAP7_75t_R      29      46
+   AOI21xp5_ASAP7_75t_R    14      61
+   BUFx2_ASAP7_75t_R       29      46
+   INVx1_ASAP7_75t_R       12      63
+   NAND2xp5_ASAP7_75t_R    25      125
+   NOR2xp67_ASAP7_75t_R    32      118
+   OAI21xp5_ASAP7_75t_R    15      60
+   SDFHx1_ASAP7_75t_R      13      62
+   TIEHIx1_ASAP7_75t_R     0       75
+   TIELOx1_ASAP7_75t_R     0       75
+   ======================  ======  ======
+
+The buffers are the scarcest cell near the register block, where the 12 LINK_OFF bits sit beside the decode
+of their links. A later change there should count on the inverting gates and the multiplexers.
+
+13 Release 1.3
+==============
+
+Release 1.3 adds one field to LINK_CFG[*e*] in metal and via layers alone. The field is given in section 8
+of the interface.
+
+.. table:: LINK_OFF
+
+   ======  =========  =====  ================================================================================
+   Bits    Field      Reset  Description
+   ======  =========  =====  ================================================================================
+   25      LINK_OFF   0      At 1 the link selector never chooses tx link *e*. A cell whose reachable links
+                             are all off or full is dropped and counted in RX_DROPPED. Queued cells still
+                             drain.
+   ======  =========  =====  ================================================================================
+
+Software of release 1.2 writes bit 25 as 0 and keeps every link on. s_axi_wstrb[3] writes LINK_OFF together
+with CREDIT_EN. Every link selection from the clk cycle in which s_axi_bvalid of the write rises sees the new
+value. The ports, pins, outline, cells and places of both layouts are those of release 1.2, so the LEF
+abstracts have the pins of release 1.2 (``make eco-lef-pins``), and a chip that holds release 1.2 takes
+release 1.3 with new masks for M2 to M7 and V1 to V6 alone. The table below gives the port slacks of the ECO
+layouts under the budgets of section 7, from their Liberty views as in section 7.1.
+
+.. table:: Port slack of the release 1.3 layouts (run 16, Liberty views)
+
+   ====================  ========  ==================  ==================  ==================  ==================
+   Ports                 Clock     Setup SS, base      Setup SS, reduced   Hold FF, base       Hold FF, reduced
+                                   (ps)                (ps)                (ps)                (ps)
+   ====================  ========  ==================  ==================  ==================  ==================
+   rx_*                  clk       173.3               144.9               24.6                28.5
+   tx_*                  clk       133.2               158.7               35.2                15.7
+   s_axi_* inputs        axi_clk   607.5               577.5               15.9                15.1
+   s_axi_* outputs       axi_clk   582.2               610.0               38.6                28.5
+   rst_n                 clk       316.6               314.7               34.0                37.3
+   axi_rst_n             axi_clk   1233.7              1227.9              26.6                26.0
+   cell_sync_in          clk       280.2               304.7               51.6                46.0
+   cell_sync_out         clk       320.2               370.9               47.5                26.1
+   scan_in               clk       245.8               221.0               30.1                34.3
+   scan_out              clk       123.7               195.9               48.2                25.4
+   ====================  ========  ==================  ==================  ==================  ==================
+
+The slacks equal those of release 1.2 (section 7.1) within 0.6 ps. The view check of each ECO layout agrees with flat timing within 3.8 ps on every port.
+
