@@ -980,6 +980,14 @@ MASK_CASES  = build/eco/masks_bad
 # from the mask layers.
 MASK_EXTRA  = 31/0:PLACEMENT_BLK
 
+# Picture of the changed metal for the run records
+.PHONY: eco-picture
+eco-picture: $(MASK_BEFORE) $(MASK_AFTER) scripts/patch_picture.py
+	@mkdir -p $(MASK_DIR)
+	klayout -zz -r scripts/patch_picture.py -rd before=$(MASK_BEFORE) -rd after=$(MASK_AFTER) \
+	    -rd out=$(MASK_DIR)/patch.png
+	convert $(MASK_DIR)/patch.png -resize 900x -colors 16 -strip doc/images/eco_$(OUTLINE)_patch.png
+
 .PHONY: eco-masks eco-masks-bad
 eco-masks: $(MASK_BEFORE) $(MASK_AFTER) scripts/mask_diff.py
 	$(MASK_DIFF) $(MASK_MAP) -rd before=$(MASK_BEFORE) -rd after=$(MASK_AFTER) -rd out=$(MASK_DIR)
