@@ -382,7 +382,7 @@ The reduced outline is judged with a sign-off configuration of its own. It holds
 of every edge to the base layout, and its die area to 52,289 um2, the base outline less the north strip.
 
 12 Metal-only ECO
-================
+=================
 
 Release 1.3 adds LINK_OFF (bit 25 of LINK_CFG[*e*], reset 0) to both layouts of release 1.2 by changing metal
 and via layers alone, with the spare cells that release 1.2 placed. The field is a disable bit, because

@@ -53,4 +53,9 @@ and taps. A record of each run stands beside this table.
    15   release 1.2, base               c42163f  sign-off    +46.2        0          +9.9 FF   0      0           13,168
    15   release 1.2, reduced            c42163f  sign-off    +49.5        0          +9.8 FF   0      0           13,283
    15   scan order by branch, base      7ac9212  final       +26.9        0          +10.2 FF  0      0           13,029
+   16   LINK_OFF ECO, base, M2 to M5    \-       final       +10.9        0          +10.0 FF  0      0           13,168
+   16   LINK_OFF ECO, base              b1a580c  final       +16.8        0          +10.0 FF  0      0           13,168
+   16   LINK_OFF ECO, reduced           b1a580c  final       +25.4        0          +10.6 FF  0      0           13,283
+   16   ECO record, base                6679bea  sign-off    +35.0        0          +9.9 FF   0      0           13,168
+   16   ECO record, reduced             6679bea  sign-off    +48.4        0          +9.8 FF   0      0           13,283
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================

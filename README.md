@@ -23,6 +23,18 @@ Each release is named by its commit. The release table gives the sign-off run of
 | 1.0 | 63bc84a | `SIGNOFF PASS` with `--release` for both outlines (run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)) | first hand-off |
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
 | 1.2 | c42163f | `SIGNOFF PASS` with `--release` for both outlines (run 15, [runs/15_release_1_2.rst](runs/15_release_1_2.rst)), figures recorded in run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) | power recovery: clock gating, spare cells |
+| 1.3 | not yet released | ECO layouts of both outlines: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)); the `--release` runs of all four configurations are still to be made | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells |
+
+**Release 1.3** adds LINK_OFF (bit 25 of LINK_CFG[*e*]) to both release 1.2 layouts by changing metal and via
+layers alone: no cell is added, removed, moved or resized, and the masks of M2 to M7 and V1 to V6 change.
+The change is not signed off yet. Its ECO layouts, built from a clean checkout of commit 6679bea,
+each gave `SIGNOFF PASS` with `--record` against their own configurations (`signoff/sandbar_fe-eco.toml`,
+`signoff/sandbar_fe-reduced-eco.toml`), with a frozen table on the outline's release 1.2 DEF, and the
+project's own checks passed on the same builds (run 16). What remains is the `--release` run of all four
+configurations, the two of release 1.2 and the two ECO layouts, from a clean checkout of one commit. The
+sources of release 1.2 are unchanged: the RTL, model and testbench change is a patch in [eco/](eco/) that
+make applies to a copy, and release 1.2 still builds and signs off from this tree. The metal that the ECO
+changes is drawn for each outline in [doc/images](doc/images/) (`eco_base_patch.png`, `eco_reduced_patch.png`).
 
 **Release 1.2** is commit c42163f. A clean checkout of it gave `SIGNOFF PASS` with `--release` for both
 outlines (run 15): `sandbar_fe` with 29 checks passed and `sandbar_fe-reduced` with 30, its frozen check
@@ -49,6 +61,10 @@ inverting gates that synthesis uses. Run 14 ([runs/14_power_recovery.rst](runs/1
 the causes and the figures.
 
 Open points, none of which fails a check:
+
+- Release 1.3 is recorded, not released (above). Two mutants of a second draw (`--seed 2`) on the patched
+  RTL survive in release 1.2 code (a bit of a cell buffer's take mask, a queue FIFO's write condition), and
+  no test answers them yet (run 16, section 6).
 
 - Release 1.2 has 6,694 hold buffers in the base outline against 4,098 in release 1.1. The hold report
   (run 15, section 3) puts 2,849 of them on the 7,383 scan hops that join flops of different clock
@@ -96,6 +112,22 @@ them) unless the row says otherwise.
 | Standard-cell area at most 14,600 um2 (locked goal) | 13,168 um2 routed | 13,283 um2 | run 14 | met |
 | About 47,000 standard cells (estimate) | 72,756 at synthesis, 92,545 placed and routed, BUFFER_CELLS = 48 | 92,855 placed and routed, from the base layout's netlist | run 14 | planned size corrected (runs/01_first_synthesis.rst) |
 
+The ECO layouts of release 1.3 hold every target above. The table gives the figures that differ from
+release 1.2, from sign-off's `--record` runs of run 16 (a clean checkout of commit 6679bea) unless the
+row names the flow's report.
+
+| Target (specification) | Base ECO layout | Reduced ECO layout | Run | State |
+|---|---|---|---|---|
+| Core clock 1.1 GHz at SS | setup slack +35.0 ps (+16.8 ps on the worst path through the patch, flow report) | +48.4 ps (+25.4 ps through the patch) | run 16 | met |
+| Hold 8 ps at SS and FF | hold slack +9.9 ps (FF) | +9.8 ps (FF) | run 16 | met |
+| Scan shift 100 MHz | setup +6.51 ns; hold at FF into the 13 new hops +15.2 ps (flow report) | +6.54 ns; +19.7 ps | run 16 | met |
+| Power at most 144.0 mW at TT | 139.5 mW | 139.3 mW | run 16 | met |
+| Static IR drop 3% per rail | VDD 0.66%, VSS 0.52% | VDD 0.79%, VSS 0.59% | run 16 | met |
+| Metal-only change (frozen on release 1.2) | 0 cells added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged; 310 nets rerouted | same; 359 nets rerouted | run 16 | met |
+| Reduced ECO layout keeps the base ECO logic | \- | frozen check: logic and pin order of the base ECO layout | run 16 | met |
+| Masks of the re-spin | 12: M2 to M7, V1 to V6 (own XOR report) | the same 12 | run 16 | \- |
+| Spare cells | 169 used, 731 left | same cells | run 16 | \- |
+
 ## Use
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed
@@ -105,10 +137,14 @@ which names the tool of each step. The model checks need the Debian package `rum
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, sign-off early on the placed design, and the floorplan, scan and target checks |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), the same for the patched sources of release 1.3 (design, bench, coverage), the flow through placement, equivalence of the placed netlist with the RTL, sign-off early on the placed design, and the floorplan, scan and target checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views-outline` | one stage each, into `build/$(OUTLINE)/` (`OUTLINE=base` or `reduced`) |
 | `make views` | the hand-off views of both outlines |
-| `make signoff` | both outlines from the sources to GDS and views, the project's own checks and the sign-off command on each (`signoff/sandbar_fe.toml`, `signoff/sandbar_fe-reduced.toml`), then the pin comparison; `SIGNOFF_FLAGS` passes options such as `--record` or `--release` |
+| `make signoff` | both release 1.2 outlines from the sources to GDS and views, then both ECO layouts of release 1.3 on them: the project's own checks and the sign-off command on each (`signoff/sandbar_fe.toml`, `signoff/sandbar_fe-reduced.toml`, `signoff/sandbar_fe-eco.toml`, `signoff/sandbar_fe-reduced-eco.toml`), the pin and spare comparisons of each pair, the frozen logic check of the reduced ECO layout against the base one, the mask report's failing cases and the ECO proofs; `SIGNOFF_FLAGS` passes options such as `--record` or `--release`. `make signoff-release` and `signoff-eco` run one half |
+| `make OUTLINE=... BUILD_DIR=build/eco/OUTLINE final views-outline` | an ECO layout of release 1.3: the patched copy of the sources (`make eco-src`, in `build/eco/src`), its synthesis (`make eco-synth`), the ECO stage on the release 1.2 final DEF, and the release 1.2 final stage and views; a folder under `build/eco/` selects the patched sources for every target |
+| `make eco-patch` | the patch table, pairing list and scan hops of `eco/` written anew from the release 1.2 layouts |
+| `make eco-masks`, `eco-masks-bad` | the layers that differ between an outline's release 1.2 GDS and its ECO GDS; the same report seen to fail on unreadable inputs |
+| `make eco-timing`, `eco-lef-pins`, `eco-logic`, `eco-rtl-proof`, `eco-rtl-proof-bad`, `eco-eqcheck-bad` | in an ECO build folder: slack overall, through the patch and into the new scan hops; the LEF pins against release 1.2; the reduced ECO logic against the base one; the edited modules against their release 1.2 text; the layout equivalence seen to fail on two swapped patch connections |
 | `make eqcheck`, `eqcheck-final` | the synthesized netlist proved equal to the RTL, and the placed netlist (or the stage that `EQCHECK_STAGE` names) or the final one equal to the synthesized one |
 | `make check-pins`, `check-spares` | the pins and the spare cells of the two outlines' final DEFs compared |
 | `make rtl-proof`, `rtl-proof-bad` | each module edited since release 1.1 proved equal to its release 1.1 text, register by register |
@@ -133,11 +169,12 @@ the LEF abstract `sandbar_fe.lef`, Liberty and parasitics at SS and FF (`sandbar
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of the block, one module per file |
-| `tb/`, `model/` | self-checking testbench and its reference model, both locked, and the list of open items (`tb/pending`); macro models; protocol models |
+| `tb/`, `model/` | self-checking testbench and its reference model of release 1.2, and the list of open items (`tb/pending`); macro models; protocol models |
+| `eco/` | release 1.3: the RTL and the bench and model patches, and the spare-cell patch table, pairing list and scan hops that `scripts/eco_patch.py` writes |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | floorplan, pin, power-grid, placement, scan, clock-tree, routing and ECO scripts (OpenROAD Tcl) and the link pin-order table |
 | `tools/` | synthesis script and the command lines of the build tools |
-| `signoff/` | sign-off configurations of both outlines and their shared settings, and the locked limits |
+| `signoff/` | sign-off configurations of both outlines and of both ECO layouts, their shared settings, and the locked limits |
 | `scripts/`, `tests/` | own checks and their failing cases |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), [protocol model](doc/protocol_model.rst) |
 | `runs/` | [table of runs](runs/runs.rst) and a record of each run that decided something |
