@@ -33,7 +33,7 @@ each gave `SIGNOFF PASS` with `--record` against their own configurations (`sign
 project's own checks passed on the same builds (run 16). What remains is the `--release` run of all four
 configurations, the two of release 1.2 and the two ECO layouts, from a clean checkout of one commit. The
 sources of release 1.2 are unchanged: the RTL, model and testbench change is a patch in [eco/](eco/) that
-make applies to a copy, and release 1.2 still builds and signs off from this tree. The metal that the ECO
+make applies to a copy, and this tree still builds both release 1.2 layouts with the final DEF digests of run 14. The metal that the ECO
 changes is drawn for each outline in [doc/images](doc/images/) (`eco_base_patch.png`, `eco_reduced_patch.png`).
 
 **Release 1.2** is commit c42163f. A clean checkout of it gave `SIGNOFF PASS` with `--release` for both
