@@ -235,13 +235,35 @@ Release 1.2 tests that write bit 25 as 1, all in the registers run, now check LI
 writes of random words (line 1800), the write with no strobe (line 1803, no effect) and the write of a random
 word at an unaligned address (line 1807). The model follows each, and line 1809 restores the link.
 
-6 Not done or not checked
+6 Release runs
+==============
+
+Commit 4ae643d holds the recorded figures. The same clean checkout, brought to that commit, ran the whole
+sign-off of each ECO layout with ``--release``, one after the other, against the figures of this run:
+
+.. code-block:: text
+
+   base ECO     SIGNOFF PASS sandbar_fe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+                (48 min, alone; PASS record 20 of 20 items, no check not run)
+   reduced ECO  not finished in this run
+
+The two configurations of release 1.2 have not been run with ``--release`` at this commit. Their sources,
+configurations and final DEF digests are those of release 1.2, which run 15 signed off, but the four runs at
+one commit that release 1.3 asks for are not complete, so release 1.3 is not released.
+
+7 Not done or not checked
 =========================
 
-- The ``--release`` runs of the four configurations at one commit have not been made, so release 1.3 is not
-  signed off. Sign-off of one layout takes about 50 minutes here, and two side by side ran out of memory once
-  in this run (the base record run was killed and run again alone).
-- The two mutant survivors of the second draw are not answered by a test.
+- The ``--release`` runs of the two release 1.2 configurations at commit 4ae643d have not been made (section
+  6), so release 1.3 is not signed off. Sign-off of one layout takes about 45 to 50 minutes here, and two side
+  by side ran out of memory once in this run (the base record run was stopped and run again alone).
+- The two mutant survivors of the second draw are not answered by a test. Both are reachable within the
+  interface. Inverting one bit of a cell buffer's take mask (``cell_buffer.v:167``) shows only when a one-beat
+  cell takes the last free slot and a start beat follows in the next cycle, which the framing rules allow
+  (interface, 4.1): the buffer_fill run stops two cells short of full, so no test takes the last slot that
+  way. A queue FIFO's write condition stuck at 1 (``queue_manager.v:160``) rewrites a descriptor write that is
+  still waiting, so a cell joining a non-empty queue during two dequeue reads in a row is linked wrongly. A
+  draft of both tests was written but not yet run, so the bench patch does not hold it.
 - The csr_block proof leaves bit 25 of the read data out for every register, so bit 25 of the route-table
   words, counters and SYNC_ERRORS is compared only by the bench. The module proofs do not cover the wiring in
   ``sandbar_fe.v``; eqcheck of the whole design does.

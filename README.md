@@ -23,15 +23,17 @@ Each release is named by its commit. The release table gives the sign-off run of
 | 1.0 | 63bc84a | `SIGNOFF PASS` with `--release` for both outlines (run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)) | first hand-off |
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
 | 1.2 | c42163f | `SIGNOFF PASS` with `--release` for both outlines (run 15, [runs/15_release_1_2.rst](runs/15_release_1_2.rst)), figures recorded in run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) | power recovery: clock gating, spare cells |
-| 1.3 | not yet released | ECO layouts of both outlines: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)); the `--release` runs of all four configurations are still to be made | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells |
+| 1.3 | not yet released | ECO layouts of both outlines: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)); at commit 4ae643d, `SIGNOFF PASS` with `--release` for the base ECO layout, the reduced ECO layout's run not finished; the `--release` runs of the two release 1.2 configurations at that commit are still to be made | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells |
 
 **Release 1.3** adds LINK_OFF (bit 25 of LINK_CFG[*e*]) to both release 1.2 layouts by changing metal and via
 layers alone: no cell is added, removed, moved or resized, and the masks of M2 to M7 and V1 to V6 change.
 The change is not signed off yet. Its ECO layouts, built from a clean checkout of commit 6679bea,
 each gave `SIGNOFF PASS` with `--record` against their own configurations (`signoff/sandbar_fe-eco.toml`,
 `signoff/sandbar_fe-reduced-eco.toml`), with a frozen table on the outline's release 1.2 DEF, and the
-project's own checks passed on the same builds (run 16). What remains is the `--release` run of all four
-configurations, the two of release 1.2 and the two ECO layouts, from a clean checkout of one commit. The
+project's own checks passed on the same builds (run 16). At commit 4ae643d, which holds those figures, the
+base ECO layout gave `SIGNOFF PASS` with `--release` (30 checks passed, none not run), while the reduced ECO layout's run did not finish in run 16. What
+remains is the `--release` run of the two release 1.2 configurations at the same commit, so that all four
+pass at one commit. The
 sources of release 1.2 are unchanged: the RTL, model and testbench change is a patch in [eco/](eco/) that
 make applies to a copy, and this tree still builds both release 1.2 layouts with the final DEF digests of run 14. The metal that the ECO
 changes is drawn for each outline in [doc/images](doc/images/) (`eco_base_patch.png`, `eco_reduced_patch.png`).
@@ -64,7 +66,7 @@ Open points, none of which fails a check:
 
 - Release 1.3 is recorded, not released (above). Two mutants of a second draw (`--seed 2`) on the patched
   RTL survive in release 1.2 code (a bit of a cell buffer's take mask, a queue FIFO's write condition), and
-  no test answers them yet (run 16, section 6).
+  no test answers them yet (run 16, section 7, gives how each can be reached).
 
 - Release 1.2 has 6,694 hold buffers in the base outline against 4,098 in release 1.1. The hold report
   (run 15, section 3) puts 2,849 of them on the 7,383 scan hops that join flops of different clock
