@@ -245,7 +245,8 @@ sign-off of each ECO layout with ``--release``, one after the other, against the
 
    base ECO     SIGNOFF PASS sandbar_fe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
                 (48 min, alone; PASS record 20 of 20 items, no check not run)
-   reduced ECO  not finished in this run
+   reduced ECO  SIGNOFF PASS sandbar_fe-reduced-eco: 30 passed; not applicable: antenna, rebuilt, levels,
+                faults (44 min, alone; PASS record 20 of 20 items, no check not run)
 
 The two configurations of release 1.2 have not been run with ``--release`` at this commit. Their sources,
 configurations and final DEF digests are those of release 1.2, which run 15 signed off, but the four runs at

@@ -58,4 +58,6 @@ and taps. A record of each run stands beside this table.
    16   LINK_OFF ECO, reduced           b1a580c  final       +25.4        0          +10.6 FF  0      0           13,283
    16   ECO record, base                6679bea  sign-off    +35.0        0          +9.9 FF   0      0           13,168
    16   ECO record, reduced             6679bea  sign-off    +48.4        0          +9.8 FF   0      0           13,283
+   16   ECO release, base               4ae643d  sign-off    +35.0        0          +9.9 FF   0      0           13,168
+   16   ECO release, reduced            4ae643d  sign-off    +48.4        0          +9.8 FF   0      0           13,283
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================

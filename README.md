@@ -23,7 +23,7 @@ Each release is named by its commit. The release table gives the sign-off run of
 | 1.0 | 63bc84a | `SIGNOFF PASS` with `--release` for both outlines (run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)) | first hand-off |
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
 | 1.2 | c42163f | `SIGNOFF PASS` with `--release` for both outlines (run 15, [runs/15_release_1_2.rst](runs/15_release_1_2.rst)), figures recorded in run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) | power recovery: clock gating, spare cells |
-| 1.3 | not yet released | ECO layouts of both outlines: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)); at commit 4ae643d, `SIGNOFF PASS` with `--release` for the base ECO layout, the reduced ECO layout's run not finished; the `--release` runs of the two release 1.2 configurations at that commit are still to be made | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells |
+| 1.3 | not yet released | ECO layouts of both outlines: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)); at commit 4ae643d, `SIGNOFF PASS` with `--release` for both ECO layouts; the `--release` runs of the two release 1.2 configurations at that commit are still to be made | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells |
 
 **Release 1.3** adds LINK_OFF (bit 25 of LINK_CFG[*e*]) to both release 1.2 layouts by changing metal and via
 layers alone: no cell is added, removed, moved or resized, and the masks of M2 to M7 and V1 to V6 change.
@@ -31,7 +31,7 @@ The change is not signed off yet. Its ECO layouts, built from a clean checkout o
 each gave `SIGNOFF PASS` with `--record` against their own configurations (`signoff/sandbar_fe-eco.toml`,
 `signoff/sandbar_fe-reduced-eco.toml`), with a frozen table on the outline's release 1.2 DEF, and the
 project's own checks passed on the same builds (run 16). At commit 4ae643d, which holds those figures, the
-base ECO layout gave `SIGNOFF PASS` with `--release` (30 checks passed, none not run), while the reduced ECO layout's run did not finish in run 16. What
+base and reduced ECO layouts each gave `SIGNOFF PASS` with `--release` (30 checks passed each, none not run). What
 remains is the `--release` run of the two release 1.2 configurations at the same commit, so that all four
 pass at one commit. The
 sources of release 1.2 are unchanged: the RTL, model and testbench change is a patch in [eco/](eco/) that
