@@ -38,8 +38,9 @@ The block has two clocks and one reset for each. Both clocks come from one sourc
 Each reset is registered at entry and distributed through a pipelined register tree, so a domain enters and
 leaves reset a few cycles after its pin. A reset pin low for a single cycle of its clock resets the whole
 domain. Let *p* be the first cycle of a domain's clock in which its reset pin is low, and *r* the first cycle
-after *p* in which the pin is high again. Every register of the domain is in reset by cycle *p* + 3 and has
-left reset by cycle *r* + 4. A testbench must not rely on the exact cycle within either window.
+after *p* in which the pin is high again. Every register of the domain is in reset by cycle *p* + 3, and every
+output shows its reset value from cycle *p* + 4. Every register has left reset by cycle *r* + 4. A testbench
+must not rely on the exact cycle within either window.
 
 2.1 Reset of the clk domain alone
 ---------------------------------
@@ -57,8 +58,9 @@ SRAM contents and keep their values.
 An AXI transfer accepted before the clk domain entered reset still completes, also when the reset lasted a
 single cycle of clk between two edges of axi_clk. If the reset reached the clk domain before the access was
 done there, the response is SLVERR, and a route-table write may have changed one copy, both or neither, so
-software writes it again. Otherwise the response is the access's own. An address accepted before cycle
-*r* + 4 may meet the reset in this way, and every access accepted later returns its own response.
+software writes it again. Otherwise the response is the access's own. Only an address accepted at or before the
+axi_clk edge at which rst_n is first sampled low can meet the reset in this way. An address accepted after that
+edge is held and performed once the clk domain has left reset, and returns its own response.
 
 2.2 Reset of the axi_clk domain alone
 -------------------------------------
@@ -124,7 +126,8 @@ caused the error begins a new cell. A beat with valid high and start low outside
 4.2 Header
 ----------
 
-The header fields are given below. Bits marked free pass through the block unchanged, as does the payload.
+The header fields are given below. Bits marked free and DEST pass through the block unchanged, as does the
+payload.
 
 .. table:: Header fields
 
@@ -162,13 +165,14 @@ cell time *T* + 1.
 
 In every eighth cell time (a report cell time) egress port *e* sets REPORT_VALID and puts in REPORT the
 lengths of the 12 queues of buffer *e* (queue *q* holds the cells of buffer *e* bound for tx link *q*), as they
-stand at phase 0 of that cell time. In other cell times it clears REPORT_VALID and leaves REPORT as received.
+stand at phase 0 of that cell time. A cell that joins or leaves a queue in the cycle of phase 0 may or may not
+be counted. In other cell times it clears REPORT_VALID and leaves REPORT as received.
 When no data cell is granted in a report cell time, the port sends an idle cell: DATA = 0, REPORT_VALID = 1,
 the report, and every other bit zero. In other cell times without a data cell, tx_valid stays low. Whenever
 tx_valid is low, tx_start is low and tx_data is zero.
 
 Report cell times are those whose count since the clk-domain reset is a multiple of 8, the first cell time
-after the reset counting as 0.
+after the reset, whose phase 0 is at the tx pins in cycle *r* + 6, counting as 0.
 
 5 Route table
 =============
@@ -186,7 +190,8 @@ The route table holds 1,024 entries of 16 bits, one for each DEST. Two copies ar
    ======  =============  =====================================================================
 
 The table is not initialised by reset and must be written before traffic. A DQUEUE of 12 to 15 names no
-queue: such a cell is held only by the link's total (BUF_SIZE) and has no outstanding count of its own. A lookup and an AXI write of the
+queue: such a cell has no outstanding count of its own and is held only by the link's total, outstanding[*e*]
+against BUF_SIZE (section 6.2). A lookup and an AXI write of the
 same entry may meet. Their order is free: each lookup returns the whole old entry or the whole new one, and
 either copy may be updated first.
 
@@ -196,8 +201,8 @@ either copy may be updated first.
 6.1 Link selection
 ------------------
 
-The link selector serves one offered cell a cycle, taking the ingress ports in round robin. For the cell of
-ingress *i*, with reach mask REACH and downstream queue DQUEUE:
+The link selector serves one offered cell a cycle, taking the ingress ports in round robin, the one after the
+ingress served last first. For the cell of ingress *i*, with reach mask REACH and downstream queue DQUEUE:
 
 1. Tx link *e* is eligible when REACH bit *e* is set, queue (*i*, *e*) holds fewer than 15 cells, and
    committed[*e*] is below BUF_SIZE[*e*] with the no-credit flag of *e* clear. A link whose CREDIT_EN is
@@ -209,33 +214,43 @@ ingress *i*, with reach mask REACH and downstream queue DQUEUE:
    fewer than 15 cells, charges it and counts RX_OVERCOMMIT.
 4. When none remains, or REACH is zero, the cell is discarded, its slot freed and RX_DROPPED counts it.
 
-A tx link whose LINK_OFF bit is set is never chosen, neither in step 1 nor in step 3, so a cell whose
+In release 1.3, a tx link whose LINK_OFF bit is set is never chosen, neither in step 1 nor in step 3, so a cell whose
 reachable links are all off or full is discarded as in step 4. LINK_OFF changes nothing else: cells already
 queued for the link are still matched and sent, and its committed count and credit tracking go on, so its
 queues drain. A write of LINK_CFG[*e*] that changes LINK_OFF is seen by every link selection from the clk cycle
 in which s_axi_bvalid of that write is first high, and by no selection before it: a fixed latency of zero
 cycles from the write's response, well within one cell time.
 
+A reset of the clk domain starts the ingress order at ingress 0 and every ingress's pointer before tx link 0.
 The queues of one buffer together hold at most ``BUFFER_CELLS`` cells, the free list's size.
 
 6.2 Credit tracking
 -------------------
 
 For each tx link *e* and downstream queue *q*, outstanding[*e*][*q*] counts the cells sent on *e* toward *q*
-that the last report from the neighbor did not count. committed[*e*] equals the cells queued here for *e*
-plus the sum of outstanding[*e*][*q*] over *q*.
+that the last report from the neighbor did not count. outstanding[*e*] counts every cell sent on *e* that the
+last report did not count, whatever its DQUEUE, and is never below the sum of outstanding[*e*][*q*] over *q*.
+committed[*e*] equals the cells queued here for *e* plus outstanding[*e*].
 
 - A selection charges committed[*e*] by one.
-- A send moves a cell from queued to outstanding, so committed[*e*] is unchanged.
+- A send adds one to outstanding[*e*] and, for a DQUEUE of 0 to 11, one to outstanding[*e*][*q*]. It moves the
+  cell from queued to outstanding, so committed[*e*] is unchanged. A cell counts as sent in phase 11 of its
+  grant's cell time and is at the tx pins in the next cell time.
 - A report on rx link *e* sets outstanding[*e*][*q*] to the smaller of its present value and the reported
-  occupancy of *q* plus the cells sent toward *q* in the last W[*e*] cell times. These are counted back from
-  the cycle in which the report is first used (*t* + 6 below): the sends of that cell time up to that cycle
-  and those of the W[*e*] - 1 cell times before it. W[*e*] is the link's credit window. committed[*e*] is
-  recomputed from these. Both values count every cell still on the link or queued downstream, so the
-  smaller one is safe, and a report never raises a count that a window longer than the round trip would
-  count twice.
+  occupancy of *q* plus the cells of the report's window toward *q*. It sets outstanding[*e*] to the smaller
+  of its present value and the sum of the 12 reported occupancies plus every cell of the window. Both values
+  count every cell still on the link or queued downstream, so the smaller one is safe, and a report never
+  raises a count that a window longer than the round trip would count twice.
 - Every cell placed for *e*, by overcommit too, is charged, so committed[*e*] always equals the cells queued
-  here for *e* plus the outstanding counts.
+  here for *e* plus outstanding[*e*].
+
+A report's window is set by the first request step of the matcher that uses the report (below). If that
+request step falls in cell time *R*, the window holds the cells sent on *e* whose beat 0 is at the tx pins in
+cell times *R* - W[*e*] + 1 to *R*, which are the cells granted by the request steps of cell times
+*R* - W[*e*] to *R* - 1. W[*e*] is the link's credit window. A cell of the window that counts as sent after
+the report is applied is added by its send, as every cell is. The first request step that uses a report
+therefore sees at most the reported occupancy of a queue plus W[*e*]. A cycle of a wait (section 7) counts
+toward the cell time that follows it.
 
 A charge, a send and a report in the same cycle all take effect: each count becomes the report's value plus
 the send of that cycle, and committed[*e*] includes the charge of that cycle.
@@ -244,14 +259,38 @@ A report whose beat 2 is at the rx pins in cycle *t* is used by every link selec
 later, and by no selection before *t* + 6. The matcher uses it from its first request step in cycle *t* + 6
 or later.
 
+A cell with a DQUEUE of 12 to 15 counts in committed[*e*] from its charge, in outstanding[*e*] from its send
+until the first report whose window no longer holds it, and from then on in the reported occupancy of the
+neighbor's queue that holds it.
+
+A window covers a link when every cell sent before the window has joined its queue in the neighbor before the
+neighbor's snapshot. For a neighbor that is a Sandbar-FE, at every phase relation between the two elements'
+cell times, W covers a link delay of up to 8W - 19 cycles in each direction, from tx pins to rx pins. The
+delays are given below. A W of 1 or 2 covers no link. On a longer link a downstream queue or buffer can
+overflow.
+
+.. table:: Link delay covered by the credit window
+
+   ==========  ======================================
+   W           Longest link delay, each way (cycles)
+   ==========  ======================================
+   1, 2        none
+   3           5
+   4           13
+   5           21
+   6           29
+   7           37
+   8           45
+   ==========  ======================================
+
 6.3 Matching
 ------------
 
 The matcher runs once per cell time. Its request step falls 12 cycles before phase 0 of the next cell time
 (in phase 4, counted at the tx pins). Queue (*b*, *e*) requests tx link *e* when it holds a cell, the no-credit
-flag of *e* is clear, outstanding[*e*][*q*] of its head cell is below QUEUE_CAP[*e*], and the sum of
-outstanding[*e*][*q*] over *q* is below BUF_SIZE[*e*]. A link whose CREDIT_EN is clear needs only the first
-condition. Two iterations of grant and accept, with round-robin pointers, pair each buffer with at most one
+flag of *e* is clear, outstanding[*e*][*q*] of its head cell is below QUEUE_CAP[*e*], and outstanding[*e*] is
+below BUF_SIZE[*e*]. A head cell with a DQUEUE of 12 to 15 needs no condition on a queue. A link whose
+CREDIT_EN is clear needs only the first condition. Two iterations of grant and accept, with round-robin pointers, pair each buffer with at most one
 tx link and each tx link with at most one buffer. A cell selected in cycle *s* can be requested by a request
 step in cycle *s* + 2 or later. Cells of one queue leave in the order in which they were selected.
 
@@ -260,7 +299,9 @@ time or later finds its place free, and one in phase 10 or earlier does not. The
 the next cell time and counted as sent, and its slot is freed. A cell may join a queue in any cycle, also in
 the cycles in which the queue's last cell is granted and leaves. It then becomes the head, and the queue's
 order is kept. A freed slot can be taken by a cell whose beat 0 reaches the rx
-pins from phase 8 of the cell time in which the freed cell is sent. A cell is never sent twice and a slot is
+pins from phase 8 of the cell time in which the freed cell is sent, and not by one whose beat 0 arrives earlier.
+The slot of a cell discarded by the link selector or by a framing error is free 4 cycles after the discard or
+the error, and a cell whose beat 0 arrives before then may or may not find it. A cell is never sent twice and a slot is
 never freed twice. A data cell discarded for lack of a slot is still checked for framing.
 
 Changing CREDIT_EN of a link while cells are queued for it is not defined.
@@ -275,7 +316,8 @@ are discarded, because cells sent just before the reset may still be on the link
 neighbor's snapshot and from the cleared send history. Eight cell times is the longest round trip that the
 credit window covers, and the window itself is fixed because W returns to its reset value with the reset.
 The first report whose beat 2 reaches the rx pins in cell time 8 or later clears the flag of tx link *e* and
-sets outstanding[*e*][*q*] to the reported occupancy. A link therefore sends no data cell before cell time 10
+sets outstanding[*e*][*q*] to the reported occupancy and outstanding[*e*] to the sum of the occupancies, without
+comparing them with the present values. A link therefore sends no data cell before cell time 10
 after a reset.
 
 A report received while the clk domain is in reset, or on a link whose CREDIT_EN is clear, changes no count.
@@ -299,6 +341,9 @@ pulse in the last cycle of each cell time, shared by the 16 slices of the chip.
   alignment holds by cycle *c* + 33. No tx cell is cut short, and no cell in the buffers is lost.
 - The first pulse after a clk-domain reset counts as a sync error unless the reset ended in step with it.
 - Without cell_sync_in the cell-time counter runs free.
+
+Each pulse is judged against the alignment that the pulse before it set (from cycle *r* + 6 after a reset), also
+while the block still runs out or waits for that alignment.
 
 8 Registers
 ===========
@@ -326,9 +371,12 @@ register, returns SLVERR with no effect (read data zero). s_axi_wstrb selects th
    0xF04           SYNC_ERRORS  RO    cell_sync_in pulses at an unexpected phase
    ==============  ===========  ====  ==========================================================
 
-The fields of LINK_CFG[e] are given below. Unlisted bits read as zero. LINK_OFF is new in release 1.3. It is
-a disable bit with reset value 0, so software of release 1.2, which writes whole words with bit 25 at 0, keeps
-every link on. s_axi_wstrb[3] writes CREDIT_EN and LINK_OFF together.
+The fields of LINK_CFG[e] are given below. Unlisted bits of every register read as zero. A field of a write is
+in force from 16 cycles after s_axi_bvalid of the write is first high, and a selection, request step or report
+before then may use the old or the new value. LINK_OFF exists only in the layouts of release 1.3, the metal-only
+change of release 1.2, and is in force from that cycle itself (section 6.1). It is a disable bit with reset
+value 0, so software of release 1.2, which writes whole words with bit 25 at 0, keeps every link on.
+s_axi_wstrb[3] writes CREDIT_EN and LINK_OFF together. In every other release bit 25 reads as zero.
 
 .. table:: LINK_CFG fields
 
@@ -339,7 +387,7 @@ every link on. s_axi_wstrb[3] writes CREDIT_EN and LINK_OFF together.
    11:8    QUEUE_CAP  15              downstream queue cap, in cells
    18:16   WINDOW     5               credit window W minus one (W = 1 to 8 cell times)
    24      CREDIT_EN  1               credit flow control on this link
-   25      LINK_OFF   0               the link selector never chooses this link (section 6.1)
+   25      LINK_OFF   0               release 1.3 only: the link selector never chooses this link (section 6.1)
    ======  =========  ==============  ========================================================
 
 LINK_STS[e] holds NO_CREDIT in bit 0 and committed[*e*] in bits 14:8, which saturate at 127.

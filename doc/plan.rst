@@ -91,8 +91,10 @@ does is specified in `Sandbar-FE interface`_, Section 2.
 
 A link carries one 64-byte cell (512 bits) per cell time of 16 cycles, which is 512 x 1.1 GHz / 16 =
 35.2 Gb/s. At full load the 12 links carry 12 cells per cell time, 12 x 35.2 = 422.4 Gb/s in each direction,
-of which 52/64 is payload (343.2 Gb/s). The workload run of the testbench measures the cells per cell time
-against the specification's floor of 11.9. It has not been measured yet.
+of which 52/64 is payload (343.2 Gb/s). The workload and circuit runs of the testbench measure the cells per
+cell time against the specification's floor of 11.9. The floor holds with every rx link at one cell per cell
+time, for circuit traffic and for destinations that reach every tx link, with every neighbor within the round
+trip that W covers. Uniform traffic to destinations of one tx link is held back by head-of-line blocking.
 
 4.2 Queue cap
 -------------
@@ -112,10 +114,17 @@ next request step, at most 6 + 15 = 21 cycles later. Both delays are part of the
 4.3 Credit window
 -----------------
 
-On a report, outstanding[e][q] is set to the reported occupancy plus the cells sent toward q in the last W cell
-times. This is the reference's update QOC = CRT + ROC (Section III), in which ROC counts only the cells sent
-during the round trip just before the report arrives. W is a register of each link, from 1 to 8 cell times, and
-it resets to 6, the stage round trip above.
+On a report, outstanding[e][q] is set to the reported occupancy plus the cells sent toward q in the W cell
+times before the matcher's first request step that uses the report. This is the reference's update
+QOC = CRT + ROC (Section III), in which ROC counts only the cells sent during the round trip just before the
+report arrives. W is a register of each link, from 1 to 8 cell times, and it resets to 6, the stage round trip
+above.
+
+With W = 6 the first request step that uses a report sees at most the reported occupancy plus 6. A flow that
+arrives once per cell time shows at most one cell in the neighbor's snapshot, so the 8 request steps of a
+report period see at most 14, below the cap of 15, and one flow keeps one cell per cell time at every phase
+relation between the two elements' cell times. W = 6 covers a link delay of up to 29 cycles each way
+(interface, section 6.2).
 
 Only the last W cell times are added, because the report already counts the cells that reached the downstream
 queue before its snapshot. Adding every cell sent since the previous report adds a whole report period of 8
@@ -128,7 +137,8 @@ each a valid bit and a four-bit queue number, covers any W. That is 12 x 8 x 5 =
 
 One fakeram_256x128 holds 256 words of 128 bits, which is 64 cells of four words. The planned depth is
 therefore 64 cells, and 48 to 64 are accepted. The 12 queues of a buffer could claim 12 x 15 = 180 cells, so they
-share the buffer, and the upstream element keeps the sum of its outstanding cells on a link below BUF_SIZE. The
+share the buffer, and the upstream element keeps its outstanding cells on a link, whatever their downstream queue, below
+BUF_SIZE. The
 reference's Section III example uses the same pair of sizes, a queue of 15 and a buffer of 64 cells.
 
 ``BUFFER_CELLS`` sets the slots that each free list manages. It is set once, from the first synthesis, to the
@@ -142,8 +152,8 @@ credit. The chosen value is recorded below from the synthesis run record.
    ===============================  ================================================
    Figure                           Value
    ===============================  ================================================
-   ``BUFFER_CELLS`` chosen          to be filled from the synthesis run (see runs/)
-   standard cells at that value     to be filled from the synthesis run (see runs/)
+   ``BUFFER_CELLS`` chosen          48
+   standard cells at that value     78,776
    standard cells, planned          about 47,000
    standard cells, sign-off limit   94,000
    ===============================  ================================================

@@ -198,10 +198,13 @@ The models needed the rules below, which the plan leaves open. Each holds in
 both models at the sizes of Section 2 and belongs in the specification of the
 ports and registers.
 
-1. **Credit window length.** On a report used in cell time t, the recent sends
-   are the cells whose sent-count update fell in cell times t - W to t - 1,
-   counted by downstream queue. A send counted in cell time t itself is added
-   after the report. W must be at least F + R - 1, where F is the number of
+1. **Credit window length.** On a report first used by the request step of
+   cell time t, the recent sends are the cells whose sent-count update fell in
+   cell times t - W to t - 1, counted by downstream queue. A send counted in
+   cell time t itself is added after the report. A report that reaches the
+   counts after the request step of a cell time is therefore first used in the
+   next one, and its window ends with the send of the cell time in which it
+   arrives. W must be at least F + R - 1, where F is the number of
    cell times from a cell's sent-count update until the first downstream
    snapshot that counts it, and R the number from that snapshot until the
    report is used here. A smaller W overruns the downstream queue (``link_window_short``).
