@@ -437,14 +437,15 @@ build/eco/reduced/%.def: FORCE
 build/eco/base/%.def: FORCE
 	$(MAKE) --no-print-directory OUTLINE=base BUILD_DIR=build/eco/base $@
 
-# Sign-off of both routed outlines of release 1.2 and then of both ECO
-# layouts of release 1.3: for each, the project's own scripts and then the
-# command, and after each pair the pin and spare comparisons of the two.
-# Every layout is judged even when one fails. The reduced outline has a
-# configuration of its own, which compares its logic with the base layout;
-# each ECO layout has one whose frozen table is its release 1.2 layout, and
-# the reduced ECO layout's logic is compared with the base ECO layout by an
-# own frozen run (eco-logic).
+# Sign-off of both routed outlines: for each, the project's own scripts and
+# then the command, and after the pair the pin and spare comparisons of the
+# two. Every layout is judged even when one fails. The reduced outline has a
+# configuration of its own, which compares its logic with the base layout.
+# The ECO layouts of release 1.3 start from the release 1.2 layouts, which
+# this RTL no longer builds, so signoff-eco runs only at that release's
+# commit; each ECO layout has a configuration whose frozen table is its
+# release 1.2 layout, and the reduced ECO layout's logic is compared with the
+# base ECO layout by an own frozen run (eco-logic).
 RELEASE_OWN     = scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
                   check-views-outline check-views-bad eqcheck-final eqcheck-final-bad retimed-list \
                   rtl-proof rtl-proof-bad check-spares-bad gating-report-bad
@@ -457,11 +458,7 @@ SIGNOFF_CONFIG  = signoff/sandbar_fe$(if $(filter reduced,$(OUTLINE)),-reduced,)
 SIGNOFF_START   = $(if $(ECO_MODE),build/$(OUTLINE)/7_final.def,$(if $(filter reduced,$(OUTLINE)),build/base/7_final.def,))
 
 .PHONY: signoff signoff-release signoff-eco signoff-outline signoff-run eco-logic
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+signoff: signoff-release
 
 signoff-release:
 	status=0; \
@@ -580,7 +577,7 @@ ci-signoff:
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-# The same for the patched copy of release 1.3, beside the release bench
+# The same for the patched copy of release 1.3 (at that release's commit)
 .PHONY: ci-signoff-eco
 ci-signoff-eco: eco-src
 	signoff run signoff/sandbar_fe-eco.toml --only $(CI_ECO_CHECKS) --out build/ci/signoff_eco

@@ -24,7 +24,6 @@ step() {
 }
 
 step "sign-off of the sources"             make ci-signoff
-step "sign-off of the patched sources"     make ci-signoff-eco
 step "flow through global placement"       make ci-flow
 step "equivalence of the placed netlist"   make eqcheck
 step "sign-off early on the placed design" make early
