@@ -60,6 +60,7 @@ wire send_strobe_next  = phase_valid & (phase == SEND_PHASE[3:0] - 4'd1);
 wire shift_strobe_next = phase_valid & (phase == 4'd14);
 wire snap_strobe_next  = phase_valid & (phase == SNAPSHOT_PHASE[3:0] - 4'd1);
 wire quiet_strobe_next = phase_valid & (phase == REPORT_PHASE[3:0] - 4'd2);
+wire after_snap_next   = phase_valid & (phase >= SNAPSHOT_PHASE[3:0] - 4'd1) & (phase != 4'd15);
 
 
 // ----------------------------------------------------------------------------
@@ -99,6 +100,7 @@ generate
         reg        shift_strobe;
         reg        snap_strobe;
         reg        quiet_strobe;
+        reg        after_snap;
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -106,11 +108,13 @@ generate
                 shift_strobe <= 1'b0;
                 snap_strobe  <= 1'b0;
                 quiet_strobe <= 1'b0;
+                after_snap   <= 1'b0;
             end else begin
                 send_strobe  <= send_strobe_next;
                 shift_strobe <= shift_strobe_next;
                 snap_strobe  <= snap_strobe_next;
                 quiet_strobe <= quiet_strobe_next;
+                after_snap   <= after_snap_next;
             end
         end
 
@@ -194,13 +198,12 @@ generate
         // Sends in the window, by downstream queue
         // --------------------------------------------------------------------
 
-        // A report counts the cells sent at the tx pins in the W cell times up
-        // to the one in which it is first used, six cycles after its beat 2.
-        // It is applied four cycles before that, when the counter, three
-        // cycles ahead of the pins, is one cycle short of that cell time.
-        // Entry k holds the grant of k cell times ago, sent one cell time
-        // later, so the report counts entries 0 to W, and 0 to W - 1 when the
-        // shift falls in its cycle.
+        // A report counts the grants of the W request steps before the first
+        // one that uses it. Entry k holds the grant of k cell times ago. The
+        // matcher's snapshot is taken in snap_strobe, so a report from that
+        // cycle to the shift is first used in the next cell time and counts
+        // entries 0 to W - 1, and one in phases 0 to 3 or a stall counts
+        // entries 0 to W.
         //
         // recent counts the entries 0 to window_last, which is W. A send
         // enters at entry 0, and the shift moves entry window_last out. A new
@@ -214,6 +217,8 @@ generate
         wire [3:0] edge_index  = widen ? window_last + 4'd1 : window_last;
         wire       edge_valid  = history_valid[edge_index];
         wire [3:0] edge_queue  = history_queue[4*edge_index +: 4];
+        wire       tail_valid  = history_valid[window_last];
+        wire [3:0] tail_queue  = history_queue[4*window_last +: 4];
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -232,12 +237,13 @@ generate
         for (q = 0; q < 12; q = q + 1) begin : g_queue
             wire       sent_now   = send & (send_to == q);
             wire       edge_here  = edge_valid & (edge_queue == q);
+            wire       tail_here  = tail_valid & (tail_queue == q);
             wire       gained     = sent_now | (widen & edge_here);
             wire       lost       = (shift_strobe | narrow) & edge_here;
             wire [3:0] in_window  = recent[4*q +: 4];
             wire [4:0] occupancy  = {1'b0, report[48*e + 4*q +: 4]};
             wire [4:0] current    = outstanding[5*q +: 5];
-            wire [3:0] counted    = in_window - {3'd0, shift_strobe & edge_here};
+            wire [3:0] counted    = in_window - {3'd0, after_snap & tail_here};
             wire [4:0] reset_to   = occupancy + {1'b0, counted};
             wire [4:0] kept_to    = (reset_to < current) ? reset_to : current;
             wire [4:0] count_from = ~report_taken ? current : (credit_wait ? reset_to : kept_to);
