@@ -52,6 +52,21 @@ function [3:0] window_count;
     end
 endfunction
 
+// entries 0 to last of a send history, whatever their queue
+function [3:0] window_sends;
+    input [8:0]  valid;
+    input [3:0]  last;
+    integer k;
+    begin
+        window_sends = 4'd0;
+        for (k = 0; k < 9; k = k + 1) begin
+            if (valid[k] & (k[3:0] <= last)) begin
+                window_sends = window_sends + 4'd1;
+            end
+        end
+    end
+endfunction
+
 // Each strobe is decoded from the phase before it and registered in every
 // link, which takes the phase decode and its fan-out off the landing paths.
 // Stall cycles come only after phase 15, so a phase P above 0 always follows
@@ -132,8 +147,6 @@ generate
 
         wire       send      = send_strobe & send_hit[e] & enabled;
         wire [3:0] send_to   = send_queue[4*e +: 4];
-        wire       tracked   = send & (send_to < 4'd12);
-        wire       taken_out = send & ~tracked;
         wire [3:0] last      = {1'b0, window[3*e +: 3]} + 4'd1;
 
         // --------------------------------------------------------------------
@@ -161,6 +174,8 @@ generate
 
         reg  [59:0] outstanding;
         reg  [47:0] recent;
+        reg  [3:0]  recent_all;
+        reg  [3:0]  window_sent;
         reg  [7:0]  queued;
         reg  [8:0]  committed;
         reg         credit_wait;
@@ -205,11 +220,11 @@ generate
         // entries 0 to W - 1, and one in phases 0 to 3 or a stall counts
         // entries 0 to W.
         //
-        // recent counts the entries 0 to window_last, which is W. A send
-        // enters at entry 0, and the shift moves entry window_last out. A new
-        // WINDOW is taken one entry a cycle outside those two phases, so each
-        // count moves by one at most, and a write of WINDOW is in force within
-        // nine cycles.
+        // recent counts the entries 0 to window_last, which is W, by queue,
+        // and recent_all whatever the queue. A send enters at entry 0, and the
+        // shift moves entry window_last out. A new WINDOW is taken one entry a
+        // cycle outside those two phases, so each count moves by one at most,
+        // and a write of WINDOW is in force within nine cycles.
         reg  [3:0] window_last;
         wire       step        = ~shift_strobe & ~send_strobe;
         wire       widen       = (window_last < last) & step;
@@ -282,26 +297,56 @@ generate
             end
         end
 
+        // Sends in the window whatever their queue, for the link total
+        wire       gained_any  = send | (widen & edge_valid);
+        wire       lost_any    = (shift_strobe | narrow) & edge_valid;
+        wire [3:0] counted_all = recent_all - {3'd0, after_snap & tail_valid};
+
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                recent_all <= 4'd0;
+            end else begin
+                recent_all <= recent_all + {{3{lost_any}}, gained_any | lost_any};
+            end
+        end
+
+        always @(posedge clk) begin
+            window_sent <= counted_all + {3'd0, send};
+        end
+
+        always @(posedge clk) begin
+            if (rst_n & (window_last == last)) begin
+                assert (recent_all == window_sends(history_valid, window_last));
+            end
+        end
+
         // --------------------------------------------------------------------
-        // Stages B and C: committed count from the new outstanding counts
+        // Stages B and C: committed count from the report
         // --------------------------------------------------------------------
 
-        // The sum is taken from the counts one cycle after stage A, with
-        // queued from the same cycle. The charges of that cycle and the next
-        // are added at landing, and that of the landing cycle last. A send
-        // toward a queue above 11 in the cycle of the sum or the next has
-        // left queued but enters no outstanding count, so it is taken out
-        // before landing.
+        // committed is queued plus the link total, the cells sent on the link
+        // that no report has accounted for, whatever their queue. A send
+        // leaves it unchanged. The sum takes the reported occupancies and
+        // queued one cycle after stage A, with the sends of the window and of
+        // the report's cycle. The report bank holds until the next cell's beat
+        // 1, two cycles after report_valid at the earliest, so it still holds
+        // the report then. The charges of the sum cycle and the next are
+        // added at landing, and that of the landing cycle last. The report
+        // keeps the smaller total, so the sum is compared with committed less
+        // the charge since the sum cycle, a cycle before landing.
         reg        sum_valid;
         reg        partial_valid;
         reg        land_valid;
-        reg [6:0]  partial0;
-        reg [6:0]  partial1;
-        reg [6:0]  partial2;
+        reg [5:0]  partial0;
+        reg [5:0]  partial1;
+        reg [5:0]  partial2;
         reg [8:0]  partial_queued;
         reg [8:0]  land_committed;
+        reg        land_lower;
         reg [1:0]  charge_seen;
-        reg        taken_seen;
+
+        wire [47:0] reported = report[48*e +: 48];
+        wire [8:0]  land_sum = {3'd0, partial0} + {3'd0, partial1} + {3'd0, partial2} + partial_queued;
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -316,47 +361,45 @@ generate
         end
 
         always @(posedge clk) begin
-            partial0       <= {2'd0, outstanding[4:0]}   + {2'd0, outstanding[9:5]}   + {2'd0, outstanding[14:10]};
-            partial1       <= {2'd0, outstanding[19:15]} + {2'd0, outstanding[24:20]} + {2'd0, outstanding[29:25]};
-            partial2       <= {2'd0, outstanding[34:30]} + {2'd0, outstanding[39:35]} + {2'd0, outstanding[44:40]};
-            partial_queued <= {4'd0, outstanding[49:45]} + {4'd0, outstanding[54:50]} + {4'd0, outstanding[59:55]} + {1'd0, queued};
-            land_committed <= {2'd0, partial0} + {2'd0, partial1} + {2'd0, partial2} + partial_queued - {8'd0, taken_out | taken_seen};
+            partial0       <= {2'd0, reported[3:0]}   + {2'd0, reported[7:4]}   + {2'd0, reported[11:8]};
+            partial1       <= {2'd0, reported[15:12]} + {2'd0, reported[19:16]} + {2'd0, reported[23:20]};
+            partial2       <= {2'd0, reported[27:24]} + {2'd0, reported[31:28]} + {2'd0, reported[35:32]};
+            partial_queued <= {5'd0, reported[39:36]} + {5'd0, reported[43:40]} + {5'd0, reported[47:44]} + {1'd0, queued} + {5'd0, window_sent};
+            land_committed <= land_sum;
+            land_lower     <= credit_wait | (land_sum < (committed - {8'd0, charge_seen[0]}));
             charge_seen    <= {charge_seen[0], charge[e]};
-            taken_seen     <= taken_out;
         end
 
         // --------------------------------------------------------------------
         // Stage D: landing, and the per-cycle counts
         // --------------------------------------------------------------------
 
-        // A cell toward a downstream queue above 11 is counted in no
-        // outstanding count, so its send takes it out of committed.
+        // The first report after the no-credit flag lands without the
+        // comparison
         wire [8:0] landed           = land_committed + {8'd0, charge_seen[1]} + {8'd0, charge_seen[0]};
-        wire [8:0] base_committed   = (land_valid ? landed : committed) - {8'd0, taken_out};
+        wire       land_kept        = land_valid & land_lower;
+        wire [8:0] base_committed   = land_kept ? landed : committed;
         wire       credit_wait_next = credit_wait & ~land_valid;
 
-        // Every count that the charges and sends of this cycle can make is
-        // compared with the size from registers alone, and the late bits only
-        // select a result. Offsets run from -1 (a send) to +3.
+        // Every count that the charges of this cycle can make is compared
+        // with the size from registers alone, and the late bits only select a
+        // result. Offsets run from 0 to +3.
         wire [8:0] size_wide = {2'd0, size};
-        wire [4:0] land_fits;
-        wire [2:0] hold_fits;
+        wire [3:0] land_fits;
+        wire [1:0] hold_fits;
 
-        assign land_fits[0] = (land_committed - 9'd1) < size_wide;
-        assign land_fits[1] = land_committed < size_wide;
-        assign land_fits[2] = (land_committed + 9'd1) < size_wide;
-        assign land_fits[3] = (land_committed + 9'd2) < size_wide;
-        assign land_fits[4] = (land_committed + 9'd3) < size_wide;
-        assign hold_fits[0] = (committed - 9'd1) < size_wide;
-        assign hold_fits[1] = committed < size_wide;
-        assign hold_fits[2] = (committed + 9'd1) < size_wide;
+        assign land_fits[0] = land_committed < size_wide;
+        assign land_fits[1] = (land_committed + 9'd1) < size_wide;
+        assign land_fits[2] = (land_committed + 9'd2) < size_wide;
+        assign land_fits[3] = (land_committed + 9'd3) < size_wide;
+        assign hold_fits[0] = committed < size_wide;
+        assign hold_fits[1] = (committed + 9'd1) < size_wide;
 
-        wire [2:0] land_index = 3'd1 + {2'd0, charge_seen[1]} + {2'd0, charge_seen[0]} - {2'd0, taken_out};
-        wire [1:0] hold_index = 2'd1 - {1'b0, taken_out};
-        wire       fits_now   = land_valid ? land_fits[land_index] : hold_fits[hold_index];
-        wire       fits_after = land_valid ? land_fits[land_index + 3'd1] : hold_fits[hold_index + 2'd1];
-        wire       open_now         = ~enabled | (~credit_wait_next & fits_now);
-        wire       open_after       = ~enabled | (~credit_wait_next & fits_after);
+        wire [1:0] land_index = {1'b0, charge_seen[1]} + {1'b0, charge_seen[0]};
+        wire       fits_now   = land_kept ? land_fits[land_index] : hold_fits[0];
+        wire       fits_after = land_kept ? land_fits[land_index + 2'd1] : hold_fits[1];
+        wire       open_now   = ~enabled | (~credit_wait_next & fits_now);
+        wire       open_after = ~enabled | (~credit_wait_next & fits_after);
 
         // The selector's charge arrives late in the cycle, so it only picks
         // between two flags computed beforehand.
@@ -378,7 +421,7 @@ generate
         // Outputs
         // --------------------------------------------------------------------
 
-        // committed less queued is the sum of the outstanding counts
+        // committed less queued is the link total
         wire [8:0] outstanding_sum = committed - {1'b0, queued};
 
         assign select_ok[e]               = below_cap;
