@@ -57,6 +57,7 @@ reg  [3:0]  w_strb;
 reg         ar_full;
 reg         ar_failed;
 reg  [9:0]  ar_address;
+reg         reset_seen;
 
 reg         awready;
 reg         wready;
@@ -87,6 +88,7 @@ wire w_take  = s_axi_wvalid & wready;
 wire ar_take = s_axi_arvalid & arready;
 
 wire core_ready  = ~csr_busy & ~core_in_reset;
+wire reset_start = core_in_reset & ~reset_seen;
 wire serve_write = aw_full & w_full & ~bvalid;
 wire serve_read  = ~serve_write & ar_full & ~rvalid;
 wire finish      = csr_done | core_in_reset;
@@ -96,8 +98,9 @@ wire read_ok     = (state == STATE_REQUEST) & csr_done & ~csr_error;
 // Access sequence
 // ----------------------------------------------------------------------------
 
-// A write goes ahead of a read when both are waiting. An access whose slot saw
-// the core in reset is answered with SLVERR here and never reaches the core.
+// A write goes ahead of a read when both are waiting. An access whose slot was
+// full when the core entered reset is answered with SLVERR here and never
+// reaches the core.
 always @* begin
     state_next       = state;
     request_next     = request;
@@ -177,6 +180,7 @@ always @(posedge axi_clk) begin
         bresp_error <= 1'b0;
         rvalid      <= 1'b0;
         rresp_error <= 1'b0;
+        reset_seen  <= 1'b0;
     end else begin
         state       <= state_next;
         request     <= request_next;
@@ -190,6 +194,7 @@ always @(posedge axi_clk) begin
         bresp_error <= bresp_error_next;
         rvalid      <= rvalid_next;
         rresp_error <= rresp_error_next;
+        reset_seen  <= core_in_reset;
     end
 end
 
@@ -220,16 +225,19 @@ always @(posedge axi_clk) begin
     end
 end
 
-// A slot that sees the core in reset, even for one cycle, fails its access
+// core_in_reset rises in the cycle after the clk edge that first samples rst_n
+// low, so the first edge here that sees it is the first one after that edge.
+// A slot full before it fails its access. An address taken at it, or later,
+// waits for core_ready and is served after the reset.
 always @(posedge axi_clk) begin
     if (aw_take) begin
-        aw_failed <= core_in_reset;
-    end else if (core_in_reset) begin
+        aw_failed <= 1'b0;
+    end else if (reset_start) begin
         aw_failed <= 1'b1;
     end
     if (ar_take) begin
-        ar_failed <= core_in_reset;
-    end else if (core_in_reset) begin
+        ar_failed <= 1'b0;
+    end else if (reset_start) begin
         ar_failed <= 1'b1;
     end
 end
