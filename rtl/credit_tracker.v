@@ -326,27 +326,25 @@ generate
 
         // committed is queued plus the link total, the cells sent on the link
         // that no report has accounted for, whatever their queue. A send
-        // leaves it unchanged. The sum takes the reported occupancies and
-        // queued one cycle after stage A, with the sends of the window and of
-        // the report's cycle. The report bank holds until the next cell's beat
-        // 1, two cycles after report_valid at the earliest, so it still holds
-        // the report then. The charges of the sum cycle and the next are
-        // added at landing, and that of the landing cycle last. The report
-        // keeps the smaller total, so the sum is compared with committed less
-        // the charge since the sum cycle, a cycle before landing.
+        // leaves it unchanged. The reported occupancies are added in pairs of
+        // three in stage A, and the sum cycle adds them to queued and to the
+        // sends of the window and of the report's cycle. The charges of the
+        // sum cycle and the next are added at landing, and that of the
+        // landing cycle last. The report keeps the smaller total, so the sum
+        // is compared with committed less the charge since the sum cycle, in
+        // a cycle of its own before landing.
         reg        sum_valid;
         reg        partial_valid;
         reg        land_valid;
         reg [5:0]  partial0;
         reg [5:0]  partial1;
         reg [5:0]  partial2;
-        reg [8:0]  partial_queued;
+        reg [5:0]  partial3;
         reg [8:0]  land_committed;
         reg        land_lower;
         reg [1:0]  charge_seen;
 
         wire [47:0] reported = report[48*e +: 48];
-        wire [8:0]  land_sum = {3'd0, partial0} + {3'd0, partial1} + {3'd0, partial2} + partial_queued;
 
         always @(posedge clk) begin
             if (!rst_n) begin
@@ -361,13 +359,19 @@ generate
         end
 
         always @(posedge clk) begin
-            partial0       <= {2'd0, reported[3:0]}   + {2'd0, reported[7:4]}   + {2'd0, reported[11:8]};
-            partial1       <= {2'd0, reported[15:12]} + {2'd0, reported[19:16]} + {2'd0, reported[23:20]};
-            partial2       <= {2'd0, reported[27:24]} + {2'd0, reported[31:28]} + {2'd0, reported[35:32]};
-            partial_queued <= {5'd0, reported[39:36]} + {5'd0, reported[43:40]} + {5'd0, reported[47:44]} + {1'd0, queued} + {5'd0, window_sent};
-            land_committed <= land_sum;
-            land_lower     <= credit_wait | (land_sum < (committed - {8'd0, charge_seen[0]}));
-            charge_seen    <= {charge_seen[0], charge[e]};
+            partial0    <= {2'd0, reported[3:0]}   + {2'd0, reported[7:4]}   + {2'd0, reported[11:8]};
+            partial1    <= {2'd0, reported[15:12]} + {2'd0, reported[19:16]} + {2'd0, reported[23:20]};
+            partial2    <= {2'd0, reported[27:24]} + {2'd0, reported[31:28]} + {2'd0, reported[35:32]};
+            partial3    <= {2'd0, reported[39:36]} + {2'd0, reported[43:40]} + {2'd0, reported[47:44]};
+            land_lower  <= credit_wait | (land_committed < (committed - {8'd0, charge_seen[0]}));
+            charge_seen <= {charge_seen[0], charge[e]};
+        end
+
+        always @(posedge clk) begin
+            if (sum_valid) begin
+                land_committed <= {3'd0, partial0} + {3'd0, partial1} + {3'd0, partial2} + {3'd0, partial3}
+                                  + {1'd0, queued} + {5'd0, window_sent};
+            end
         end
 
         // --------------------------------------------------------------------
