@@ -340,13 +340,15 @@ package sandbar_ref_pkg;
     bit          flag_unknown[LINKS];
     int          out_low[LINKS][LINKS];
     int          out_high[LINKS][LINKS];
+    int          total_low[LINKS];
+    int          total_high[LINKS];
     send_history history[LINKS];
     longint      flag_changed[LINKS];
     longint      commit_changed[LINKS];
     bit [LINKS-1:0] grant_possible[LINKS];
-    longint      leave_from;
     longint      place_free_from;
-    int          current_sends[LINKS][NAMED_QUEUES];
+    int          current_sends[LINKS];
+    int          current_named[LINKS][NAMED_QUEUES];
 
     // egress
     int          tx_beat[LINKS];
@@ -425,7 +427,6 @@ package sandbar_ref_pkg;
       realign_start      = NEVER;
       steps_trusted_from = NEVER;
       early_pulse        = NEVER;
-      leave_from         = NEVER;
       place_free_from    = NEVER;
       skipped_starts.delete();
       selector_backlog   = 0;
@@ -461,6 +462,8 @@ package sandbar_ref_pkg;
           out_low[link][queue]  = 0;
           out_high[link][queue] = 0;
         end
+        total_low[link]      = 0;
+        total_high[link]     = 0;
       end
       event_kind.delete();
       event_link.delete();
@@ -577,26 +580,16 @@ package sandbar_ref_pkg;
         low  += queue_low[ingress][link];
         high += queue_high[ingress][link];
       end
-      for (int queue = 0; queue < LINKS; queue++) begin
-        low  += out_low[link][queue];
-        high += out_high[link][queue];
-      end
+      low  += total_low[link];
+      high += total_high[link];
     endfunction
 
-    function void outstanding_sum(int link, output int low, output int high);
-      low  = 0;
-      high = 0;
-      for (int queue = 0; queue < LINKS; queue++) begin
-        low  += out_low[link][queue];
-        high += out_high[link][queue];
-      end
-    endfunction
-
+    // A queue below zero counts the sends toward every DQUEUE
     function int sends_since(int link, int queue, longint first_time);
       int count;
       count = 0;
       for (int k = 0; k < history[link].times.size(); k++)
-        if (history[link].times[k] >= first_time && history[link].queues[k] == queue) count++;
+        if (history[link].times[k] >= first_time && (queue < 0 || history[link].queues[k] == queue)) count++;
       return count;
     endfunction
 
@@ -764,18 +757,6 @@ package sandbar_ref_pkg;
     // Link selection
     // ------------------------------------------------------------------------
 
-    // links that may have granted a cell whose DQUEUE names no queue
-    function bit [LINKS-1:0] unnamed_grants();
-      bit [LINKS-1:0] links;
-      links = '0;
-      if (this_step == null || now < leave_from) return links;
-      for (int k = 0; k < this_step.head_cell.size(); k++)
-        if (grant_possible[this_step.head_buffer[k]][this_step.head_link[k]] && this_step.head_credit[k] != IS_NO &&
-            (this_step.head_cell[k].dqueue < 0 || this_step.head_cell[k].dqueue >= NAMED_QUEUES))
-          links[this_step.head_link[k]] = 1;
-      return links;
-    endfunction
-
     function outcome_t pick(int start, bit [LINKS-1:0] reach, bit [LINKS-1:0] queue_ok,
                             bit [LINKS-1:0] credit_ok, bit entry_new);
       outcome_t result;
@@ -839,7 +820,6 @@ package sandbar_ref_pkg;
       bit news[$];
       int ingress = item.ingress;
       int pointers[$];
-      bit [LINKS-1:0] unnamed;
 
       item.select_cycle = now;
       item.selected     = 1;
@@ -847,13 +827,9 @@ package sandbar_ref_pkg;
       selections++;
       route_options(item, entries, news);
       queue_bounds(queue_low, queue_high);
-      unnamed = unnamed_grants();
       for (int link = 0; link < LINKS; link++) begin
         int low, high;
         committed_bounds(link, queue_low, queue_high, low, high);
-        // A granted cell whose DQUEUE names no queue leaves committed when it is counted as sent,
-        // which may come before the send that shows the model which cell it was.
-        if (unnamed[link] && low > 0) low--;
         committed_low[link]  = low;
         committed_high[link] = high;
       end
@@ -873,7 +849,6 @@ package sandbar_ref_pkg;
         int unknown_kind[$];
         reach = entries[option][LINKS-1:0];
         for (int link = 0; link < LINKS; link++) begin
-          int low, high;
           queue_ok[link]  = below(queue_low[ingress][link], queue_high[ingress][link], LOCAL_QUEUE_CAP);
           credit_ok[link] = IS_YES;
           if (credit_en[link]) begin
@@ -882,12 +857,10 @@ package sandbar_ref_pkg;
                                                buf_size_prior[link], config_moving[link]);
             if (flag_unknown[link] && credit_ok[link] == IS_YES) credit_ok[link] = IS_MAYBE;
           end
-          if (reach[link] && verbose >= 3) begin
-            outstanding_sum(link, low, high);
+          if (reach[link])
             note(3, $sformatf("  link %0d: queue %0d..%0d committed %0d..%0d outstanding %0d..%0d no_credit %0d", link,
                               queue_low[ingress][link], queue_high[ingress][link], committed_low[link],
-                              committed_high[link], low, high, no_credit[link]));
-          end
+                              committed_high[link], total_low[link], total_high[link], no_credit[link]));
           if (reach[link] && queue_ok[link] == IS_MAYBE)  begin unknown_link.push_back(link); unknown_kind.push_back(0); end
           if (reach[link] && credit_ok[link] == IS_MAYBE) begin unknown_link.push_back(link); unknown_kind.push_back(1); end
         end
@@ -995,20 +968,48 @@ package sandbar_ref_pkg;
       return IS_MAYBE;
     endfunction
 
-    // The window ends with the cell time of the cycle of use, and in a realignment wait that
-    // cell time may be the one not yet begun.
+    // The window ends with the cell time R of the first request step from this cycle on, and
+    // holds the sends whose beat 0 is at the tx pins in R - W + 1 to R. Sends of R not yet seen
+    // are added when they are seen. In a realignment wait R is the cell time not yet begun, and
+    // the high bound keeps one cell time more there.
     function void recent_sends(int link, int queue, output int low, output int high);
       int shortest;
       int longest;
       int shift;
+      longint last;
       shortest = window[link] + 1;
       longest  = window[link] + 1;
       if (config_moving[link] && window_prior[link] + 1 < shortest) shortest = window_prior[link] + 1;
       if (config_moving[link] && window_prior[link] + 1 > longest)  longest  = window_prior[link] + 1;
-      shift = skipped_starts_in(cell_time - longest + 1, cell_time);
-      if (now - phase0 >= CELL_CYCLES) shift++;
-      low  = sends_since(link, queue, cell_time - shortest + 1 + shift);
-      high = sends_since(link, queue, cell_time - longest + 1);
+      last = cell_time;
+      if (now - phase0 > REQUEST_PHASE) last++;
+      shift = skipped_starts_in(last - longest + 1, cell_time);
+      low  = sends_since(link, queue, last - shortest + 1 + shift);
+      high = sends_since(link, queue, last - longest + 1);
+      if (now - phase0 >= CELL_CYCLES || realigning) high = sends_since(link, queue, cell_time - longest + 1);
+    endfunction
+
+    // A report lowers a count to the occupancy plus the window, or sets it after the no-credit flag
+    function void lower_count(int occupancy, int recent_low, int recent_high, truth_t dropped, bit first,
+                              bit unknown, inout int low, inout int high);
+      int new_low, new_high;
+      if (first) begin
+        new_low  = occupancy;
+        new_high = occupancy;
+      end else begin
+        new_low  = (occupancy + recent_low  < low)  ? occupancy + recent_low  : low;
+        new_high = (occupancy + recent_high < high) ? occupancy + recent_high : high;
+        if (unknown) begin
+          if (occupancy < new_low)  new_low  = occupancy;
+          if (occupancy > new_high) new_high = occupancy;
+        end
+      end
+      if (dropped == IS_MAYBE) begin
+        if (low < new_low)   new_low  = low;
+        if (high > new_high) new_high = high;
+      end
+      low  = new_low;
+      high = new_high;
     endfunction
 
     function void apply_report(report_t report);
@@ -1028,29 +1029,24 @@ package sandbar_ref_pkg;
         return;
       end
 
-      for (int queue = 0; queue < LINKS; queue++) begin
-        int occupancy;
+      // per-queue counts, then the link total over every DQUEUE
+      begin
+        bit first;
+        int occupancy_sum;
         int recent_low, recent_high;
-        int low, high;
-        occupancy = report.occupancy[4*queue +: 4];
-        recent_sends(link, queue, recent_low, recent_high);
-        if (no_credit[link] && !flag_unknown[link]) begin
-          low  = occupancy;
-          high = occupancy;
-        end else begin
-          low  = (occupancy + recent_low  < out_low[link][queue])  ? occupancy + recent_low  : out_low[link][queue];
-          high = (occupancy + recent_high < out_high[link][queue]) ? occupancy + recent_high : out_high[link][queue];
-          if (flag_unknown[link]) begin
-            if (occupancy < low)  low  = occupancy;
-            if (occupancy > high) high = occupancy;
-          end
+        first = no_credit[link] && !flag_unknown[link];
+        occupancy_sum = 0;
+        for (int queue = 0; queue < LINKS; queue++) begin
+          int occupancy;
+          occupancy = report.occupancy[4*queue +: 4];
+          occupancy_sum += occupancy;
+          recent_sends(link, queue, recent_low, recent_high);
+          lower_count(occupancy, recent_low, recent_high, dropped, first, flag_unknown[link],
+                      out_low[link][queue], out_high[link][queue]);
         end
-        if (dropped == IS_MAYBE) begin
-          if (out_low[link][queue] < low)   low  = out_low[link][queue];
-          if (out_high[link][queue] > high) high = out_high[link][queue];
-        end
-        out_low[link][queue]  = low;
-        out_high[link][queue] = high;
+        recent_sends(link, -1, recent_low, recent_high);
+        lower_count(occupancy_sum, recent_low, recent_high, dropped, first, flag_unknown[link],
+                    total_low[link], total_high[link]);
       end
 
       flag_changed[link] = now;
@@ -1072,24 +1068,17 @@ package sandbar_ref_pkg;
 
     // The send of the current cell time may not be counted yet at its own step.
     function truth_t credit_truth(int link, int dqueue);
-      int low, high;
-      int current_low, current_all;
       truth_t result;
       if (!credit_en[link]) return IS_YES;
       if (no_credit[link] && !flag_unknown[link]) return IS_NO;
       if (dqueue < 0) return IS_MAYBE;
-      current_all = 0;
-      for (int queue = 0; queue < NAMED_QUEUES; queue++) current_all += current_sends[link][queue];
-      // a DQUEUE that names no queue is held by BUF_SIZE alone
+      // a DQUEUE that names no queue is held by the link total alone
       result = IS_YES;
-      if (dqueue < NAMED_QUEUES) begin
-        current_low = current_sends[link][dqueue];
-        result = below_limit(out_low[link][dqueue] - current_low, out_high[link][dqueue], queue_cap[link],
-                             queue_cap_prior[link], config_moving[link]);
-      end
-      outstanding_sum(link, low, high);
-      result = truth_and(result, below_limit(low - current_all, high, buf_size[link], buf_size_prior[link],
-                                             config_moving[link]));
+      if (dqueue < NAMED_QUEUES)
+        result = below_limit(out_low[link][dqueue] - current_named[link][dqueue], out_high[link][dqueue],
+                             queue_cap[link], queue_cap_prior[link], config_moving[link]);
+      result = truth_and(result, below_limit(total_low[link] - current_sends[link], total_high[link], buf_size[link],
+                                             buf_size_prior[link], config_moving[link]));
       if (flag_unknown[link] && result == IS_YES) result = IS_MAYBE;
       return result;
     endfunction
@@ -1097,8 +1086,10 @@ package sandbar_ref_pkg;
     function void matcher_step();
       step_record record;
       record = new();
-      for (int link = 0; link < LINKS; link++)
-        for (int queue = 0; queue < NAMED_QUEUES; queue++) current_sends[link][queue] = sends_since(link, queue, cell_time);
+      for (int link = 0; link < LINKS; link++) begin
+        current_sends[link] = sends_since(link, -1, cell_time);
+        for (int queue = 0; queue < NAMED_QUEUES; queue++) current_named[link][queue] = sends_since(link, queue, cell_time);
+      end
       record.valid     = (now >= steps_trusted_from);
       record.cycle     = now;
       record.cell_time = cell_time;
@@ -1137,7 +1128,6 @@ package sandbar_ref_pkg;
         end
       end
       this_step = record;
-      leave_from = now + LEAVE_PHASE - REQUEST_PHASE;
       place_free_from = now + PLACE_FREE_PHASE - REQUEST_PHASE;
       if (verbose >= 4)
         for (int buffer = 0; buffer < LINKS; buffer++)
@@ -1291,7 +1281,11 @@ package sandbar_ref_pkg;
       sent_on[link]++;
       release_slot(item, phase0 + SLOT_FREE_PHASE, phase0 + SLOT_FREE_PHASE);
       dqueue = item.dqueue;
-      // uncharged link, or a DQUEUE that names no queue
+      // A send toward a DQUEUE that names no queue counts in the link total alone.
+      if (credit_en[link]) begin
+        total_low[link]++;
+        total_high[link]++;
+      end
       if (credit_en[link] && dqueue < NAMED_QUEUES) begin
         out_low[link][dqueue]++;
         out_high[link][dqueue]++;
