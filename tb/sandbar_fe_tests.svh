@@ -971,9 +971,10 @@
   // Queues at the credit limit
   // ==========================================================================
 
-  // A burst of 15 sends after a zero report takes outstanding to the queue cap. A report in the
-  // cell time of the last send then leaves the smaller of 15 and its occupancy plus W, so a
-  // following cell is held at an occupancy of 15 - W and sent at one below.
+  // A burst of 15 sends after a zero report takes outstanding to the queue cap. A report at
+  // phase 6 of the cell time of the last send is first used by the next request step, whose
+  // window holds W - 1 of the burst. It leaves the smaller of 15 and its occupancy plus W - 1,
+  // so a following cell is held at an occupancy of 16 - W and sent at one below.
   task automatic window_trials(int link, int rx);
     int windows[3];
     int dqueue;
@@ -986,7 +987,7 @@
         int unsigned tags[$];
         longint report_cycle;
         rx_job_t job, probe;
-        occupancy = hold ? RESET_QUEUE_CAP - windows[w] : RESET_QUEUE_CAP - 1 - windows[w];
+        occupancy = hold ? RESET_QUEUE_CAP + 1 - windows[w] : RESET_QUEUE_CAP - windows[w];
         write_link_config(link, (model.link_config_value(link) & ~32'h0007_0000) | (32'(windows[w] - 1) << 16));
         neighbors[link].empty();
         sources[link].push(report_job(future_phase(0, (REPORT_PERIOD + 1) * CELL_CYCLES), '0));
@@ -1038,8 +1039,9 @@
     flush_routes(0);
 
     // Credit window of every link at every width. Each link sends eight cells in a row, and a
-    // zero report in the cell time of the last leaves committed at W. Odd ingress ports feed
-    // the even links while the even ports carry their reports, then the other way round.
+    // zero report at phase 6 of the cell time of the last is first used by the next request
+    // step, so committed is left at W - 1. Odd ingress ports feed the even links while the even
+    // ports carry their reports, then the other way round.
     zero_reports('1, future_phase(6, CELL_CYCLES));
     wait_cell_times(3);
     foreach (widths[w]) begin
@@ -1062,9 +1064,9 @@
         wait_cell_times(REPORT_PERIOD + 2);
         for (int link = half; link < LINKS; link += 2) begin
           read_register(12'(LINK_STS_BASE + 4 * link), value);
-          if (value[14:8] != widths[w])
-            fail($sformatf("LINK_STS[%0d] committed %0d after eight sends and a report in the cell time of the last, W = %0d",
-                           link, value[14:8], widths[w]));
+          if (value[14:8] != widths[w] - 1)
+            fail($sformatf("LINK_STS[%0d] committed %0d after eight sends and a report at phase 6 of the cell time of the last, W = %0d, expected %0d",
+                           link, value[14:8], widths[w], widths[w] - 1));
         end
       end
       zero_reports('1, future_phase(6, CELL_CYCLES));
@@ -1111,19 +1113,27 @@
     neighbors[4].drain_every = 1;
     sources[4].report_every = REPORT_PERIOD;
 
-    // A cell toward a DQUEUE that names no queue leaves committed at its send, whatever the
-    // phase of a report around it
+    // A cell toward a DQUEUE that names no queue stays in committed after its send, whatever the
+    // phase of a report around it, until a report whose window no longer holds the send
     sources[3].report_every = 0;
     wait_cell_times(2);
     for (int phase = 0; phase < CELL_CYCLES; phase++) begin
+      longint late_report;
       step = future_phase(REQUEST_PHASE, 3 * CELL_CYCLES);
       sources[6].push(tb_source::data_job(to_three, start_for_selection(step - REQUEST_AFTER_SELECT)));
       sources[3].push(report_job(step - REQUEST_PHASE + phase - 2, '0));
       wait_until(step + 3 * CELL_CYCLES);
       read_register(12'(LINK_STS_BASE + 4 * 3), value);
-      if (value[14:8] != 0)
-        fail($sformatf("LINK_STS[3] committed %0d after a cell toward DQUEUE 13 granted in %0d and a report in phase %0d",
+      if (value[14:8] != 1)
+        fail($sformatf("LINK_STS[3] committed %0d after a cell toward DQUEUE 13 granted in %0d and a report in phase %0d, expected 1",
                        value[14:8], step, phase));
+      late_report = step - REQUEST_PHASE + (RESET_WINDOW + 3) * CELL_CYCLES;
+      sources[3].push(report_job(late_report - 2, '0));
+      wait_until(late_report + 2 * CELL_CYCLES);
+      read_register(12'(LINK_STS_BASE + 4 * 3), value);
+      if (value[14:8] != 0)
+        fail($sformatf("LINK_STS[3] committed %0d after a report with beat 2 in %0d, whose window is past the send, expected 0",
+                       value[14:8], late_report));
     end
     sources[3].report_every = REPORT_PERIOD;
 
