@@ -1248,24 +1248,43 @@ package sandbar_ref_pkg;
         end
     endfunction
 
+    function void push_send(int link, ref_cell item, int dqueue);
+      send_event_t sent;
+      sent.link   = link;
+      sent.dqueue = dqueue;
+      sent.tag    = item.tag;
+      sent.beat0  = phase0;
+      send_events.push_back(sent);
+    endfunction
+
+    // Every data cell at the tx pins reaches the neighbor, also one that the model did not
+    // expect, so that the neighbor's bounds go on after a first failure.
     function void observe_data(int link, ref_cell item);
       int dqueue;
+      int fallback;
+      fallback = (item.dqueue >= 0) ? item.dqueue : int'(route[item.words[0][DEST_BITS-1:0]][15:12]);
       if (item.sent) begin
         fail($sformatf("tx %0d sent tag %h a second time (first on tx %0d in cell time %0d)",
                        link, item.tag, item.egress, item.sent_time));
+        push_send(link, item, fallback);
         return;
       end
       if (item.lost) begin
         fail($sformatf("tx %0d sent tag %h, which a clk-domain reset should have discarded", link, item.tag));
+        push_send(link, item, fallback);
         return;
       end
       if (item.vanished || !item.selected) begin
         fail($sformatf("tx %0d sent tag %h, which was discarded or never offered", link, item.tag));
+        push_send(link, item, fallback);
         return;
       end
       if (!item.candidates[link]) begin
         fail($sformatf("tx %0d sent tag %h from rx %0d dest %0d, expected one of links %b",
                        link, item.tag, item.ingress, item.words[0][DEST_BITS-1:0], item.candidates));
+        item.sent   = 1;
+        item.egress = link;
+        push_send(link, item, fallback);
         return;
       end
       if (credit_en[link] && cell_time + skipped_starts_in(0, cell_time) < FIRST_SEND_TIME)
@@ -1298,14 +1317,7 @@ package sandbar_ref_pkg;
         count_event(COUNT_TX_CELLS, link, item);
         now = saved;
       end
-      begin
-        send_event_t sent;
-        sent.link   = link;
-        sent.dqueue = dqueue;
-        sent.tag    = item.tag;
-        sent.beat0  = phase0;
-        send_events.push_back(sent);
-      end
+      push_send(link, item, dqueue);
       note(2, $sformatf("tx %0d sends tag %h from rx %0d (dq %0d) in cell time %0d", link, item.tag,
                         item.ingress, dqueue, cell_time));
     endfunction
