@@ -13,13 +13,18 @@ class tb_neighbor;
   bit        pass_through;
   bit        timed;
   int        link_delay;
+  int        phase_shift;
   longint    flight_due[$];
   int        flight_queue[$];
+  bit        flight_named[$];
   longint    joined[$];
   longint    leave_at;
   int        occupancy[LINKS];
+  int        named[LINKS];
   int        total;
   int        arrivals[$];
+  bit        arrival_named[$];
+  bit [47:0] snapshots[longint];
   bit        checked;
   bit        blocked[LINKS];
   int        drain_every;
@@ -36,6 +41,7 @@ class tb_neighbor;
     pass_through = 0;
     timed        = 0;
     link_delay   = 0;
+    phase_shift  = 0;
     checked      = 1;
     drain_every  = 1;
     drain_count  = 0;
@@ -49,12 +55,16 @@ class tb_neighbor;
   function void empty();
     total = 0;
     arrivals.delete();
+    arrival_named.delete();
     joined.delete();
     flight_due.delete();
     flight_queue.delete();
+    flight_named.delete();
+    snapshots.delete();
     leave_at = -1;
     for (int queue = 0; queue < LINKS; queue++) begin
       occupancy[queue] = 0;
+      named[queue]     = 0;
       blocked[queue]   = 0;
     end
     peak_queue = 0;
@@ -73,10 +83,21 @@ class tb_neighbor;
   function void preload(int queue, int cells);
     repeat (cells) begin
       arrivals.push_back(queue);
+      arrival_named.push_back(1);
       joined.push_back(0);
       occupancy[queue]++;
+      named[queue]++;
       total++;
     end
+  endfunction
+
+  function void take(int k);
+    occupancy[arrivals[k]]--;
+    if (arrival_named[k]) named[arrivals[k]]--;
+    total--;
+    arrivals.delete(k);
+    arrival_named.delete(k);
+    joined.delete(k);
   endfunction
 
   function void fill(int cells);
@@ -95,10 +116,7 @@ class tb_neighbor;
   function void remove(int queue, int cells);
     for (int k = arrivals.size() - 1; k >= 0 && cells > 0; k--)
       if (arrivals[k] == queue) begin
-        arrivals.delete(k);
-        joined.delete(k);
-        occupancy[queue]--;
-        total--;
+        take(k);
         cells--;
       end
   endfunction
@@ -108,30 +126,35 @@ class tb_neighbor;
   endfunction
 
   // A cell whose beat 0 left the tx pins in cycle beat0 reaches the neighbor's queue link_delay
-  // cycles later, or in timed mode when that element would select it.
-  function void send(int queue, longint beat0);
+  // cycles later, or in timed mode when that element would select it. A cell whose DQUEUE names
+  // no queue joins queue DEST mod 12, which stands in for the neighbor's own route table.
+  function void send(int dqueue, longint beat0, int destination);
     longint due;
     due = beat0 + link_delay;
     if (timed) due += BEATS - 1 + OFFER_DELAY;
     flight_due.push_back(due);
-    flight_queue.push_back(queue);
+    flight_queue.push_back((dqueue < NAMED_QUEUES) ? dqueue : destination % LINKS);
+    flight_named.push_back(dqueue < NAMED_QUEUES);
   endfunction
 
-  // A pass-through neighbor forwards each cell as it arrives and always reports zero.
-  function void arrive(int queue, longint now);
+  // A pass-through neighbor forwards each cell as it arrives and always reports zero. QUEUE_CAP
+  // binds only the cells sent toward a queue, while BUF_SIZE binds every cell.
+  function void arrive(int queue, bit toward, longint now);
     received++;
-    if (pass_through || queue >= NAMED_QUEUES) return;
+    if (pass_through) return;
     occupancy[queue]++;
+    if (toward) named[queue]++;
     total++;
     arrivals.push_back(queue);
+    arrival_named.push_back(toward);
     joined.push_back(now);
     if (occupancy[queue] > peak_queue) peak_queue = occupancy[queue];
     if (total > peak_total) peak_total = total;
     if (!checked) return;
-    if (occupancy[queue] > queue_cap) begin
+    if (named[queue] > queue_cap) begin
       errors++;
-      $display("ERROR cycle %0d: neighbor of tx %0d holds %0d cells in queue %0d, above QUEUE_CAP %0d",
-               now, link, occupancy[queue], queue, queue_cap);
+      $display("ERROR cycle %0d: neighbor of tx %0d holds %0d cells sent toward queue %0d, above QUEUE_CAP %0d",
+               now, link, named[queue], queue, queue_cap);
     end
     if (total > buf_size) begin
       errors++;
@@ -144,19 +167,17 @@ class tb_neighbor;
   // after its selection, one cell is granted per cell time, and it leaves its queue at phase 9.
   function void clock(longint now, int phase);
     while (flight_due.size() > 0 && flight_due[0] <= now) begin
-      arrive(flight_queue[0], now);
+      arrive(flight_queue[0], flight_named[0], now);
       void'(flight_due.pop_front());
       void'(flight_queue.pop_front());
+      void'(flight_named.pop_front());
     end
     if (!timed) return;
     if (leave_at == now) begin
       leave_at = -1;
       foreach (arrivals[k])
         if (!blocked[arrivals[k]]) begin
-          occupancy[arrivals[k]]--;
-          total--;
-          arrivals.delete(k);
-          joined.delete(k);
+          take(k);
           break;
         end
     end
@@ -176,10 +197,7 @@ class tb_neighbor;
     drain_count = 0;
     foreach (arrivals[k])
       if (!blocked[arrivals[k]]) begin
-        occupancy[arrivals[k]]--;
-        total--;
-        arrivals.delete(k);
-        joined.delete(k);
+        take(k);
         break;
       end
   endfunction

@@ -289,7 +289,7 @@ module sandbar_fe_tb;
     while (model.send_events.size() > 0) begin
       send_event_t sent;
       sent = model.send_events.pop_front();
-      neighbors[sent.link].send(sent.dqueue, sent.beat0);
+      neighbors[sent.link].send(sent.dqueue, sent.beat0, model.cells_by_tag[sent.tag].words[0][DEST_BITS-1:0]);
       last_activity = cycle;
     end
     for (int link = 0; link < LINKS; link++) neighbors[link].clock(cycle, phase);

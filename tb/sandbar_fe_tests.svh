@@ -97,6 +97,13 @@
     first_sent = model.data_sent;
     wait_cell_times(150);
     $display("mixed reach: %0.3f cells per cell time", real'(model.data_sent - first_sent) / 150.0);
+
+    // Neighbors that forward one cell in three cell times, so that BUF_SIZE holds every link
+    for (int link = 0; link < LINKS; link++) begin
+      write_link_config_live(link, model.link_config_value(link) | 32'h0F00);
+      neighbors[link].drain_every = 3;
+    end
+    wait_cell_times(120);
     finish_run();
   endtask
 
