@@ -1026,8 +1026,46 @@
     sources[link].report_every = REPORT_PERIOD;
   endtask
 
+  // Cells toward DQUEUE 15 on a link with BUF_SIZE 12, whose neighbor keeps all it gets and
+  // reports every eight cell times. Twelve are sent, the next 15 are placed by overcommit and
+  // wait in their queue, and the rest are dropped. The queued cells leave once the neighbor
+  // drains.
+  task automatic unnamed_bound(int link, int rx, int destination);
+    localparam int CELLS = 44;
+    localparam int BOUND = 12;
+    int unsigned overcommits[LINKS];
+    int unsigned dropped[LINKS];
+    longint received;
+    bit [31:0] value;
+    read_register(12'(RX_OVERCOM_BASE + 4 * rx), value);
+    overcommits[rx] = value;
+    read_register(12'(RX_DROPPED_BASE + 4 * rx), value);
+    dropped[rx] = value;
+    neighbors[link].drain_every = 0;
+    write_link_config(link, (model.link_config_value(link) & ~32'h7F) | BOUND);
+    received = neighbors[link].received;
+
+    for (int k = 0; k < CELLS; k++) sources[rx].push(tb_source::data_job(destination, -1));
+    wait_cell_times(CELLS + 2 * REPORT_PERIOD);
+    $display("DQUEUE 15 on tx %0d with BUF_SIZE %0d: %0d of %0d cells sent, neighbor holds %0d", link, BOUND,
+             neighbors[link].received - received, CELLS, neighbors[link].total);
+    if (neighbors[link].received - received != BOUND || neighbors[link].total != BOUND)
+      fail($sformatf("tx %0d sent %0d cells toward DQUEUE 15 with BUF_SIZE %0d, and its neighbor holds %0d, expected %0d and %0d",
+                     link, neighbors[link].received - received, BOUND, neighbors[link].total, BOUND, BOUND));
+    expect_counter_step(RX_OVERCOM_BASE, rx, overcommits, LOCAL_QUEUE_CAP, "cells toward DQUEUE 15 placed by overcommit");
+    expect_counter_step(RX_DROPPED_BASE, rx, dropped, CELLS - BOUND - LOCAL_QUEUE_CAP, "cells toward DQUEUE 15 dropped");
+
+    // release
+    neighbors[link].drain_every = 1;
+    wait_cell_times(LOCAL_QUEUE_CAP + 3 * REPORT_PERIOD);
+    if (neighbors[link].received - received != BOUND + LOCAL_QUEUE_CAP)
+      fail($sformatf("tx %0d sent %0d cells toward DQUEUE 15 once its neighbor drained, expected %0d", link,
+                     neighbors[link].received - received, BOUND + LOCAL_QUEUE_CAP));
+    write_link_config(link, (model.link_config_value(link) & ~32'h7F) | 32'(buffer_cells));
+  endtask
+
   task automatic test_credit_limit();
-    int to_two, to_seven, to_nine, to_all, to_nine_unnamed, to_all_unnamed, to_three;
+    int to_two, to_seven, to_nine, to_all, to_nine_unnamed, to_all_unnamed, to_three, to_one_unnamed;
     longint report_cycle;
     longint step;
     bit [31:0] value;
@@ -1043,6 +1081,7 @@
     to_nine_unnamed = add_route(12'h200, 13);
     to_all_unnamed  = add_route(12'h284, 15);
     to_three        = add_route(12'h008, 13);
+    to_one_unnamed  = add_route(12'h002, 15);
     flush_routes(0);
 
     // Credit window of every link at every width. Each link sends eight cells in a row, and a
@@ -1143,6 +1182,7 @@
                        value[14:8], late_report));
     end
     sources[3].report_every = REPORT_PERIOD;
+    unnamed_bound(1, 0, to_one_unnamed);
 
     // A granted cell frees its place for selections from phase 11. Links 10 and 11, held by one
     // send each at QUEUE_CAP 1, take 15 cells each, and one report frees both. A cell selected at
