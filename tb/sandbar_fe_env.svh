@@ -163,9 +163,13 @@ class tb_neighbor;
     end
   endfunction
 
-  // Timed mode follows a Sandbar-FE: the head is requested at the first step at least two cycles
-  // after its selection, one cell is granted per cell time, and it leaves its queue at phase 9.
+  // Timed mode follows a Sandbar-FE whose cell time starts phase_shift cycles after this block's:
+  // the head is requested at the first step at least two cycles after its selection, one cell is
+  // granted per cell time, and it leaves its queue at phase 9. The queue lengths are kept at its
+  // phase 0 for the report that leaves then.
   function void clock(longint now, int phase);
+    int own_phase;
+    own_phase = (phase < 0) ? -1 : (phase - phase_shift + CELL_CYCLES) % CELL_CYCLES;
     while (flight_due.size() > 0 && flight_due[0] <= now) begin
       arrive(flight_queue[0], flight_named[0], now);
       void'(flight_due.pop_front());
@@ -181,12 +185,16 @@ class tb_neighbor;
           break;
         end
     end
-    if (phase == REQUEST_PHASE && leave_at < 0)
+    if (own_phase == REQUEST_PHASE && leave_at < 0)
       foreach (arrivals[k])
         if (!blocked[arrivals[k]]) begin
           if (joined[k] + REQUEST_AFTER_SELECT <= now) leave_at = now + LEAVE_PHASE - REQUEST_PHASE;
           break;
         end
+    if (own_phase == 0) begin
+      snapshots[now] = snapshot();
+      if (snapshots.exists(now - 8 * CELL_CYCLES)) snapshots.delete(now - 8 * CELL_CYCLES);
+    end
   endfunction
 
   // forward the oldest cell
@@ -207,6 +215,14 @@ class tb_neighbor;
     for (int queue = 0; queue < LINKS; queue++)
       report[4*queue +: 4] = (occupancy[queue] > 15) ? 4'd15 : 4'(occupancy[queue]);
     return report;
+  endfunction
+
+  // In timed mode a report whose beat 0 reaches the rx pins in cycle beat0 left the neighbor
+  // link_delay cycles earlier, with the lengths kept then. At delay 0 the lengths of the cycle
+  // before are taken, so a cell joining in that cycle is not counted.
+  function bit [47:0] report_at(longint beat0);
+    if (timed && snapshots.exists(beat0 - link_delay)) return snapshots[beat0 - link_delay];
+    return snapshot();
   endfunction
 endclass
 
@@ -245,6 +261,7 @@ class tb_source;
   int          destinations[$];
   int          first_destination;
   tb_neighbor  neighbor;
+  longint      job_start;
   longint      last_start;
   int          late_starts;
   bit          hold;
@@ -327,16 +344,17 @@ class tb_source;
   endfunction
 
   function void begin_job(rx_job_t job, longint now);
-    current = job;
-    active  = 1;
-    beat    = 0;
+    current   = job;
+    active    = 1;
+    beat      = 0;
+    job_start = now;
     if (!job.stray) last_start = now;
   endfunction
 
   function void emit(output bit [31:0] data, output bit start, output bit valid);
     if (beat == 0 && current.fill_report) begin
       bit [47:0] report;
-      report = neighbor.snapshot();
+      report = neighbor.report_at(job_start);
       current.words[1]       = report[31:0];
       current.words[2][15:0] = report[47:32];
     end

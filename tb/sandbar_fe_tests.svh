@@ -195,56 +195,110 @@
 
   // Each neighbor queues an arriving cell as this block would: selected at beat 15 + 3, requested
   // at the first step two cycles later, out of its queue at phase 9 of the grant's cell time, one
-  // cell per cell time, with its report taken at phase 0 of every eighth cell time. Every link
-  // carries one flow at W = 6 and must send in every cell time.
+  // cell per cell time, with its report taken at phase 0 of every eighth cell time. Its cell time
+  // starts 0 to 15 cycles after the block's, and its link delays cells and reports alike. Every
+  // link carries one flow at the reset LINK_CFG (W = 6, QUEUE_CAP 15) and must send in every cell
+  // time. Over three rounds every shift meets delay 0 and delay 29, the longest that W = 6
+  // covers, and four links take delays in between.
   task automatic timed_circuit(int circuit_dest[LINKS]);
-    localparam int WARM_UP = 40;
-    localparam int MEASURED = 400;
-    longint previous[LINKS];
-    longint total;
+    localparam int WARM_UP  = 24;
+    localparam int MEASURED = 96;
+    localparam int LONGEST  = 8 * (RESET_WINDOW + 1) - 19;
+    int shifts[3][LINKS];
+    int delays[3][LINKS];
+    real worst;
     int misses;
-    int waited;
-    waited = 0;
-    while (model.certain_live_cells() > 0 && waited < DRAIN_TIMEOUT * CELL_CYCLES) begin
-      next_cycle();
-      waited++;
+    shifts = '{'{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11},
+               '{12, 13, 14, 15, 0, 1, 2, 3, 4, 5, 6, 7},
+               '{8, 9, 10, 11, 12, 13, 14, 15, 3, 6, 10, 14}};
+    delays = '{'{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+               '{0, 0, 0, 0, LONGEST, LONGEST, LONGEST, LONGEST, LONGEST, LONGEST, LONGEST, LONGEST},
+               '{LONGEST, LONGEST, LONGEST, LONGEST, LONGEST, LONGEST, LONGEST, LONGEST, 8, 13, 21, 26}};
+    worst  = LINKS;
+    misses = 0;
+
+    for (int round = 0; round < 3; round++) begin
+      int order[LINKS];
+      longint previous[LINKS];
+      longint count[LINKS];
+      longint total;
+      real rate;
+      int waited;
+
+      // quiet links, empty neighbors
+      for (int link = 0; link < LINKS; link++) sources[link].full_load = 0;
+      waited = 0;
+      while (waited < DRAIN_TIMEOUT * CELL_CYCLES) begin
+        bit busy;
+        busy = model.certain_live_cells() > 0;
+        for (int link = 0; link < LINKS; link++)
+          if (neighbors[link].total > 0 || neighbors[link].in_flight() > 0) busy = 1;
+        if (!busy) break;
+        next_cycle();
+        waited++;
+      end
+      wait_cell_times(2);
+
+      for (int link = 0; link < LINKS; link++) order[link] = link;
+      order.shuffle();
+      for (int k = 0; k < LINKS; k++) begin
+        int link;
+        link = order[k];
+        neighbors[link].pass_through = 0;
+        neighbors[link].checked      = 1;
+        neighbors[link].empty();
+        neighbors[link].timed        = 1;
+        neighbors[link].phase_shift  = shifts[round][k];
+        neighbors[link].link_delay   = delays[round][k];
+        sources[link].slot_phase     = (shifts[round][k] + delays[round][k]) % CELL_CYCLES;
+        sources[link].report_every   = REPORT_PERIOD;
+        sources[link].destinations   = '{circuit_dest[link]};
+        sources[link].full_load      = 1;
+      end
+      wait_cell_times(WARM_UP);
+
+      wait_until(future_phase(REQUEST_PHASE, 0));
+      for (int link = 0; link < LINKS; link++) begin
+        previous[link] = model.sent_on[link];
+        count[link]    = 0;
+      end
+      for (int time_index = 0; time_index < MEASURED; time_index++) begin
+        wait_cycles(CELL_CYCLES);
+        for (int link = 0; link < LINKS; link++) begin
+          count[link] += model.sent_on[link] - previous[link];
+          if (model.sent_on[link] - previous[link] != 1) begin
+            misses++;
+            if (misses <= 24)
+              $display("timed neighbors: tx %0d sent %0d cells in the cell time from cycle %0d, expected one",
+                       link, model.sent_on[link] - previous[link], model.phase0);
+          end
+          previous[link] = model.sent_on[link];
+        end
+      end
+      total = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        total += count[link];
+        $display("round %0d, tx %0d: neighbor cell time %0d cycles behind, link delay %0d cycles, %0d cells in %0d cell times, peak %0d in one queue",
+                 round, link, neighbors[link].phase_shift, neighbors[link].link_delay, count[link], MEASURED,
+                 neighbors[link].peak_queue);
+      end
+      rate = real'(total) / MEASURED;
+      $display("round %0d: %0.3f cells per cell time", round, rate);
+      if (rate < worst) worst = rate;
     end
-    wait_cell_times(2);
 
     for (int link = 0; link < LINKS; link++) begin
-      neighbors[link].pass_through = 0;
-      neighbors[link].checked      = 1;
-      neighbors[link].empty();
-      neighbors[link].timed        = 1;
-      sources[link].slot_phase     = 0;
-      sources[link].report_every   = REPORT_PERIOD;
-      sources[link].destinations   = '{circuit_dest[link]};
-      sources[link].full_load      = 1;
+      sources[link].full_load     = 0;
+      neighbors[link].link_delay  = 0;
+      neighbors[link].phase_shift = 0;
     end
-    wait_cell_times(WARM_UP);
-
-    wait_until(future_phase(REQUEST_PHASE, 0));
-    for (int link = 0; link < LINKS; link++) previous[link] = model.sent_on[link];
-    total  = 0;
-    misses = 0;
-    for (int time_index = 0; time_index < MEASURED; time_index++) begin
-      wait_cycles(CELL_CYCLES);
-      for (int link = 0; link < LINKS; link++) begin
-        total += model.sent_on[link] - previous[link];
-        if (model.sent_on[link] - previous[link] != 1) begin
-          misses++;
-          if (misses <= 24)
-            $display("timed neighbors: tx %0d sent %0d cells in the cell time from cycle %0d, expected one",
-                     link, model.sent_on[link] - previous[link], model.phase0);
-        end
-        previous[link] = model.sent_on[link];
-      end
-    end
-    $display("FIGURE circuit_cells_per_cell_time %0.3f", real'(total) / MEASURED);
-    for (int link = 0; link < LINKS; link++)
-      $display("timed neighbor of tx %0d: peak %0d cells in one queue", link, neighbors[link].peak_queue);
+    $display("FIGURE circuit_cells_per_cell_time %0.3f", worst);
     if (misses > 0)
-      fail($sformatf("timed neighbors: %0d link cell times without a cell in %0d cell times", misses, MEASURED));
+      fail($sformatf("timed neighbors: %0d link cell times without a cell in %0d rounds of %0d cell times", misses, 3,
+                     MEASURED));
+    if (worst < THROUGHPUT_GOAL)
+      fail($sformatf("circuit traffic moved %0.3f cells per cell time in its worst round, below %0.1f", worst,
+                     THROUGHPUT_GOAL));
   endtask
 
   // ==========================================================================
