@@ -304,6 +304,7 @@ package sandbar_ref_pkg;
     bit          reset_pin_low;
     longint      reset_assert;
     longint      reset_release;
+    longint      reset_lows[$];
     bit          reset_seen;
     int          verbose;
     int          errors;
@@ -1699,6 +1700,7 @@ package sandbar_ref_pkg;
       if (!rst_n && !reset_pin_low) begin
         reset_pin_low = 1;
         reset_assert  = now;
+        reset_lows.push_back(now);
         judge_counter_reads();
         epoch++;
         clear_state();
@@ -1757,6 +1759,19 @@ package sandbar_ref_pkg;
       end
       ingress_cycle(rx_data, rx_start, rx_valid);
       sync_cycle(sync_in);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // AXI access and a reset of the clk domain
+    // ------------------------------------------------------------------------
+
+    // An address taken at the axi_clk edge that ends cycle taken can meet a clk-domain reset, and
+    // be answered SLVERR, only if that edge is at or before the one that first samples rst_n low
+    // (the edge that ends the first cycle with the pin low) and the reset comes before the
+    // response. An address taken later is held and performed after the reset.
+    function bit access_may_meet_reset(longint taken, longint response);
+      foreach (reset_lows[k]) if (reset_lows[k] >= taken && reset_lows[k] <= response) return 1;
+      return 0;
     endfunction
 
     // ------------------------------------------------------------------------
