@@ -168,9 +168,11 @@ module sandbar_fe_tb;
   longint      config_settle;
   longint      last_activity;
 
+  // taken is the cycle whose closing axi_clk edge took the address
   typedef struct {
     bit [31:0]   data;
     bit [1:0]    resp;
+    longint      taken;
     longint      accept;
     longint      finish;
     bit          aborted;
@@ -407,6 +409,7 @@ module sandbar_fe_tb;
       end
       if (address_take) begin
         address_done     = 1;
+        result.taken     = cycle - 2;
         axi_last_address = cycle;
         s_axi_awvalid    = 1'b0;
         s_axi_awaddr     = 12'($urandom());
@@ -525,6 +528,7 @@ module sandbar_fe_tb;
     end
     s_axi_arvalid   = 1'b0;
     s_axi_araddr    = 12'($urandom());
+    result.taken    = cycle - 2;
     result.accept   = cycle;
     axi_last_accept = cycle;
     axi_last_read   = cycle;

@@ -377,6 +377,14 @@
         (queued.resp === RESP_OKAY && queued.data !== info))
       fail($sformatf("INFO read queued across the clk-domain reset: %h, response %b", queued.data, queued.resp));
 
+    // An address taken after the edge that first samples rst_n low is held and performed.
+    if (!pre.aborted && pre.resp === RESP_SLVERR && !model.access_may_meet_reset(pre.taken, pre.finish))
+      fail($sformatf("access whose address was taken at the edge after cycle %0d, after rst_n was low in cycle %0d: SLVERR",
+                     pre.taken, clk_reset_assert));
+    if (kind == 3 && queued.resp === RESP_SLVERR && !model.access_may_meet_reset(queued.taken, queued.finish))
+      fail($sformatf("INFO read whose address was taken at the edge after cycle %0d, after rst_n was low in cycle %0d: SLVERR",
+                     queued.taken, clk_reset_assert));
+
     // Zero reports around the end of the first eight cell times, of which only the last is used
     clk_reset_request = 0;
     if (kind < 2)
@@ -438,8 +446,9 @@
 
   // A single-cycle clk-domain reset in the first or the second clk cycle after the axi_clk edge
   // that accepts a route-table access, so that it meets the access in the clk domain. A read of
-  // another route word is raised in the first axi_clk cycle after the reset has ended (r + 4,
-  // interface 2), while the cut access may still wait for its response.
+  // another route word is raised in cycle r, the first with rst_n high again, which follows an
+  // axi_clk edge after the later reset and falls between two after the earlier one. The cut
+  // access may still wait for its response then.
   task automatic access_across_reset(bit write, int late_edge, int word, int other);
     bit [31:0] old_word;
     bit [31:0] new_word;
@@ -515,18 +524,23 @@
     s_axi_rready = 1'b1;
     pulse = clk_reset_assert;
 
-    // both responses, with the next read raised as soon as the reset has ended
+    // Both responses, with the next read raised in cycle r. Handshakes are judged only before a
+    // rising edge of axi_clk.
     waited = 0;
     while (!(cut_done && next_done)) begin
       bit next_take;
       if (!next_raised && rst_n && !clk_reset_request && clk_reset_assert == pulse &&
-          clk_reset_release > pulse && cycle >= clk_reset_release + RESET_SETTLE) begin
+          clk_reset_release > pulse && cycle >= clk_reset_release) begin
         s_axi_araddr  = 12'(ROUTE_BASE + 4 * other);
         s_axi_arvalid = 1'b1;
         next_raised   = 1;
         if (verbose > 0) $display("reset pin low in cycle %0d, next read raised in %0d", pulse, cycle);
       end
       #(SETTLE_NS);
+      if (axi_clk !== 1'b0) begin
+        next_cycle();
+        continue;
+      end
       if (write && s_axi_bvalid === 1'b1 && !cut_done) begin
         cut_done = 1;
         cut_resp = s_axi_bresp;
@@ -547,9 +561,9 @@
         end
       end
       next_take = s_axi_arvalid && s_axi_arready;
-      axi_tick();
+      next_cycle();
       if (next_take) begin
-        if (verbose > 0) $display("next read accepted at the edge after cycle %0d", cycle - 2);
+        if (verbose > 0) $display("next read accepted at the edge after cycle %0d", cycle - 1);
         axi_last_accept = cycle;
         s_axi_arvalid   = 1'b0;
         s_axi_araddr    = 12'($urandom());
@@ -567,8 +581,8 @@
       fail($sformatf("route %s accepted before a single-cycle clk-domain reset in cycle %0d (clk edge %0d after the accept): response %b, expected SLVERR",
                      write ? "write" : "read", pulse, late_edge + 1, cut_resp));
     if (next_resp !== RESP_OKAY || next_data !== other_word)
-      fail($sformatf("read in the first axi_clk cycle after a single-cycle clk-domain reset: %h (response %b), expected %h",
-                     next_data, next_resp, other_word));
+      fail($sformatf("read raised in cycle r after a single-cycle clk-domain reset in cycle %0d: %h (response %b), expected %h",
+                     pulse, next_data, next_resp, other_word));
 
     // A write cut by the reset may have changed either copy, so it is written again.
     if (write) begin
@@ -585,16 +599,196 @@
     wait_cell_times(REPORT_HOLD_TIMES + 2 * REPORT_PERIOD);
   endtask
 
+  // Raises an access in the present cycle and follows it to its response, with bready and rready
+  // high. Handshakes are judged only before a rising edge of axi_clk.
+  task automatic access_now(bit write, bit [11:0] address, bit [31:0] value, output axi_result_t result);
+    bit address_done;
+    bit data_done;
+    int waited;
+    result.aborted = 0;
+    result.resp    = 2'bxx;
+    result.data    = 'x;
+    result.taken   = -1;
+    address_done   = 0;
+    data_done      = !write;
+    waited         = 0;
+    if (write) begin
+      s_axi_awaddr  = address;
+      s_axi_wdata   = value;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = address;
+      s_axi_arvalid = 1'b1;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    forever begin
+      bit address_take;
+      bit data_take;
+      #(SETTLE_NS);
+      if (axi_clk !== 1'b0) begin
+        next_cycle();
+        continue;
+      end
+      if (write ? (s_axi_bvalid === 1'b1) : (s_axi_rvalid === 1'b1)) begin
+        if (!(address_done && data_done)) fail($sformatf("response to the access of %h before it was taken", address));
+        result.resp   = write ? s_axi_bresp : s_axi_rresp;
+        result.data   = write ? 32'h0 : s_axi_rdata;
+        result.finish = cycle;
+        break;
+      end
+      address_take = write ? (s_axi_awvalid && s_axi_awready) : (s_axi_arvalid && s_axi_arready);
+      data_take    = write && s_axi_wvalid && s_axi_wready;
+      next_cycle();
+      if (address_take) begin
+        address_done  = 1;
+        result.taken  = cycle - 1;
+        result.accept = cycle - 1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_take) begin
+        data_done    = 1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("access of %h raised in cycle %0d: no response", address, cycle - 2 * waited));
+        result.aborted = 1;
+        break;
+      end
+    end
+    next_cycle();
+    axi_release_pins();
+    axi_last_accept = cycle;
+  endtask
+
+  // Cycle from now on that follows a rising edge of axi_clk, or falls between two
+  function automatic longint cycle_on_edge(longint earliest, bit after_edge);
+    longint target;
+    target = earliest;
+    if ((axi_clk ^ 1'((target - cycle) % 2)) != after_edge) target++;
+    return target;
+  endfunction
+
+  // A reset of one or two cycles, and an access raised in cycle r, the first with rst_n high
+  // again, which either follows a rising edge of axi_clk or falls between two. An INFO read and
+  // a LINK_CFG write must return their own response, and the write must read back.
+  task automatic first_access(int length, bit after_edge, bit write, int link);
+    longint low;
+    longint first_high;
+    bit [31:0] expected;
+    axi_result_t result;
+    first_high = cycle_on_edge(cycle + 4, after_edge);
+    low = first_high - length;
+    wait_until(low - 1);
+    clk_reset_request = 1;
+    wait_until(first_high - 1);
+    clk_reset_request = 0;
+    wait_until(first_high);
+    if (rst_n !== 1'b1 || clk_reset_release != first_high || axi_clk !== after_edge)
+      fail($sformatf("bench: cycle r = %0d after a reset from %0d is not as planned", first_high, low));
+
+    if (write) begin
+      expected = (model.link_config_value(link) & ~32'h0F00) | (32'(8 + 2 * (length - 1) + after_edge) << 8);
+      model.link_config(link, expected);
+    end else begin
+      expected = {16'h0, 8'(LINKS), 8'(buffer_cells)};
+    end
+    access_now(write, write ? 12'(LINK_CFG_BASE + 4 * link) : 12'(INFO_ADDR), expected, result);
+    $display("clk-domain reset of %0d cycles from %0d, %s raised in cycle r = %0d (%s): address taken at the edge after cycle %0d, response %b",
+             length, low, write ? "LINK_CFG write" : "INFO read", first_high,
+             after_edge ? "after an axi_clk edge" : "between axi_clk edges", result.taken, result.resp);
+    if (!result.aborted && write && result.resp !== RESP_OKAY)
+      fail($sformatf("LINK_CFG write raised in cycle r after a clk-domain reset of %0d cycles (%s): response %b, expected OKAY",
+                     length, after_edge ? "after an axi_clk edge" : "between axi_clk edges", result.resp));
+    if (!result.aborted && !write && (result.resp !== RESP_OKAY || result.data !== expected))
+      fail($sformatf("INFO read raised in cycle r after a clk-domain reset of %0d cycles (%s): %h with response %b, expected %h with OKAY",
+                     length, after_edge ? "after an axi_clk edge" : "between axi_clk edges", result.data, result.resp,
+                     expected));
+    if (!result.aborted && result.resp === RESP_SLVERR && !model.access_may_meet_reset(result.taken, result.finish))
+      fail($sformatf("address taken at the edge after cycle %0d met the reset whose pin was low from cycle %0d",
+                     result.taken, low));
+    if (write) expect_read(12'(LINK_CFG_BASE + 4 * link), expected, "LINK_CFG written in cycle r");
+    wait_aligned();
+    wait_cell_times(2);
+  endtask
+
+  // rst_n low from cycle p to p + 3, where p ends at a rising edge of axi_clk, and a route-table
+  // write raised in p + 1, so that its address can be taken at the edge that ends p + 2. It must
+  // be done once the reset is over, in both copies of the table.
+  task automatic route_write_in_reset(int word, int old_link, int new_link);
+    localparam int LENGTH = 4;
+    longint low;
+    bit [31:0] new_word;
+    axi_result_t result;
+    rx_job_t low_half;
+    rx_job_t high_half;
+    new_word = {entry_value(12'(1) << new_link, 2), entry_value(12'(1) << new_link, 1)};
+    low = cycle_on_edge(cycle + 4, 1'b0);
+    wait_until(low - 1);
+    clk_reset_request = 1;
+    wait_until(low + 1);
+    fork
+      begin
+        wait_until(low + LENGTH - 1);
+        clk_reset_request = 0;
+      end
+      access_now(1, 12'(ROUTE_BASE + 4 * word), new_word, result);
+    join
+    $display("clk-domain reset from %0d to %0d, route write raised in cycle %0d: address taken at the edge after cycle %0d, response %b",
+             low, low + LENGTH - 1, low + 1, result.taken, result.resp);
+    if (result.aborted) return;
+    if (result.resp !== RESP_OKAY)
+      fail($sformatf("route write taken at the edge after cycle %0d, in a clk-domain reset from cycle %0d to %0d: response %b, expected OKAY",
+                     result.taken, low, low + LENGTH - 1, result.resp));
+    if (result.resp === RESP_SLVERR && !model.access_may_meet_reset(result.taken, result.finish))
+      fail($sformatf("address taken at the edge after cycle %0d met the reset whose pin was low from cycle %0d",
+                     result.taken, low));
+    model.route_write_begin(2 * word, new_word[15:0]);
+    model.route_write_begin(2 * word + 1, new_word[31:16]);
+    model.route_write_end(2 * word);
+    model.route_write_end(2 * word + 1);
+    route_shadow[2 * word]     = new_word[15:0];
+    route_shadow[2 * word + 1] = new_word[31:16];
+    expect_read(12'(ROUTE_BASE + 4 * word), new_word, "route word written during the clk-domain reset");
+
+    // a lookup from each copy
+    wait_aligned();
+    low_half  = tb_source::data_job(2 * word, -1);
+    high_half = tb_source::data_job(2 * word, -1);
+    sources[2].push(low_half);
+    sources[8].push(high_half);
+    wait_sent(low_half.words[3], 6 * REPORT_PERIOD);
+    wait_sent(high_half.words[3], 6 * REPORT_PERIOD);
+    if (model.cells_by_tag.exists(low_half.words[3]) && model.cells_by_tag[low_half.words[3]].sent &&
+        model.cells_by_tag[low_half.words[3]].egress != new_link)
+      fail($sformatf("cell from rx 2 after the route write went to tx %0d, expected %0d",
+                     model.cells_by_tag[low_half.words[3]].egress, new_link));
+    if (model.cells_by_tag.exists(high_half.words[3]) && model.cells_by_tag[high_half.words[3]].sent &&
+        model.cells_by_tag[high_half.words[3]].egress != new_link)
+      fail($sformatf("cell from rx 8 after the route write went to tx %0d, expected %0d",
+                     model.cells_by_tag[high_half.words[3]].egress, new_link));
+    wait_cell_times(2);
+  endtask
+
   task automatic test_reset_core();
+    localparam int OLD_LINK = 5;
+    localparam int NEW_LINK = 6;
     int spare;
     int other;
+    int probe;
     watchdog_limit = 60000;
     setup();
     workload_routes(24);
     spare = spare_word();
     other = spare_word();
+    probe = spare_word();
     route_shadow[2 * other]     = 16'h3C5A;
     route_shadow[2 * other + 1] = 16'hC3A5;
+    route_shadow[2 * probe]     = entry_value(12'(1) << OLD_LINK, 1);
+    route_shadow[2 * probe + 1] = entry_value(12'(1) << OLD_LINK, 2);
     flush_routes(0);
     start_reports();
     wait_cell_times(2 * REPORT_PERIOD);
@@ -606,6 +800,10 @@
     core_reset_episode(3, spare, 0);
     for (int write = 0; write < 2; write++)
       for (int late_edge = 0; late_edge < 2; late_edge++) access_across_reset(write, late_edge, spare, other);
+    for (int length = 1; length <= 2; length++)
+      for (int after_edge = 0; after_edge < 2; after_edge++)
+        for (int write = 0; write < 2; write++) first_access(length, after_edge, write, LINKS - 1);
+    route_write_in_reset(probe, OLD_LINK, NEW_LINK);
     finish_run();
   endtask
 
