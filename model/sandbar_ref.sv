@@ -333,6 +333,7 @@ package sandbar_ref_pkg;
     report_t     pending_reports[$];
     ref_cell     pending_offers[$];
     int          selector_backlog;
+    ref_cell     selector_waiting[$];
 
     // queues and credit
     cell_list    live[LINKS];
@@ -431,6 +432,7 @@ package sandbar_ref_pkg;
       place_free_from    = NEVER;
       skipped_starts.delete();
       selector_backlog   = 0;
+      selector_waiting.delete();
       pending_reports.delete();
       foreach (pending_offers[k]) pending_offers[k].lost = 1;
       pending_offers.delete();
@@ -1337,7 +1339,7 @@ package sandbar_ref_pkg;
         for (int queue = 0; queue < LINKS; queue++)
           if (item.candidates[queue]) begin
             high[queue]++;
-            if (item.definite_for(queue) && item.select_cycle < phase0) low[queue]++;
+            if (item.definite_for(queue) && item.latest_select < phase0) low[queue]++;
           end
       end
       for (int queue = 0; queue < LINKS; queue++)
@@ -1740,14 +1742,21 @@ package sandbar_ref_pkg;
         ref_cell offered[$];
         while (pending_offers.size() > 0 && pending_offers[0].beat15_cycle + OFFER_DELAY <= now)
           offered.push_back(pending_offers.pop_front());
+        // The ingress ports are served in round robin, so a cell still waiting may be passed by
+        // every cell offered after it, and is selected by the end of the whole backlog.
         if (offered.size() > 0 || selector_backlog > 0) begin
           bit crowded;
           crowded = (offered.size() + selector_backlog) > 1;
           foreach (offered[k]) begin
             select_cell(offered[k], crowded);
-            offered[k].latest_select = now + selector_backlog + offered.size() - 1;
+            selector_waiting.push_back(offered[k]);
           end
           selector_backlog += offered.size();
+          for (int k = selector_waiting.size() - 1; k >= 0; k--)
+            if (selector_waiting[k].latest_select < now && selector_waiting[k].latest_select != NEVER)
+              selector_waiting.delete(k);
+            else
+              selector_waiting[k].latest_select = now + selector_backlog - 1;
         end
         if (selector_backlog > 0) selector_backlog--;
       end
