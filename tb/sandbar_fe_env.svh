@@ -127,7 +127,8 @@ class tb_neighbor;
 
   // A cell whose beat 0 left the tx pins in cycle beat0 reaches the neighbor's queue link_delay
   // cycles later, or in timed mode when that element would select it. A cell whose DQUEUE names
-  // no queue joins queue DEST mod 12, which stands in for the neighbor's own route table.
+  // no queue goes where the neighbor's own route table would send it, which is taken to be
+  // queue DEST mod 12.
   function void send(int dqueue, longint beat0, int destination);
     longint due;
     due = beat0 + link_delay;
@@ -138,10 +139,17 @@ class tb_neighbor;
   endfunction
 
   // A pass-through neighbor forwards each cell as it arrives and always reports zero. QUEUE_CAP
-  // binds only the cells sent toward a queue, while BUF_SIZE binds every cell.
+  // binds only the cells sent toward a queue, while BUF_SIZE binds every cell. Like a Sandbar-FE,
+  // the neighbor holds at most 15 cells in one queue, which is all a report can show, so a cell
+  // that finds its queue full joins the next one with room, as a route entry reaching every link
+  // would place it, and no longer counts as sent toward its queue.
   function void arrive(int queue, bit toward, longint now);
     received++;
     if (pass_through) return;
+    for (int step = 0; step < LINKS && occupancy[queue] >= LOCAL_QUEUE_CAP; step++) begin
+      queue  = (queue + 1) % LINKS;
+      toward = 0;
+    end
     occupancy[queue]++;
     if (toward) named[queue]++;
     total++;
