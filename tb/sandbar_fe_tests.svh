@@ -1126,6 +1126,9 @@
       no_reports[link] = 1;
       left -= part;
     end
+    // Rx 0 carries the directed cells, some at set cycles, so it sends no idle report cell that
+    // could hold one back. Tx 0 carries nothing here.
+    no_reports[0] = 1;
     start_reports();
     foreach (targets[k]) begin
       int dqueue;
@@ -1434,7 +1437,7 @@
                        value[14:8], late_report));
     end
     sources[3].report_every = REPORT_PERIOD;
-    unnamed_bound(1, 0, to_one_unnamed);
+    unnamed_bound(1, 8, to_one_unnamed);
 
     // A granted cell frees its place for selections from phase 11. Links 10 and 11, held by one
     // send each at QUEUE_CAP 1, take 15 cells each, and one report frees both. A cell selected at
