@@ -992,10 +992,11 @@ package sandbar_ref_pkg;
       if (now - phase0 >= CELL_CYCLES || realigning) high = sends_since(link, queue, cell_time - longest + 1);
     endfunction
 
-    // A report lowers a count to the occupancy plus the window, or sets it after the no-credit flag
+    // A report lowers a count to the occupancy plus the window, or sets it after the no-credit flag.
+    // The counts go in and out by value, because one simulator mixes up array elements passed as
+    // inout arguments in a loop.
     function void lower_count(int occupancy, int recent_low, int recent_high, truth_t dropped, bit first,
-                              bit unknown, inout int low, inout int high);
-      int new_low, new_high;
+                              bit unknown, int low, int high, output int new_low, output int new_high);
       if (first) begin
         new_low  = occupancy;
         new_high = occupancy;
@@ -1011,8 +1012,6 @@ package sandbar_ref_pkg;
         if (low < new_low)   new_low  = low;
         if (high > new_high) new_high = high;
       end
-      low  = new_low;
-      high = new_high;
     endfunction
 
     function void apply_report(report_t report);
@@ -1037,6 +1036,7 @@ package sandbar_ref_pkg;
         bit first;
         int occupancy_sum;
         int recent_low, recent_high;
+        int new_low, new_high;
         first = no_credit[link] && !flag_unknown[link];
         occupancy_sum = 0;
         for (int queue = 0; queue < LINKS; queue++) begin
@@ -1045,11 +1045,15 @@ package sandbar_ref_pkg;
           occupancy_sum += occupancy;
           recent_sends(link, queue, recent_low, recent_high);
           lower_count(occupancy, recent_low, recent_high, dropped, first, flag_unknown[link],
-                      out_low[link][queue], out_high[link][queue]);
+                      out_low[link][queue], out_high[link][queue], new_low, new_high);
+          out_low[link][queue]  = new_low;
+          out_high[link][queue] = new_high;
         end
         recent_sends(link, -1, recent_low, recent_high);
         lower_count(occupancy_sum, recent_low, recent_high, dropped, first, flag_unknown[link],
-                    total_low[link], total_high[link]);
+                    total_low[link], total_high[link], new_low, new_high);
+        total_low[link]  = new_low;
+        total_high[link] = new_high;
       end
 
       flag_changed[link] = now;
