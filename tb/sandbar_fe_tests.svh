@@ -103,7 +103,7 @@
       write_link_config_live(link, model.link_config_value(link) | 32'h0F00);
       neighbors[link].drain_every = 3;
     end
-    wait_cell_times(120);
+    wait_cell_times(96);
     finish_run();
   endtask
 
@@ -1312,7 +1312,7 @@
 
     // release
     neighbors[link].drain_every = 1;
-    wait_cell_times(LOCAL_QUEUE_CAP + 3 * REPORT_PERIOD);
+    wait_cell_times(LOCAL_QUEUE_CAP + 2 * REPORT_PERIOD);
     if (neighbors[link].received - received != BOUND + LOCAL_QUEUE_CAP)
       fail($sformatf("tx %0d sent %0d cells toward DQUEUE 15 once its neighbor drained, expected %0d", link,
                      neighbors[link].received - received, BOUND + LOCAL_QUEUE_CAP));
@@ -1415,11 +1415,12 @@
     sources[4].report_every = REPORT_PERIOD;
 
     // A cell toward a DQUEUE that names no queue stays in committed after its send, whatever the
-    // phase of a report around it, until a report whose window no longer holds the send
+    // phase of a report around it, until a report whose window no longer holds the send. The
+    // trials are seven cell times apart, so each report is past the send of the trial before,
+    // and a last report takes committed back to 0.
     sources[3].report_every = 0;
     wait_cell_times(2);
     for (int phase = 0; phase < CELL_CYCLES; phase++) begin
-      longint late_report;
       step = future_phase(REQUEST_PHASE, 3 * CELL_CYCLES);
       sources[6].push(tb_source::data_job(to_three, start_for_selection(step - REQUEST_AFTER_SELECT)));
       sources[3].push(report_job(step - REQUEST_PHASE + phase - 2, '0));
@@ -1428,14 +1429,14 @@
       if (value[14:8] != 1)
         fail($sformatf("LINK_STS[3] committed %0d after a cell toward DQUEUE 13 granted in %0d and a report in phase %0d, expected 1",
                        value[14:8], step, phase));
-      late_report = step - REQUEST_PHASE + (RESET_WINDOW + 3) * CELL_CYCLES;
-      sources[3].push(report_job(late_report - 2, '0));
-      wait_until(late_report + 2 * CELL_CYCLES);
-      read_register(12'(LINK_STS_BASE + 4 * 3), value);
-      if (value[14:8] != 0)
-        fail($sformatf("LINK_STS[3] committed %0d after a report with beat 2 in %0d, whose window is past the send, expected 0",
-                       value[14:8], late_report));
     end
+    report_cycle = step - REQUEST_PHASE + (RESET_WINDOW + 3) * CELL_CYCLES;
+    sources[3].push(report_job(report_cycle - 2, '0));
+    wait_until(report_cycle + 2 * CELL_CYCLES);
+    read_register(12'(LINK_STS_BASE + 4 * 3), value);
+    if (value[14:8] != 0)
+      fail($sformatf("LINK_STS[3] committed %0d after a report with beat 2 in %0d, whose window is past the last send, expected 0",
+                     value[14:8], report_cycle));
     sources[3].report_every = REPORT_PERIOD;
     unnamed_bound(1, 8, to_one_unnamed);
 
