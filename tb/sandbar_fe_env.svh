@@ -146,6 +146,11 @@ class tb_neighbor;
   function void arrive(int queue, bit toward, longint now);
     received++;
     if (pass_through) return;
+    if (checked && toward && named[queue] >= queue_cap) begin
+      errors++;
+      $display("ERROR cycle %0d: neighbor of tx %0d holds %0d cells sent toward queue %0d, above QUEUE_CAP %0d",
+               now, link, named[queue] + 1, queue, queue_cap);
+    end
     for (int step = 0; step < LINKS && occupancy[queue] >= LOCAL_QUEUE_CAP; step++) begin
       queue  = (queue + 1) % LINKS;
       toward = 0;
@@ -159,11 +164,6 @@ class tb_neighbor;
     if (occupancy[queue] > peak_queue) peak_queue = occupancy[queue];
     if (total > peak_total) peak_total = total;
     if (!checked) return;
-    if (named[queue] > queue_cap) begin
-      errors++;
-      $display("ERROR cycle %0d: neighbor of tx %0d holds %0d cells sent toward queue %0d, above QUEUE_CAP %0d",
-               now, link, named[queue], queue, queue_cap);
-    end
     if (total > buf_size) begin
       errors++;
       $display("ERROR cycle %0d: neighbor of tx %0d holds %0d cells, above BUF_SIZE %0d",
