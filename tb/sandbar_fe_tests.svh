@@ -278,12 +278,12 @@
       total = 0;
       for (int link = 0; link < LINKS; link++) begin
         total += count[link];
-        $display("round %0d, tx %0d: neighbor cell time %0d cycles behind, link delay %0d cycles, %0d cells in %0d cell times, peak %0d in one queue",
+        $display("timed round %0d, tx %0d: neighbor cell time %0d cycles behind, link delay %0d cycles, %0d cells in %0d cell times, peak %0d in one queue",
                  round, link, neighbors[link].phase_shift, neighbors[link].link_delay, count[link], MEASURED,
                  neighbors[link].peak_queue);
       end
       rate = real'(total) / MEASURED;
-      $display("round %0d: %0.3f cells per cell time", round, rate);
+      $display("timed round %0d: %0.3f cells per cell time", round, rate);
       if (rate < worst) worst = rate;
     end
 
