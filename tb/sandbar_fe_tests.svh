@@ -680,6 +680,10 @@
     longint first_high;
     bit [31:0] expected;
     axi_result_t result;
+    string access;
+    string timing;
+    access = write ? "LINK_CFG write" : "INFO read";
+    timing = after_edge ? "after an axi_clk edge" : "between axi_clk edges";
     first_high = cycle_on_edge(cycle + 4, after_edge);
     low = first_high - length;
     wait_until(low - 1);
@@ -698,15 +702,13 @@
     end
     access_now(write, write ? 12'(LINK_CFG_BASE + 4 * link) : 12'(INFO_ADDR), expected, result);
     $display("clk-domain reset of %0d cycles from %0d, %s raised in cycle r = %0d (%s): address taken at the edge after cycle %0d, response %b",
-             length, low, write ? "LINK_CFG write" : "INFO read", first_high,
-             after_edge ? "after an axi_clk edge" : "between axi_clk edges", result.taken, result.resp);
+             length, low, access, first_high, timing, result.taken, result.resp);
     if (!result.aborted && write && result.resp !== RESP_OKAY)
       fail($sformatf("LINK_CFG write raised in cycle r after a clk-domain reset of %0d cycles (%s): response %b, expected OKAY",
-                     length, after_edge ? "after an axi_clk edge" : "between axi_clk edges", result.resp));
+                     length, timing, result.resp));
     if (!result.aborted && !write && (result.resp !== RESP_OKAY || result.data !== expected))
       fail($sformatf("INFO read raised in cycle r after a clk-domain reset of %0d cycles (%s): %h with response %b, expected %h with OKAY",
-                     length, after_edge ? "after an axi_clk edge" : "between axi_clk edges", result.data, result.resp,
-                     expected));
+                     length, timing, result.data, result.resp, expected));
     if (!result.aborted && result.resp === RESP_SLVERR && !model.access_may_meet_reset(result.taken, result.finish))
       fail($sformatf("address taken at the edge after cycle %0d met the reset whose pin was low from cycle %0d",
                      result.taken, low));
