@@ -127,8 +127,8 @@ testbench case.
      - Counting the credit window back from the report's arrival rather than its first use holds a one-flow
        link once per report period when its reports arrive in phase 15.
      - medium
-     - The window is counted back from the cycle of first use.
-     - ``circuit`` run, with reports in every phase
+     - The window is counted for the matcher's first request step that uses the report (finding S3).
+     - ``circuit`` run, with reports in every phase and timed neighbors at every cell-time shift
    * - M6
      - A cell_sync_in pulse in phase 12 to 14 arrives after the block has committed to the next cell time.
      - low
@@ -138,8 +138,10 @@ testbench case.
      - A send toward DQUEUE 12 to 15 in the two cycles before a report lands stays in committed until the
        next report, so selections see the link fuller than it is.
      - medium
-     - The send is taken out one stage before the report's value lands.
-     - ``credit_limit`` run, a report at every phase around such a send
+     - Such a send moves the cell into the link total, which a report sets, so committed is the cells
+       queued plus the total in every cycle and the cell stays counted against BUF_SIZE.
+     - ``credit_limit`` run, a report at every phase around such a send, and 44 cells toward DQUEUE 15 with
+       BUF_SIZE 12
    * - M8
      - The interface freed a granted cell's place in its queue for selections from phase 10, the design
        from phase 11.
@@ -194,12 +196,15 @@ run showed and what changed.
        the cells that it has queued but not yet sent, outstanding reaches the cap of 15 once per report
        period and the link loses one cell time in eight.
      - medium
-     - Already handled. A granted cell leaves its queue in phase 9 of its grant's cell time, before the
-       snapshot at phase 0 of the next one, so a neighbor built to this interface does not count a cell that
-       it has already granted.
-     - ``circuit`` run: 400 cell times of one flow per link at W = 6 against neighbors that keep this
-       interface's timing, 12.0 cells per cell time with no cell time lost (11.0 with W = 8, which shows the
-       check can fail)
+     - Fixed in release 1.4. A granted cell leaves its queue in phase 9 of its grant's cell time, before the
+       snapshot at phase 0 of the next one, so the snapshot shows at most one cell of a flow. A report that
+       arrived after the matcher's snapshot still counted one send more than the window, so at 8 of the 16
+       phase relations between the two cell times the link lost one cell time in 16. The window is now
+       counted for the first request step that uses the report.
+     - ``circuit`` run: one flow per link against neighbors that keep this interface's timing, with their
+       cell times shifted by each of 0 to 15 cycles at link delays of 0 and 29 cycles (the longest that
+       W = 6 covers) and four more delays, 96 cell times a round; every link must carry one cell per cell
+       time. Release 1.2's RTL moved 11.312 cells per cell time in its worst round
    * - S4
      - rst_n is low for one cycle of clk between two edges of axi_clk while an AXI access is in progress.
        The AXI slave never sees the reset and waits for a completion that never comes, or completes with
@@ -208,10 +213,12 @@ run showed and what changed.
      - Already handled for the slave, which sees the clk-domain reset for four clk cycles. Short resets
        showed two faults, both fixed: the counters' event register kept the events of the reset cycle, and
        after a one-cycle axi_clk-domain reset the slave's readies stayed high for one cycle, so an address
-       taken then was dropped and the bus hung. The interface now allows a single-cycle reset and says that
-       an address accepted before r + 4 may end with SLVERR.
+       taken then was dropped and the bus hung. An address taken after the clk edge that first sampled
+       rst_n low still got SLVERR until release 1.4, which holds it and performs it after the reset.
      - ``reset_core`` run: one-cycle clk-domain resets on either clk phase across a route-table read and
-       a write; ``reset_axi`` run: one- and two-cycle axi_clk-domain resets
+       a write, reads and writes raised in the first cycle after resets of 1 and 2 cycles on either
+       axi_clk phase, and a route-table write taken during a 4-cycle reset; ``reset_axi`` run: one- and
+       two-cycle axi_clk-domain resets
 
 4 Release 1.2 plan review
 =========================
