@@ -1321,6 +1321,86 @@
     write_link_config(link, (model.link_config_value(link) & ~32'h7F) | 32'(buffer_cells));
   endtask
 
+  // Per-queue window of every link and downstream queue, one queue of each link a round, all links
+  // at once, with QUEUE_CAP 2 and W = 3. Rx i carries the cells toward tx i - 1 and the zero
+  // reports for tx i. Two sends in a row fill the queue's credit. A report at phase 6 two cell
+  // times after the second send holds it alone in its window and frees one cell, and a second
+  // report two cell times later does the same for that cell. The last cell of the round waits for
+  // the release report, which rides on the first cell of the next round.
+  //
+  // The two checking reports fall at the same phase, 32 cycles apart with one send between them,
+  // so a window count that drifts by one a cycle cannot be right at both.
+  task automatic queue_window_rounds(int dest[LINKS][NAMED_QUEUES]);
+    localparam int CELLS = 5;
+    localparam int ROUND = 9;
+    int        sent_at[CELLS];
+    int unsigned tags[NAMED_QUEUES][LINKS][CELLS];
+    longint    first_phase0;
+    sent_at = '{2, 3, 6, 8, 10};
+
+    for (int link = 0; link < LINKS; link++)
+      write_link_config(link, (model.link_config_value(link) & ~32'h0007_0F00) | (32'd2 << 16) | (32'd2 << 8));
+    first_phase0 = future_phase(0, 3 * CELL_CYCLES);
+    $display("per-queue window rounds from cycle %0d to %0d", first_phase0 - CELL_CYCLES,
+             first_phase0 + (NAMED_QUEUES * ROUND + 5) * CELL_CYCLES);
+
+    // rx jobs of every round, in start order
+    for (int round = 0; round <= NAMED_QUEUES; round++) begin
+      longint phase0;
+      phase0 = first_phase0 + round * ROUND * CELL_CYCLES;
+      for (int rx = 0; rx < LINKS; rx++) begin
+        int link;
+        link = (rx + LINKS - 1) % LINKS;
+        // release of the last round, then a report past every window, which clears the counts
+        if (round == NAMED_QUEUES) begin
+          sources[rx].push(report_job(phase0 - CELL_CYCLES + REQUEST_PHASE, '0));
+          sources[rx].push(report_job(phase0 + 3 * CELL_CYCLES + REQUEST_PHASE, '0));
+          continue;
+        end
+        for (int k = 0; k < CELLS; k++) begin
+          rx_job_t job;
+          job = tb_source::data_job(dest[link][(link + round) % NAMED_QUEUES],
+                                    phase0 + (k - 1) * CELL_CYCLES + REQUEST_PHASE);
+          if (k == 0) begin
+            job.words[0][REPORT_VALID_BIT] = 1'b1;
+            job.words[1]                   = '0;
+            job.words[2][15:0]             = '0;
+          end
+          tags[round][link][k] = job.words[3];
+          sources[rx].push(job);
+        end
+        sources[rx].push(report_job(phase0 + 4 * CELL_CYCLES + REQUEST_PHASE, '0));
+        sources[rx].push(report_job(phase0 + 6 * CELL_CYCLES + REQUEST_PHASE, '0));
+      end
+    end
+
+    // Each neighbor forgets its cells at every report, which then counts none of them.
+    for (int round = 0; round <= NAMED_QUEUES; round++) begin
+      int reports[3];
+      reports = (round == NAMED_QUEUES) ? '{-1, 3, 3} : '{-1, 4, 6};
+      foreach (reports[r]) begin
+        wait_until(first_phase0 + (round * ROUND + reports[r]) * CELL_CYCLES + 6);
+        for (int link = 0; link < LINKS; link++) neighbors[link].empty();
+      end
+    end
+    wait_until(first_phase0 + (NAMED_QUEUES * ROUND + 5) * CELL_CYCLES);
+
+    for (int round = 0; round < NAMED_QUEUES; round++)
+      for (int link = 0; link < LINKS; link++)
+        for (int k = 0; k < CELLS; k++) begin
+          longint due;
+          int unsigned tag;
+          tag = tags[round][link][k];
+          due = first_phase0 + (round * ROUND + sent_at[k]) * CELL_CYCLES;
+          if (!model.cells_by_tag.exists(tag) || !model.cells_by_tag[tag].sent)
+            fail($sformatf("tx %0d, queue %0d, QUEUE_CAP 2, W = 3: cell %0d of the round never sent, due at the tx pins in %0d",
+                           link, (link + round) % NAMED_QUEUES, k + 1, due));
+          else if (model.cells_by_tag[tag].sent_cycle != due)
+            fail($sformatf("tx %0d, queue %0d, QUEUE_CAP 2, W = 3: cell %0d of the round at the tx pins in %0d, expected %0d",
+                           link, (link + round) % NAMED_QUEUES, k + 1, model.cells_by_tag[tag].sent_cycle, due));
+        end
+  endtask
+
   task automatic test_credit_limit();
     int to_two, to_seven, to_nine, to_all, to_nine_unnamed, to_all_unnamed, to_three, to_one_unnamed;
     longint report_cycle;
@@ -1328,6 +1408,7 @@
     bit [31:0] value;
     bit [31:0] earlier;
     int widths[8];
+    int queue_dest[LINKS][NAMED_QUEUES];
     widths = '{1, 4, 3, 8, 2, 6, 5, 7};
     watchdog_limit = 60000;
     setup();
@@ -1339,6 +1420,8 @@
     to_all_unnamed  = add_route(12'h284, 15);
     to_three        = add_route(12'h008, 13);
     to_one_unnamed  = add_route(12'h002, 15);
+    for (int link = 0; link < LINKS; link++)
+      for (int queue = 0; queue < NAMED_QUEUES; queue++) queue_dest[link][queue] = add_route(12'(1) << link, queue);
     flush_routes(0);
 
     // Credit window of every link at every width. Each link sends eight cells in a row, and a
@@ -1375,8 +1458,10 @@
       zero_reports('1, future_phase(6, CELL_CYCLES));
       wait_cell_times(3);
     end
+    queue_window_rounds(queue_dest);
     for (int link = 0; link < LINKS; link++)
-      write_link_config(link, (model.link_config_value(link) & ~32'h0007_0000) | (32'(RESET_WINDOW) << 16));
+      write_link_config(link, (model.link_config_value(link) & ~32'h0007_0F00) | (32'(RESET_WINDOW) << 16) |
+                              (32'(RESET_QUEUE_CAP) << 8));
 
     no_reports[10] = 1;
     no_reports[11] = 1;
