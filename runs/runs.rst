@@ -60,4 +60,9 @@ and taps. A record of each run stands beside this table.
    16   ECO record, reduced             6679bea  sign-off    +48.4        0          +9.8 FF   0      0           13,283
    16   ECO release, base               4ae643d  sign-off    +35.0        0          +9.9 FF   0      0           13,168
    16   ECO release, reduced            4ae643d  sign-off    +48.4        0          +9.8 FF   0      0           13,283
+   17   link total, one-cycle compare   de9dd5f  final       +2.9         0          +10.0 FF  0      0           13,157
+   17   sum and compare apart, base     de4dc71  final       +24.9        0          +9.7 FF   0      0           13,163
+   17   same, reduced outline           de4dc71  final       +25.9        0          +10.2 FF  0      0           13,241
+   17   record, base                    dfa8c53  sign-off    +39.3        0          +9.4 FF   0      0           13,163
+   17   record, reduced                 dfa8c53  sign-off    +34.9         0          +10.0 FF   0      0           13,241
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
