@@ -35,19 +35,18 @@ of this block's height along the north edge. The table below gives what changes 
    logic                        frozen RTL, synthesized       the base layout's, buffers placed anew
    scan chains                  stitched by location          the base layout's chains
    placement, tree, routing     built                         built again from the base places
-   utilization, placed          37.7%                         42.5%
-   utilization, routed          39.9%                         44.5%
+   utilization, placed          36.7%                         41.4%
+   utilization, routed          39.2%                         43.4%
    ===========================  ============================  =======================================
 
 Utilization is the standard-cell area, without taps and fill, over the core area less the macros. The reduced
 outline is the base one less a north strip of 7.776 um (5% of the die height, rounded up to the 2.16 um
 grid), and its sign-off checks that its logic and its pin order on every edge are those of the base layout.
 The pins of the two outlines are compared by a script of the project (``make check-pins``), which finds the
-south, east and west pins identical and the north pins in the same order. Figures in this document are those of
-release 1.2 (commit c42163f, signed off with ``--release`` in run 15) and come from run 14, whose layouts that
-commit rebuilds unchanged, unless a table says otherwise. Releases 1.1 and 1.2 recovered standard-cell
-area in synthesis and kept both outlines, so utilization fell from the 42.1% and 47.0% placed of release 1.0
-to 36.9% and 41.2%.
+south, east and west pins identical and the north pins in the same order. The utilization and port timing in
+this document are those of release 1.4 (run 17), as are the clock, scan and supply figures, unless a section
+names another release. Releases 1.1 and 1.2 recovered standard-cell area in synthesis and kept both outlines, so utilization
+fell from the 42.1% and 47.0% placed of release 1.0.
 
 3 Pins
 ======
@@ -87,20 +86,20 @@ that of the clk tree. The table below gives the mean arrival at the registers, m
 as sign-off reports it. The chip tree is balanced to these figures, which the Liberty views also carry in
 their arcs.
 
-.. table:: Clock arrival at the registers (run 14, sign-off's figures)
+.. table:: Clock arrival at the registers (run 17, sign-off's figures)
 
    ========  ======  ==============  ==============  ==============================
    Clock     Corner  Base (ps)       Reduced (ps)    Registers
    ========  ======  ==============  ==============  ==============================
-   clk       SS      270.8           274.0           19,336
-   clk       FF      167.4           166.3
-   axi_clk   SS      271.0           285.6           105
-   axi_clk   FF      154.5           157.9
+   clk       SS      255.9           282.5           19,361
+   clk       FF      155.2           177.7
+   axi_clk   SS      251.7           300.9           106
+   axi_clk   FF      142.8           168.6
    ========  ======  ==============  ==============  ==============================
 
 Most registers are clocked through a clock gate, which the tree counts as part of itself, so these figures
-include the gates' delays. The arrival at the registers spreads by 31 ps in the base outline and 35 ps in the
-reduced one, and the registers at the ports lie within 12 ps and 18 ps of the mean.
+include the gates' delays. The arrival at the registers spreads by 31 ps in the base outline and 32 ps in the
+reduced one, and the registers at the ports lie within 10 ps and 14 ps of the mean.
 
 The AXI4-Lite ports are timed against axi_clk itself. The management block must therefore launch and capture
 them on axi_clk, not on clk. Port budgets count from the mean clock arrival at the block's registers.
@@ -120,8 +119,9 @@ for the axi_clk domain. The points below matter to the chip.
   the next report from the neighbor before it sends, so it sends no data cell for about 10 cell times.
   A link whose far end sends no reports, such as a traffic manager, needs its CREDIT_EN bit cleared again
   after each such reset, because the bit resets to enabled.
-- During a reset of the clk domain the AXI slave accepts no address, and an access already accepted completes
-  with SLVERR if the reset reached it first.
+- During a reset of the clk domain the AXI slave accepts no address. An access accepted at or before the
+  axi_clk edge at which rst_n is first sampled low completes with SLVERR if the reset reached it first, and
+  one accepted later is done after the reset with its own response.
 
 6 Cell-time sync
 ================
@@ -163,22 +163,22 @@ agrees with the views within 5 ps on every port (``make check-views``). Each sla
 block once the outside has used its whole budget, so a chip path that uses less of its budget gains the
 difference.
 
-.. table:: Port slack under the budgets (run 14, Liberty views)
+.. table:: Port slack under the budgets (run 17, Liberty views)
 
    ====================  ========  ==================  ==================  ==================  ==================
    Ports                 Clock     Setup SS, base      Setup SS, reduced   Hold FF, base       Hold FF, reduced
                                    (ps)                (ps)                (ps)                (ps)
    ====================  ========  ==================  ==================  ==================  ==================
-   rx_*                  clk       173.4               144.9               24.6                28.5
-   tx_*                  clk       133.2               158.7               35.3                15.8
-   s_axi_* inputs        axi_clk   607.5               577.5               15.9                15.2
-   s_axi_* outputs       axi_clk   582.2               610.0               38.6                28.5
-   rst_n                 clk       316.7               314.1               34.0                37.7
-   axi_rst_n             axi_clk   1233.7              1227.9              26.6                26.0
-   cell_sync_in          clk       280.2               304.1               51.6                46.4
-   cell_sync_out         clk       320.0               370.9               47.6                26.1
-   scan_in               clk       246.0               221.1               30.1                34.3
-   scan_out              clk       123.6               196.0               48.3                25.1
+   rx_*                  clk       168.5               135.6               31.0                25.3
+   tx_*                  clk       133.9               121.3               35.7                33.1
+   s_axi_* inputs        axi_clk   602.5               572.4               19.7                22.4
+   s_axi_* outputs       axi_clk   579.8               578.4               40.6                34.4
+   rst_n                 clk       350.0               303.3               32.5                34.7
+   axi_rst_n             axi_clk   1230.4              1249.0              29.8                22.7
+   cell_sync_in          clk       283.1               182.8               64.1                100.3
+   cell_sync_out         clk       303.8               317.4               47.8                37.4
+   scan_in               clk       256.0               151.7               28.1                33.7
+   scan_out              clk       170.1               199.7               29.9                30.7
    ====================  ========  ==================  ==================  ==================  ==================
 
 Hold at FF is met at every port with the minimum delays of 0 ps outside. scan_en and test_mode are held by
@@ -212,8 +212,8 @@ other shift-mode ports, and its paths to the test enables of the clock gates are
 Every register behind a clock gate is thus timed in shift mode, and ``make check-views`` counts the registers
 that the hand-off shift constraints leave without a clock in OpenROAD and fails on any.
 
-Synthesis lets a register store the complement of its RTL value where that saves a gate, and 7,063 of the
-19,366 flops do. Such a flop takes the complement of its reset value, and the bit that it shifts is the
+Synthesis lets a register store the complement of its RTL value where that saves a gate, and 6,183 of the
+19,392 flops on the chains do. Such a flop takes the complement of its reset value, and the bit that it shifts is the
 complement of the RTL value. The chain table of each outline, ``build/base/scan_chains.tsv`` (the reduced
 outline's is the same), gives for every flop its chain, clock, position, instance and stored polarity
 (``value`` or ``complement``), and test patterns must apply that polarity.
@@ -227,9 +227,9 @@ and the stored polarity of each from ``eco/link_off_pairing.tsv``: every new flo
 register.
 
 ``make scan-sim`` first resets the routed netlist of each outline functionally and holds every flop whose RTL
-reset value is known (9,194 flops, and 74 registers joined into them) to that value and its stored polarity.
+reset value is known (8,824 flops, and 85 registers joined into them) to that value and its stored polarity.
 It then simulates a shift through every chain with test_mode high, which opens every clock gate. A chain takes
-1,285 shift cycles to load, which is 12.9 us at 100 MHz.
+1,286 shift cycles to load, which is 12.9 us at 100 MHz.
 
 9 Supplies
 ==========
@@ -257,16 +257,16 @@ own drop, measured by sign-off with the supply held at its M9 pins on the worklo
 the specification's 3% per rail for the chip grid down to those pins. The plan's allocation was 2% for the
 block and 1% for the chip.
 
-.. table:: Static IR drop per rail (run 14, sign-off)
+.. table:: Static IR drop per rail (run 17, sign-off)
 
    ======  ==============  ==============  ==========================================
    Rail    Base            Reduced         Left to the chip grid, of 3%
    ======  ==============  ==============  ==========================================
-   VDD     0.66%           0.79%           2.34% (base), 2.21% (reduced)
-   VSS     0.52%           0.59%           2.48% (base), 2.41% (reduced)
+   VDD     1.28%           1.22%           1.72% (base), 1.78% (reduced)
+   VSS     0.43%           0.58%           2.57% (base), 2.42% (reduced)
    ======  ==============  ==============  ==========================================
 
-The block draws 139.5 mW in the base outline and 139.3 mW in the reduced one on the workload at TT, the
+The block draws 139.4 mW in the base outline and 139.7 mW in the reduced one on the workload at TT, the
 corner of sign-off's power check, of which sign-off gives 109.5 mW to the SRAMs (release 1.1: 149.7 mW and
 151.4 mW). Clock gates remove 60% of the flops' clock edges on that workload. The SRAM views are typical only, so the macros' power and
 the drop near them are estimates.
@@ -310,11 +310,13 @@ have, so the chip takes the budgets of section 7 into its own constraints instea
 11 Caveats
 ==========
 
+- Software sets each link's credit window W for the link's delay: W covers a delay of up to 8W - 19
+  cycles each way (29 cycles at the reset value, W = 6) against a neighbor that is a Sandbar-FE
+  (`Sandbar-FE interface`_, Section 6.2). A W of 1 or 2 covers no link.
 - The SRAM views are typical only. The constraints derate the SRAMs' delays by 10% early and late at both
   corners, and paths through the SRAMs, the macros' power and the drop near them remain estimates.
 - The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz and has no view of its
-  own. With test_mode timed as in section 8, run 14 found 6.51 ns of setup slack in the base outline and
-  6.54 ns in the reduced one.
+  own. With test_mode timed as in section 8, run 17 found 6.51 ns of setup slack in both outlines.
 - The timing views take no credit for the clock path that a port's reference register shares with the
   register behind an output. In run 10 flat timing with that credit was up to 38 ps better on outputs at SS,
   so the views are pessimistic there; runs 12 and 14 did not measure it again.

@@ -10,7 +10,7 @@ height to a grown neighbor.
 
 ![Routed base outline](doc/images/base_7_final.png)
 
-The picture is the routed base outline of release 1.2 (run 14): the macro row of cell buffers, descriptor
+The picture is the routed base outline of release 1.4 (run 17): the macro row of cell buffers, descriptor
 SRAMs and route tables along the north edge, the link logic below it, and the link pins on the south edge.
 Congestion maps and the reduced outline are in [doc/images](doc/images/).
 
@@ -23,112 +23,87 @@ Each release is named by its commit. The release table gives the sign-off run of
 | 1.0 | 63bc84a | `SIGNOFF PASS` with `--release` for both outlines (run 11, [runs/11_release_1_0.rst](runs/11_release_1_0.rst)) | first hand-off |
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
 | 1.2 | c42163f | `SIGNOFF PASS` with `--release` for both outlines (run 15, [runs/15_release_1_2.rst](runs/15_release_1_2.rst)), figures recorded in run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) | power recovery: clock gating, spare cells |
-| 1.3 | not yet released | ECO layouts of both outlines: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)); at commit 4ae643d, `SIGNOFF PASS` with `--release` for both ECO layouts; the `--release` runs of the two release 1.2 configurations at that commit are still to be made | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells |
+| 1.3 | not released | ECO layouts on release 1.2: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)) and with `--release` at commit 4ae643d; release 1.2's own configurations were not run with `--release` at that commit | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells; set aside while release 1.2's faults were mended |
+| 1.4 | not yet released | `SIGNOFF PASS` with `--record` for both outlines at commit dfa8c53 (run 17, [runs/17_release_1_4.rst](runs/17_release_1_4.rst)); the `--release` runs are still to be made | mends three faults of release 1.2: the credit window, cells toward DQUEUE 12 to 15, and an AXI access right after a short clk-domain reset |
 
-**Release 1.3** adds LINK_OFF (bit 25 of LINK_CFG[*e*]) to both release 1.2 layouts by changing metal and via
-layers alone: no cell is added, removed, moved or resized, and the masks of M2 to M7 and V1 to V6 change.
-The change is not signed off yet. Its ECO layouts, built from a clean checkout of commit 6679bea,
-each gave `SIGNOFF PASS` with `--record` against their own configurations (`signoff/sandbar_fe-eco.toml`,
-`signoff/sandbar_fe-reduced-eco.toml`), with a frozen table on the outline's release 1.2 DEF, and the
-project's own checks passed on the same builds (run 16). At commit 4ae643d, which holds those figures, the
-base and reduced ECO layouts each gave `SIGNOFF PASS` with `--release` (30 checks passed each, none not run). What
-remains is the `--release` run of the two release 1.2 configurations at the same commit, so that all four
-pass at one commit. The
-sources of release 1.2 are unchanged: the RTL, model and testbench change is a patch in [eco/](eco/) that
-make applies to a copy, and this tree still builds both release 1.2 layouts with the final DEF digests of run 14. The metal that the ECO
-changes is drawn for each outline in [doc/images](doc/images/) (`eco_base_patch.png`, `eco_reduced_patch.png`).
+**Release 1.4** mends three faults of release 1.2 in the RTL and lays both outlines out again from it
+(run 17, [runs/17_release_1_4.rst](runs/17_release_1_4.rst)).
 
-**Release 1.2** is commit c42163f. A clean checkout of it gave `SIGNOFF PASS` with `--release` for both
-outlines (run 15): `sandbar_fe` with 29 checks passed and `sandbar_fe-reduced` with 30, its frozen check
-included; both reports mark the run as a release and list no check as not run. The release bars compared the
-figures with those that run 14 recorded with `--record` from a clean checkout of commit 5a90ffa, and c42163f
-rebuilds both final DEFs of that run unchanged (same digests). The project's own checks passed on the same
-builds, each also seen to fail on its bad case: the reset value and stored polarity of every flop with a
-reset, then the shift through all 16 chains of each routed netlist with the 75 spare flops counted off them;
-the four-state reset check; SLVT share and utilization; the view check of each outline's Liberty, LEF and
-shift constraints; eqcheck of the synthesized netlist against the RTL and of each final netlist against the
-synthesized one; the proof of the edited register block against its release 1.1 text; the retimed list; and
-the pin and spare comparisons of the two outlines' final DEFs. The open-items list `tb/pending` is empty.
-Releases 1.1 (9eb71f0) and 1.0 (63bc84a) stay in the table and buildable at their commits. The commits after
-c42163f add the hold report and an optional scan order (below) and leave the layouts of release 1.2
-unchanged.
+- The credit window is counted for the matcher's first request step that uses a report (interface, section
+  6.2). One flow per link at W = 6 and QUEUE_CAP 15 lost one cell time in 16 at 8 of the 16 phase
+  relations between neighboring cell times, and now keeps one cell per cell time at all of them. W covers a
+  link delay of up to 8W - 19 cycles each way, 29 cycles at the reset value.
+- Every cell sent on a link, DQUEUE 12 to 15 included, counts against BUF_SIZE until a report accounts
+  for it. Cells toward those queues had left committed at their send and could overrun the downstream buffer.
+- An address that the AXI slave accepts after the clk edge that first samples rst_n low is held and done
+  after the reset with its own response. It was answered SLVERR.
 
-Release 1.2 recovers clock power. Synthesis infers clock gates for register banks of 4 to 32 flops that hold
-behind a recirculating multiplexer, the register block's 73 counters have clock gates in the RTL, and layout
-wires each inferred gate's test enable to test_mode and copies gates whose flops spread. 12,892 of 19,441
-flops now stand behind a gate, against 5,150 in release 1.1, and the gates remove 60.2% of the flop clock
-edges on the workload, against 22.2%. Both outlines carry 900 spare cells for changes in metal alone. The
-shift constraints now time every register behind a clock gate, and layout repair may size the narrow
-inverting gates that synthesis uses. Run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) gives
-the causes and the figures.
+Each fault has a testbench test that fails on release 1.2's RTL and passes on release 1.4's. The circuit run
+now shifts every neighbor's cell time by each of 0 to 15 cycles at link delays of 0 and 29 cycles, the
+workload's neighbors count cells toward DQUEUE 12 to 15 in their buffers, and the reset run raises its
+accesses in the first cycle after the reset. A clean checkout of commit dfa8c53 gave `SIGNOFF PASS` with
+`--record` for both outlines, 28 checks passed for `sandbar_fe` and 29 for `sandbar_fe-reduced` with its
+frozen check, and the project's own checks passed on the same layouts. Release 1.4 is not signed off with
+`--release` yet: that run of both outlines, at the commit that holds run 17's figures, is next. The commits
+after dfa8c53 add a bench check that answers a mutant of the record run, and documents.
+
+LINK_OFF (release 1.3) was built in metal alone on the release 1.2 layouts and is not part of release 1.4,
+which has no LINK_OFF bit. Its ECO configurations and make targets start from the release 1.2 final DEFs,
+which this tree no longer builds, so they run only at release 1.3's commit (a5819c6, which holds run 16).
 
 Open points, none of which fails a check:
 
-- Release 1.3 is recorded, not released (above). Two mutants of a second draw (`--seed 2`) on the patched
-  RTL survive in release 1.2 code (a bit of a cell buffer's take mask, a queue FIFO's write condition), and
-  no test answers them yet (run 16, section 7, gives how each can be reached).
-
-- Release 1.2 has 6,694 hold buffers in the base outline against 4,098 in release 1.1. The hold report
-  (run 15, section 3) puts 2,849 of them on the 7,383 scan hops that join flops of different clock
-  branches. The stitcher's `SCAN_GROUP = branch` runs each gate's flops in one piece of the chain; in one
-  base layout it left 4,288 hold buffers and 139 um2 less cell area, and four of sign-off's checks on it
-  (power, slack, clocks, electrical) passed with 138.9 mW against 139.5 and +37.3 ps of setup slack at SS
-  against +46.2 (the worst path in both is a credit tracker's outstanding count; the cause of the loss was
-  not read). The rest of sign-off has not judged it, so release 1.2 keeps the order by place.
+- Of the mutants that sign-off drew on release 1.4's RTL, four survived the bench of run 17's record. A
+  window count of one link and downstream queue, inverted in its gain, is now caught by a credit_limit
+  check of all 144 link and queue pairs. Two change when the report bank of an rx link loads (its clock
+  gate held open, or its low half loaded at beat 1 of every cell). The bank is read only in the cycle of
+  report_valid, which follows the loads of beats 1 and 2 of the reporting cell, so no output changes and
+  no test at the ports can catch them. The SRAM read-capture enable of earlier releases is the fourth
+  (run 9). Two mutants of a second draw (`--seed 2`) in run 16 survive in code that release 1.4 keeps
+  (a bit of a cell buffer's take mask, a queue FIFO's write condition), and no test answers them yet (run 16,
+  section 7, gives how each can be reached).
+- W covers a link delay of 8W - 19 cycles each way, so W = 1 and 2 cover no link (interface, section 6.2).
+  The circuit run covers each of the 16 cell-time shifts at link delays of 0 and 29 cycles, not every pair
+  of shift and delay, and its neighbor model places cells toward DQUEUE 12 to 15 by a fixed rule rather
+  than a route table (run 17, section 4).
+- Release 1.2 has 6,694 hold buffers in the base outline, 2,849 of them on scan hops between clock
+  branches (run 15, section 3). The stitcher's `SCAN_GROUP = branch` order was tried on one release 1.2
+  layout and not adopted, because the rest of sign-off has not judged it.
 - The SRAM views are typical only, so paths through the SRAMs, the macros' power and the IR drop near them
   are estimates. The SRAMs' clocks stay ungated, since their views charge the clock pin on every edge.
 - Sign-off's rtl check cannot pair registers that store the complement, so the modules that hold them are
   listed as retimed; a list of single registers failed it on release 1.1 (run 14, section 7). It leaves
   2,523 of 4,551 compare points to random cycles. eqcheck proves each final netlist equal to the RTL, through
   the synthesized netlist.
-- 6,549 flops stay ungated: data pipelines that load whenever a cell moves, 4- and 5-bit per-queue counts,
+- In release 1.2, 6,549 flops stay ungated: data pipelines that load whenever a cell moves, 4- and 5-bit per-queue counts,
   and registers with a synchronous reset and an enable, which synthesis does not gate (run 14, section 9).
-- Three mutants survive within the bars (an SRAM read-capture enable, bit 23 of a counter, and a reset flag
-  of the register block); run 9 gives why no test within the interface reaches them.
 - The Liberty views take no credit for common clock paths, so they are pessimistic on outputs, and the
   hand-off SDC refers to register pins inside the block ([integration notes, section
   10](doc/integration.rst)).
 
-Figures below are sign-off's from run 14 (both outlines from a clean checkout of commit 5a90ffa, whose final
-DEFs the release commit c42163f rebuilds unchanged; run 15 signed that commit off with `--release` against
-them) unless the row says otherwise.
+Figures below are sign-off's from run 17 (both outlines from a clean checkout of commit dfa8c53, with
+`--record`) unless the row says otherwise.
 
 | Target (specification) | Base outline | Reduced outline | Run | State |
 |---|---|---|---|---|
-| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack +46.2 ps | +49.5 ps | run 14 | met |
-| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | slack check passes (36 of 36 items) | passes | run 14 | met |
-| Scan shift 100 MHz | setup slack +6.51 ns, every register behind a clock gate timed | +6.54 ns | run 14 | met |
-| Hold 8 ps at SS and FF | hold slack +9.9 ps (FF) | +9.8 ps (FF) | run 14 | met |
-| Link ports 320 ps, AXI ports 900 ps | port budgets in the slack check; port skew 12 ps | port skew 18 ps | run 14 | met |
-| Throughput at full load, at least 11.9 cells per cell time | 12.0 (workload run), 12.0 (circuit run) | same RTL | run 14 | met |
-| SLVT at most 32% of cells | 13.6% routed (own check) | 15.8% | run 14 | met |
-| Power at most 144.0 mW on the workload at TT (locked goal) | 139.5 mW (149.7 at 1.1) | 139.3 mW (151.4 at 1.1) | run 14 | met |
-| Outline 2.3:1, 42% utilization at freeze | die 353.916 x 155.520 um (55,041 um2); 42.1% placed at release 1.0, 36.9% placed and 39.3% routed at 1.2 | \- | runs 10 and 14 | met at freeze; outline kept |
-| Reduced outline, north 5% removed, 48% utilization | \- | die 353.916 x 147.744 um (52,289 um2); 47.0% placed and 48.5% routed at 1.0, 41.2% placed and 43.5% routed at 1.2 | runs 10 and 14 | met at 1.0; outline kept |
-| Reduced outline, logic frozen | \- | frozen check: 0 changes in logic and pin order against the base layout | run 14 | met |
-| Pins identical on south, east and west edges | 816 south, 1 east, 1 west identical; 144 north in order (final DEFs) | \- | check-pins, run 14 | met |
-| Spare cells for metal-only changes | 900 (750 gates and flops, 0.81% of the cells), 85.3 um2, every cell within 29.9 um of a cluster | the same 900 cells, within 31.2 um | check-spares, run 14 | in place |
-| Routing M1 to M7, supply on M8 and M9 | routing and drc pass, 0 judged markers | same | run 14 | met |
-| Static IR drop 3% per rail | VDD 0.66%, VSS 0.52% | 0.79%, 0.59% | run 14 | met |
-| Cells at synthesis at most 80,000 (locked goal) | 72,756 | same netlist | run 14 | met |
-| Standard-cell area at most 14,600 um2 (locked goal) | 13,168 um2 routed | 13,283 um2 | run 14 | met |
-| About 47,000 standard cells (estimate) | 72,756 at synthesis, 92,545 placed and routed, BUFFER_CELLS = 48 | 92,855 placed and routed, from the base layout's netlist | run 14 | planned size corrected (runs/01_first_synthesis.rst) |
-
-The ECO layouts of release 1.3 hold every target above. The table gives the figures that differ from
-release 1.2, from sign-off's `--record` runs of run 16 (a clean checkout of commit 6679bea) unless the
-row names the flow's report.
-
-| Target (specification) | Base ECO layout | Reduced ECO layout | Run | State |
-|---|---|---|---|---|
-| Core clock 1.1 GHz at SS | setup slack +35.0 ps (+16.8 ps on the worst path through the patch, flow report) | +48.4 ps (+25.4 ps through the patch) | run 16 | met |
-| Hold 8 ps at SS and FF | hold slack +9.9 ps (FF) | +9.8 ps (FF) | run 16 | met |
-| Scan shift 100 MHz | setup +6.51 ns; hold at FF into the 13 new hops +15.2 ps (flow report) | +6.54 ns; +19.7 ps | run 16 | met |
-| Power at most 144.0 mW at TT | 139.5 mW | 139.3 mW | run 16 | met |
-| Static IR drop 3% per rail | VDD 0.66%, VSS 0.52% | VDD 0.79%, VSS 0.59% | run 16 | met |
-| Metal-only change (frozen on release 1.2) | 0 cells added, removed, moved or resized; base layers, clock tree, ports, pins and outline unchanged; 310 nets rerouted | same; 359 nets rerouted | run 16 | met |
-| Reduced ECO layout keeps the base ECO logic | \- | frozen check: logic and pin order of the base ECO layout | run 16 | met |
-| Masks of the re-spin | 12: M2 to M7, V1 to V6 (own XOR report) | the same 12 | run 16 | \- |
-| Spare cells | 169 used, 731 left | same cells | run 16 | \- |
+| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack +39.3 ps | +34.9 ps | run 17 | met |
+| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | slack check passes (36 of 36 items) | passes | run 17 | met |
+| Scan shift 100 MHz | setup slack +6.51 ns, every register behind a clock gate timed | +6.51 ns | run 17 | met |
+| Hold 8 ps at SS and FF | hold slack +9.4 ps (FF) | +10.0 ps (FF) | run 17 | met |
+| Link ports 320 ps, AXI ports 900 ps | port budgets in the slack check; port skew 10 ps | port skew 14 ps | run 17 | met |
+| Throughput at full load, at least 11.9 cells per cell time | 12.0 (workload run); 12.0 (circuit run, worst of three rounds with every neighbor's cell time shifted by 0 to 15 cycles at link delays of 0 and 29 cycles) | same RTL | run 17 | met |
+| SLVT at most 32% of cells | 9.2% routed (own check) | 9.4% | run 17 | met |
+| Power at most 144.0 mW on the workload at TT (locked goal) | 139.4 mW | 139.7 mW | run 17 | met |
+| Outline 2.3:1, 42% utilization at freeze | die 353.916 x 155.520 um (55,041 um2); 42.1% placed at release 1.0, 36.7% placed and 39.2% routed at 1.4 | \- | runs 10 and 17 | met at freeze; outline kept |
+| Reduced outline, north 5% removed, 48% utilization | \- | die 353.916 x 147.744 um (52,289 um2); 47.0% placed and 48.5% routed at 1.0, 41.4% placed and 43.4% routed at 1.4 | runs 10 and 17 | met at 1.0; outline kept |
+| Reduced outline, logic frozen | \- | frozen check: 0 changes in logic and pin order against the base layout | run 17 | met |
+| Pins identical on south, east and west edges | south, east and west identical; north in order (final DEFs) | \- | check-pins, run 17 | met |
+| Spare cells for metal-only changes | 900 (750 gates and flops, 0.80% of the cells), 85.3 um2, every cell within 33.4 um of a cluster | the same 900 cells, within 32.3 um | check-spares, run 17 | in place |
+| Routing M1 to M7, supply on M8 and M9 | routing and drc pass, 0 judged markers | same | run 17 | met |
+| Static IR drop 3% per rail | VDD 1.28%, VSS 0.43% | 1.22%, 0.58% | run 17 | met |
+| Cells at synthesis at most 80,000 (locked goal) | 72,480 | same netlist | run 17 | met |
+| Standard-cell area at most 14,600 um2 (locked goal) | 13,163 um2 routed | 13,241 um2 | run 17 | met |
+| About 47,000 standard cells (estimate) | 72,480 at synthesis, 93,184 placed and routed, BUFFER_CELLS = 48 | 95,310 placed and routed, from the base layout's netlist | run 17 | planned size corrected (runs/01_first_synthesis.rst) |
 
 ## Use
 
@@ -139,11 +114,11 @@ which names the tool of each step. The model checks need the Debian package `rum
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), the same for the patched sources of release 1.3 (design, bench, coverage), the flow through placement, equivalence of the placed netlist with the RTL, sign-off early on the placed design, and the floorplan, scan and target checks |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), the flow through placement, equivalence of the placed netlist with the RTL, sign-off early on the placed design, and the floorplan, scan and target checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views-outline` | one stage each, into `build/$(OUTLINE)/` (`OUTLINE=base` or `reduced`) |
 | `make views` | the hand-off views of both outlines |
-| `make signoff` | both release 1.2 outlines from the sources to GDS and views, then both ECO layouts of release 1.3 on them: the project's own checks and the sign-off command on each (`signoff/sandbar_fe.toml`, `signoff/sandbar_fe-reduced.toml`, `signoff/sandbar_fe-eco.toml`, `signoff/sandbar_fe-reduced-eco.toml`), the pin and spare comparisons of each pair, the frozen logic check of the reduced ECO layout against the base one, the mask report's failing cases and the ECO proofs; `SIGNOFF_FLAGS` passes options such as `--record` or `--release`. `make signoff-release` and `signoff-eco` run one half |
-| `make OUTLINE=... BUILD_DIR=build/eco/OUTLINE final views-outline` | an ECO layout of release 1.3: the patched copy of the sources (`make eco-src`, in `build/eco/src`), its synthesis (`make eco-synth`), the ECO stage on the release 1.2 final DEF, and the release 1.2 final stage and views; a folder under `build/eco/` selects the patched sources for every target |
+| `make signoff` | both outlines from the sources to GDS and views: the project's own checks and the sign-off command on each (`signoff/sandbar_fe.toml`, `signoff/sandbar_fe-reduced.toml`), then the pin and spare comparisons of the two; `SIGNOFF_FLAGS` passes options such as `--record` or `--release`. `make signoff-eco` judges the ECO layouts of release 1.3 and runs only at that release's commit |
+| `make OUTLINE=... BUILD_DIR=build/eco/OUTLINE final views-outline` | at release 1.3's commit, an ECO layout of release 1.3: the patched copy of the sources (`make eco-src`, in `build/eco/src`), its synthesis (`make eco-synth`), the ECO stage on the release 1.2 final DEF, and the release 1.2 final stage and views; a folder under `build/eco/` selects the patched sources for every target |
 | `make eco-patch` | the patch table, pairing list and scan hops of `eco/` written anew from the release 1.2 layouts |
 | `make eco-masks`, `eco-masks-bad` | the layers that differ between an outline's release 1.2 GDS and its ECO GDS; the same report seen to fail on unreadable inputs |
 | `make eco-timing`, `eco-lef-pins`, `eco-logic`, `eco-rtl-proof`, `eco-rtl-proof-bad`, `eco-eqcheck-bad` | in an ECO build folder: slack overall, through the patch and into the new scan hops; the LEF pins against release 1.2; the reduced ECO logic against the base one; the edited modules against their release 1.2 text; the layout equivalence seen to fail on two swapped patch connections |
@@ -171,8 +146,8 @@ the LEF abstract `sandbar_fe.lef`, Liberty and parasitics at SS and FF (`sandbar
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of the block, one module per file |
-| `tb/`, `model/` | self-checking testbench and its reference model of release 1.2, and the list of open items (`tb/pending`); macro models; protocol models |
-| `eco/` | release 1.3: the RTL and the bench and model patches, and the spare-cell patch table, pairing list and scan hops that `scripts/eco_patch.py` writes |
+| `tb/`, `model/` | self-checking testbench and its reference model, and the list of open items (`tb/pending`); macro models; protocol models |
+| `eco/` | release 1.3, which builds at its own commit: the RTL and the bench and model patches, and the spare-cell patch table, pairing list and scan hops that `scripts/eco_patch.py` writes |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | floorplan, pin, power-grid, placement, scan, clock-tree, routing and ECO scripts (OpenROAD Tcl) and the link pin-order table |
 | `tools/` | synthesis script and the command lines of the build tools |
