@@ -64,5 +64,5 @@ and taps. A record of each run stands beside this table.
    17   sum and compare apart, base     de4dc71  final       +24.9        0          +9.7 FF   0      0           13,163
    17   same, reduced outline           de4dc71  final       +25.9        0          +10.2 FF  0      0           13,241
    17   record, base                    dfa8c53  sign-off    +39.3        0          +9.4 FF   0      0           13,163
-   17   record, reduced                 dfa8c53  sign-off    +34.9         0          +10.0 FF   0      0           13,241
+   17   record, reduced                 dfa8c53  sign-off    +34.9        0          +10.0 FF  0      0           13,241
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
