@@ -310,9 +310,9 @@ have, so the chip takes the budgets of section 7 into its own constraints instea
 11 Caveats
 ==========
 
-- Software sets each link's credit window W for the link's delay: W covers a delay of up to 8W - 19
-  cycles each way (29 cycles at the reset value, W = 6) against a neighbor that is a Sandbar-FE
-  (`Sandbar-FE interface`_, Section 6.2). A W of 1 or 2 covers no link.
+- Software sets each link's credit window W for the link's delay: W covers a delay of up to 8W - 25
+  cycles each way (23 cycles at the reset value, W = 6) against a neighbor that is a Sandbar-FE
+  (`Sandbar-FE interface`_, Section 6.2). A W of 1 to 3 covers no link.
 - The SRAM views are typical only. The constraints derate the SRAMs' delays by 10% early and late at both
   corners, and paths through the SRAMs, the macros' power and the drop near them remain estimates.
 - The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz and has no view of its

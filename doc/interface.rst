@@ -265,22 +265,22 @@ neighbor's queue that holds it.
 
 A window covers a link when every cell sent before the window has joined its queue in the neighbor before the
 neighbor's snapshot. For a neighbor that is a Sandbar-FE, at every phase relation between the two elements'
-cell times, W covers a link delay of up to 8W - 19 cycles in each direction, from tx pins to rx pins. The
-delays are given below. A W of 1 or 2 covers no link. On a longer link a downstream queue or buffer can
-overflow.
+cell times, W covers a link delay of up to 8W - 25 cycles in each direction, from tx pins to rx pins, which
+allows for the 11 cycles that the neighbor's link selector can take when all 12 of its ingress ports offer a
+cell at once. The delays are given below. A W of 1 to 3 covers no link. On a longer link a downstream queue or
+buffer can overflow.
 
 .. table:: Link delay covered by the credit window
 
    ==========  ======================================
    W           Longest link delay, each way (cycles)
    ==========  ======================================
-   1, 2        none
-   3           5
-   4           13
-   5           21
-   6           29
-   7           37
-   8           45
+   1 to 3      none
+   4           7
+   5           15
+   6           23
+   7           31
+   8           39
    ==========  ======================================
 
 6.3 Matching

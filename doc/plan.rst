@@ -123,10 +123,10 @@ above.
 With W = 6 the first request step that uses a report sees at most the reported occupancy plus 6. A flow that
 arrives once per cell time shows at most one cell in the neighbor's snapshot, so the 8 request steps of a
 report period see at most 14, below the cap of 15, and one flow keeps one cell per cell time at every phase
-relation between the two elements' cell times. W = 6 covers a link delay of up to 29 cycles each way
-(interface, section 6.2). The testbench's circuit run checks this with one flow per link against neighbors
-whose cell times are shifted by each of 0 to 15 cycles, at link delays of 0 and 29 cycles, and requires a
-cell on every link in every cell time. It measured 12.0 cells per cell time in its worst round (run 17).
+relation between the two elements' cell times. The testbench's circuit run checks this with one flow per
+link against neighbors whose cell times are shifted by each of 0 to 15 cycles, at link delays of 0 and 29
+cycles, and requires a cell on every link in every cell time. It measured 12.0 cells per cell time in its
+worst round (run 17). W = 6 covers a link delay of up to 23 cycles each way (interface, section 6.2).
 
 Only the last W cell times are added, because the report already counts the cells that reached the downstream
 queue before its snapshot. Adding every cell sent since the previous report adds a whole report period of 8

@@ -199,7 +199,8 @@
   // starts 0 to 15 cycles after the block's, and its link delays cells and reports alike. Every
   // link carries one flow at the reset LINK_CFG (W = 6, QUEUE_CAP 15) and must send in every cell
   // time. Over three rounds every shift meets delay 0 and delay 29, the longest that W = 6
-  // covers, and four links take delays in between.
+  // covers against a neighbor that selects each cell 3 cycles after its beat 15, and four links
+  // take delays in between.
   task automatic timed_circuit(int circuit_dest[LINKS]);
     localparam int WARM_UP  = 24;
     localparam int MEASURED = 96;

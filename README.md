@@ -32,7 +32,7 @@ Each release is named by its commit. The release table gives the sign-off run of
 - The credit window is counted for the matcher's first request step that uses a report (interface, section
   6.2). One flow per link at W = 6 and QUEUE_CAP 15 lost one cell time in 16 at 8 of the 16 phase
   relations between neighboring cell times, and now keeps one cell per cell time at all of them. W covers a
-  link delay of up to 8W - 19 cycles each way, 29 cycles at the reset value.
+  link delay of up to 8W - 25 cycles each way, 23 cycles at the reset value.
 - Every cell sent on a link, DQUEUE 12 to 15 included, counts against BUF_SIZE until a report accounts
   for it. Cells toward those queues had left committed at their send and could overrun the downstream buffer.
 - An address that the AXI slave accepts after the clk edge that first samples rst_n low is held and done
@@ -62,10 +62,9 @@ Open points, none of which fails a check:
   (run 9). Two mutants of a second draw (`--seed 2`) in run 16 survive in code that release 1.4 keeps
   (a bit of a cell buffer's take mask, a queue FIFO's write condition), and no test answers them yet (run 16,
   section 7, gives how each can be reached).
-- W covers a link delay of 8W - 19 cycles each way, so W = 1 and 2 cover no link (interface, section 6.2).
-  The circuit run covers each of the 16 cell-time shifts at link delays of 0 and 29 cycles, not every pair
-  of shift and delay, and its neighbor model places cells toward DQUEUE 12 to 15 by a fixed rule rather
-  than a route table (run 17, section 4).
+- W = 1 to 3 cover no link (interface, section 6.2). The circuit run covers each of the 16 cell-time
+  shifts at link delays of 0 and 29 cycles, not every pair of shift and delay, and its neighbor model places
+  cells toward DQUEUE 12 to 15 by a fixed rule rather than a route table (run 17, section 4).
 - Release 1.2 has 6,694 hold buffers in the base outline, 2,849 of them on scan hops between clock
   branches (run 15, section 3). The stitcher's `SCAN_GROUP = branch` order was tried on one release 1.2
   layout and not adopted, because the rest of sign-off has not judged it.
