@@ -120,8 +120,8 @@ for the axi_clk domain. The points below matter to the chip.
   A link whose far end sends no reports, such as a traffic manager, needs its CREDIT_EN bit cleared again
   after each such reset, because the bit resets to enabled.
 - During a reset of the clk domain the AXI slave accepts no address. An access accepted at or before the
-  axi_clk edge at which rst_n is first sampled low completes with SLVERR if the reset reached it first, and
-  one accepted later is done after the reset with its own response.
+  rising edge of clk that ends cycle *p*, the first cycle in which rst_n is low, completes with SLVERR if the
+  reset reached it first, and one accepted later is done after the reset with its own response.
 
 6 Cell-time sync
 ================

@@ -59,8 +59,8 @@ An AXI transfer accepted before the clk domain entered reset still completes, al
 single cycle of clk between two edges of axi_clk. If the reset reached the clk domain before the access was
 done there, the response is SLVERR, and a route-table write may have changed one copy, both or neither, so
 software writes it again. Otherwise the response is the access's own. Only an address accepted at or before the
-axi_clk edge at which rst_n is first sampled low can meet the reset in this way. An address accepted after that
-edge is held and performed once the clk domain has left reset, and returns its own response.
+rising edge of clk that ends cycle *p* can meet the reset in this way. An address accepted after that edge is
+held and performed once the clk domain has left reset, and returns its own response.
 
 2.2 Reset of the axi_clk domain alone
 -------------------------------------

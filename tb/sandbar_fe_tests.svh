@@ -378,7 +378,8 @@
         (queued.resp === RESP_OKAY && queued.data !== info))
       fail($sformatf("INFO read queued across the clk-domain reset: %h, response %b", queued.data, queued.resp));
 
-    // An address taken after the edge that first samples rst_n low is held and performed.
+    // An address taken after the rising edge of clk that ends the first cycle with rst_n
+    // low is held and performed.
     if (!pre.aborted && pre.resp === RESP_SLVERR && !model.access_may_meet_reset(pre.taken, pre.finish))
       fail($sformatf("access whose address was taken at the edge after cycle %0d, after rst_n was low in cycle %0d: SLVERR",
                      pre.taken, clk_reset_assert));

@@ -35,8 +35,8 @@ Each release is named by its commit. The release table gives the sign-off run of
   link delay of up to 8W - 25 cycles each way, 23 cycles at the reset value.
 - Every cell sent on a link, DQUEUE 12 to 15 included, counts against BUF_SIZE until a report accounts
   for it. Cells toward those queues had left committed at their send and could overrun the downstream buffer.
-- An address that the AXI slave accepts after the clk edge that first samples rst_n low is held and done
-  after the reset with its own response. It was answered SLVERR.
+- An address that the AXI slave accepts after the rising edge of clk that ends the first cycle with rst_n low
+  is held and done after the reset with its own response. It was answered SLVERR.
 
 Each fault has a testbench test that fails on release 1.2's RTL and passes on release 1.4's. The circuit run
 now shifts every neighbor's cell time by each of 0 to 15 cycles at link delays of 0 and 29 cycles, the
