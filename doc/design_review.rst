@@ -197,14 +197,12 @@ run showed and what changed.
        period and the link loses one cell time in eight.
      - medium
      - Fixed in release 1.4. A granted cell leaves its queue in phase 9 of its grant's cell time, before the
-       snapshot at phase 0 of the next one, so the snapshot shows at most one cell of a flow. A report that
-       arrived after the matcher's snapshot still counted one send more than the window, so at 8 of the 16
-       phase relations between the two cell times the link lost one cell time in 16. The window is now
-       counted for the first request step that uses the report.
+       snapshot at phase 0 of the next one, so the snapshot shows at most one cell of a flow, and the window
+       is counted for the first request step that uses the report. One flow keeps one cell per cell time at
+       every phase relation between the two cell times.
      - ``circuit`` run: one flow per link against neighbors that keep this interface's timing, with their
-       cell times shifted by each of 0 to 15 cycles at link delays of 0 and 29 cycles (the longest that
-       W = 6 covers) and four more delays, 96 cell times a round; every link must carry one cell per cell
-       time. Release 1.2's RTL moved 11.312 cells per cell time in its worst round
+       cell times shifted by each of 0 to 15 cycles at link delays of 0 and 29 cycles and four more delays,
+       96 cell times a round; every link must carry one cell per cell time
    * - S4
      - rst_n is low for one cycle of clk between two edges of axi_clk while an AXI access is in progress.
        The AXI slave never sees the reset and waits for a completion that never comes, or completes with
@@ -213,8 +211,8 @@ run showed and what changed.
      - Already handled for the slave, which sees the clk-domain reset for four clk cycles. Short resets
        showed two faults, both fixed: the counters' event register kept the events of the reset cycle, and
        after a one-cycle axi_clk-domain reset the slave's readies stayed high for one cycle, so an address
-       taken then was dropped and the bus hung. An address taken after the clk edge that first sampled
-       rst_n low still got SLVERR until release 1.4, which holds it and performs it after the reset.
+       taken then was dropped and the bus hung. Release 1.4 holds an address taken after the rising edge
+       of clk that ends the first cycle with rst_n low, and performs it after the reset.
      - ``reset_core`` run: one-cycle clk-domain resets on either clk phase across a route-table read and
        a write, reads and writes raised in the first cycle after resets of 1 and 2 cycles on either
        axi_clk phase, and a route-table write taken during a 4-cycle reset; ``reset_axi`` run: one- and
