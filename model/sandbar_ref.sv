@@ -1780,7 +1780,8 @@ package sandbar_ref_pkg;
 
     // An address taken at the axi_clk edge that ends cycle taken can meet a clk-domain reset, and
     // be answered SLVERR, only if that edge is at or before the rising edge of clk that ends cycle
-    // p, the first cycle with the pin low, and the reset comes before the response. An address taken later is held and performed after the reset.
+    // p, the first cycle with the pin low, and the reset comes before the response. An address
+    // taken later is held and performed after the reset.
     function bit access_may_meet_reset(longint taken, longint response);
       foreach (reset_lows[k]) if (reset_lows[k] >= taken && reset_lows[k] <= response) return 1;
       return 0;

@@ -42,7 +42,8 @@ each cell 3 cycles after its beat 15, W covers a delay of up to 8W - 19 cycles, 
 simulation outside the testbench with such a neighbor confirmed the bound at W = 3, 4 and 6: a queue at its
 cap stayed within it at 5, 13 and 29 cycles, and overflowed at 6, 14 and 30 cycles at the worst phase
 relations. A Sandbar-FE neighbor whose 12 ingress ports offer a cell at once selects the last one 11 cycles
-later, so section 6.2 of the interface gives 8W - 25 cycles, 23 cycles at W = 6. No run here measured that bound.
+later, so section 6.2 of the interface gives 8W - 25 cycles, 23 cycles at W = 6. No run of the project has
+measured that bound.
 
 The link total needs a 13th window count per link, for the sends of every queue, and the report's sum of
 occupancies. The first layout summed the four partial sums and compared the result with committed in one
