@@ -40,13 +40,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The SRAMs carry VDD and VSS as horizontal M4 stripes. The M9 straps over a
 # macro reach them through stacks from M4.
+# A stack at an SRAM's edge ends in a 188 nm M8 pad that reaches the edge, and
+# the grid generator ends a core M8 strap at the technology LEF's 40 nm from
+# the edge. The kit's deck asks 80 nm from a strap's 80 nm end (M8.S.5) and
+# 120 nm from the pad's side (M8.S.6), so a 120 nm halo holds the core straps
+# 160 nm from each SRAM. A strap in a channel between SRAMs that then meets
+# one M9 strap alone is not drawn, and a channel keeps its stacks to the rails.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend sram_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -grid_over_boundary
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -grid_over_boundary \
+  -halo 0.120
 add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 2 -cut_pitch 0.114
 
 pdngen
