@@ -448,7 +448,8 @@ build/eco/base/%.def: FORCE
 # base ECO layout by an own frozen run (eco-logic).
 RELEASE_OWN     = scan-sim scan-sim-bad xcheck xcheck-bad check-targets check-targets-bad \
                   check-views-outline check-views-bad eqcheck-final eqcheck-final-bad retimed-list \
-                  rtl-proof rtl-proof-bad check-spares-bad gating-report-bad
+                  rtl-proof rtl-proof-bad check-spares-bad gating-report-bad \
+                  check-short-edges check-short-edges-bad
 ECO_OWN         = scan-sim scan-sim-bad xcheck check-targets check-views-outline eco-lef-pins \
                   eqcheck-final eco-eqcheck-bad eco-masks
 SIGNOFF_OWN    ?= $(if $(ECO_MODE),$(ECO_OWN),$(RELEASE_OWN))
@@ -709,6 +710,36 @@ hold-report-bad:
 	    grep '^FAIL' $(GATING_DIR)/hold_bad.log; \
 	    test $$status -eq 1 && grep -q '^FAIL .* drives nothing' $(GATING_DIR)/hold_bad.log \
 	    || { cat $(GATING_DIR)/hold_bad.log; echo "hold report passed a hold buffer without loads (exit $$status)"; exit 1; }
+
+# ==============================================================================
+# Short-edge gaps of M8 and M9
+# ==============================================================================
+
+# Every gap at an M8 or M9 edge shorter than 120 nm in the final GDS, over the
+# whole die and from corner to corner, against the spacing that the kit's deck
+# gives for the two edges' lengths; seen to fail on a layout of known gaps and
+# on one without M9
+.PHONY: check-short-edges check-short-edges-bad
+SHORT_EDGES     = klayout -zz -r scripts/check_short_edges.py
+SHORT_EDGES_BAD = build/short_edges_bad
+
+check-short-edges: $(BUILD_DIR)/7_final.gds
+	$(SHORT_EDGES) -rd gds=$< -rd top=sandbar_fe -rd out=$(BUILD_DIR)/reports/short_edges.txt
+
+check-short-edges-bad:
+	klayout -zz -r tests/cases/short_edges_cases.py -rd out=$(SHORT_EDGES_BAD)
+	status=0; $(SHORT_EDGES) -rd gds=$(SHORT_EDGES_BAD)/cases.gds -rd top=cases \
+	    > $(SHORT_EDGES_BAD)/cases.log 2>&1 || status=$$?; \
+	    cat $(SHORT_EDGES_BAD)/cases.log; \
+	    test $$status -eq 1 || { echo "short-edge check passed known gaps (exit $$status)"; exit 1; }
+	awk '/^FAIL .* gap /{print $$2, $$4}' $(SHORT_EDGES_BAD)/cases.log | sort \
+	    | diff - tests/cases/short_edges_cases.txt \
+	    || { echo "short-edge check: gaps differ from tests/cases/short_edges_cases.txt"; exit 1; }
+	status=0; $(SHORT_EDGES) -rd gds=$(SHORT_EDGES_BAD)/no_m9.gds -rd top=cases \
+	    > $(SHORT_EDGES_BAD)/no_m9.log 2>&1 || status=$$?; \
+	    cat $(SHORT_EDGES_BAD)/no_m9.log; \
+	    test $$status -eq 1 && grep -q '^FAIL short-edge gaps: M9 .* not in the layout' $(SHORT_EDGES_BAD)/no_m9.log \
+	    || { echo "short-edge check passed a layout without M9 (exit $$status)"; exit 1; }
 
 # ==============================================================================
 # View check: Liberty and LEF views against the routed layout

@@ -30,7 +30,8 @@ step "sign-off early on the placed design" make early
 step "floorplan and scan targets"          make check-floorplan
 step "SLVT share and utilization"          make check-targets check-targets-bad
 step "retimed list of the register record"  make retimed-list
-step "failing cases of the report scripts"  make check-spares-bad gating-report-bad hold-report-bad
+step "failing cases of the report scripts"  make check-spares-bad gating-report-bad hold-report-bad \
+                                            check-short-edges-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
