@@ -65,4 +65,8 @@ and taps. A record of each run stands beside this table.
    17   same, reduced outline           de4dc71  final       +25.9        0          +10.2 FF  0      0           13,241
    17   record, base                    dfa8c53  sign-off    +39.3        0          +9.4 FF   0      0           13,163
    17   record, reduced                 dfa8c53  sign-off    +34.9        0          +10.0 FF  0      0           13,241
+   18   M8 halo at SRAMs, base          4faa58a  final       +35.4        0          +10.0 FF  0      0           13,149
+   18   same, reduced outline           4faa58a  final       +19.7        0          +10.9 FF  0      0           13,184
+   18   record, base                    4faa58a  sign-off    +43.1        0          +6.2 FF   0      0           13,149
+   18   record, reduced                 4faa58a  sign-off    +33.1        0          +10.4 FF  0      0           13,184
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
