@@ -340,7 +340,9 @@ Signals route on M1 to M7. M8 and M9 carry only the supply straps.
 ========================
 
 The rails on M1 and M2 follow the rows. Straps run on M8 and M9, with via stacks down to the rails and to the
-macros' M4 supply pins, and the M9 straps are the block's supply pins.
+macros' M4 supply pins, and the M9 straps are the block's supply pins. The core M8 straps end 160 nm short of
+each SRAM, because a stack at an SRAM's edge ends in an M8 pad at that edge, and the kit's rules want 80 nm
+between such a pad and the 80 nm end of a strap.
 
 Static IR drop is at most 3% of the supply on each rail, 21 mV at the nominal 0.70 V. It is computed at the
 workload's activity, with each fakeram_256x128 at 4 mW and each other macro at 1.5 mW, so the macros draw
