@@ -36,11 +36,11 @@ corner gaps are not reported in any window.
 =====
 
 The macro grid of the SRAMs has a halo of 120 nm, so every core M8 strap ends 160 nm from the SRAM
-(flow/pdn.tcl). The rails and the M9 straps are unchanged. The grid generator now places more of the stacks
-at SRAM edges that it dropped for want of room (491 warnings of dropped stacks in each outline, against 984),
-and no longer draws the channel straps between two SRAMs that would then meet only one M9 strap (6 in the base
-outline and 8 in the reduced one). Both outlines were laid out again from the grid on, the reduced one from
-the new base layout as before (``make views``, 8 threads, 12 minutes).
+(flow/pdn.tcl). The rails and the M9 straps are unchanged. The grid generator now keeps more of the stacks
+at SRAM edges (491 warnings of removed stacks in each outline, against 984), and no longer draws the channel
+straps between two SRAMs that would then meet only one M9 strap (6 straps fewer in the base outline and 8 in
+the reduced one). Both outlines were laid out again from the grid on, the reduced one from the new base layout
+as before (``make views``, 8 threads, 12 minutes).
 
 3 Own check of short-edge gaps
 ==============================
@@ -103,7 +103,7 @@ The table below gives the main figures against run 17.
 
 The worst setup path of the base outline runs from a credit tracker's history queue into an outstanding
 count, and its worst hold path at FF into a cell buffer's SRAM write data. The IR drop fell in both rails of
-the base outline with the stacks that the halo lets stand at the SRAM edges.
+both outlines. Which change of the grid gave that was not measured.
 
 .. table:: Own checks of the run 18 layouts
 
