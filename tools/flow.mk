@@ -40,6 +40,10 @@ endef
 # Layout
 # ==============================================================================
 
+# Routing layers of single nets (keep_net_layers), which OpenROAD sets only
+# for all signal nets at once; read by the route and ECO stages
+export NET_LAYERS_TCL = tools/net_layers.tcl
+
 # run_layout(script, log): one stage script in laypnr
 define run_layout
 	$(FLOW_ENV) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(LOGS)/$(2).log 2>&1 \
