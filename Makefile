@@ -108,8 +108,8 @@ PLACE_INPUTS     = flow/place.tcl flow/dont_use.tcl flow/place_start.tcl flow/sp
 PIN_TABLE        = flow/pin_order.csv
 REPORT_INPUTS    = flow/stage_report.tcl flow/clock_report.tcl flow/dont_use.tcl
 CTS_INPUTS       = flow/cts.tcl $(REPORT_INPUTS) $(SDC_FUNC)
-ROUTE_INPUTS     = flow/route.tcl $(REPORT_INPUTS) $(SDC_FUNC)
-ECO_INPUTS       = flow/eco.tcl $(REPORT_INPUTS) $(SDC_FUNC)
+ROUTE_INPUTS     = flow/route.tcl flow/north_ports.tcl $(NET_LAYERS_TCL) $(REPORT_INPUTS) $(SDC_FUNC)
+ECO_INPUTS       = flow/eco.tcl flow/north_ports.tcl $(NET_LAYERS_TCL) $(REPORT_INPUTS) $(SDC_FUNC)
 FINAL_INPUTS     = flow/final.tcl flow/picture.tcl flow/congestion.tcl $(REPORT_INPUTS) \
                    signoff/sandbar_fe.limits.toml $(SDC_FUNC)
 GDS_INPUTS       = flow/merge_gds.py

@@ -26,6 +26,8 @@ source flow/dont_use.tcl
 unset_dont_use {HB*xp67_ASAP7*}
 
 source flow/stage_report.tcl
+source flow/north_ports.tcl
+source $::env(NET_LAYERS_TCL)
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -79,7 +81,9 @@ if {$slew_room < $slew_margin / 100.0} {
 # Repair
 # ----------------------------------------------------------------------------
 # Only new cells move. Every cell in place is locked through legalization,
-# and the wires of each net that gains or loses a pin are routed again.
+# and the wires of each net that gains or loses a pin are routed again. Port
+# nets across the macro row keep their rule and layers when routed again.
+route_north_ports
 # net_pins: each signal net's pins, with the master of each instance
 proc net_pins {} {
   set pins [dict create]

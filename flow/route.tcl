@@ -25,14 +25,19 @@ unset_dont_use {HB*xp67_ASAP7*}
 
 source flow/stage_report.tcl
 source flow/clock_report.tcl
+source flow/north_ports.tcl
+source $::env(NET_LAYERS_TCL)
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Signals on M2 to M7, clock trunks on M5 to M7. M1 holds the cell pins and
-# M8 and M9 the supply straps. A route with overflow stops the stage.
+# M8 and M9 the supply straps. Port nets that cross the macro row from the
+# north edge keep to M6 and M7 (flow/north_ports.tcl). A route with overflow
+# stops the stage.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.20
+route_north_ports
 global_route -congestion_report_file $build/6_global_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage $build/6_global.rpt
