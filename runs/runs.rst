@@ -69,4 +69,8 @@ and taps. A record of each run stands beside this table.
    18   same, reduced outline           4faa58a  final       +19.7        0          +10.9 FF  0      0           13,184
    18   record, base                    4faa58a  sign-off    +43.1        0          +6.2 FF   0      0           13,149
    18   record, reduced                 4faa58a  sign-off    +33.1        0          +10.4 FF  0      0           13,184
+   19   north port nets, base           12e02cd  final       +33.7        0          +10.3 FF  0      0           13,146
+   19   same, reduced outline           12e02cd  final       +13.2        0          +5.7 FF   0      0           13,130
+   19   record, base                    12e02cd  sign-off    +43.4        0          +4.5 FF   0      0           13,146
+   19   record, reduced                 12e02cd  sign-off    +26.5        0          +4.2 FF   0      0           13,130
    ===  ==============================  =======  ==========  ===========  =========  ========  =====  ==========  ===================
