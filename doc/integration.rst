@@ -36,7 +36,7 @@ of this block's height along the north edge. The table below gives what changes 
    scan chains                  stitched by location          the base layout's chains
    placement, tree, routing     built                         built again from the base places
    utilization, placed          36.7%                         41.3%
-   utilization, routed          39.2%                         43.2%
+   utilization, routed          39.2%                         43.0%
    ===========================  ============================  =======================================
 
 Utilization is the standard-cell area, without taps and fill, over the core area less the macros. The reduced
@@ -44,7 +44,7 @@ outline is the base one less a north strip of 7.776 um (5% of the die height, ro
 grid), and its sign-off checks that its logic and its pin order on every edge are those of the base layout.
 The pins of the two outlines are compared by a script of the project (``make check-pins``), which finds the
 south, east and west pins identical and the north pins in the same order. The utilization and port timing in
-this document are those of release 1.4 (run 18), as are the clock, scan and supply figures, unless a section
+this document are those of release 1.4 (run 19), as are the clock, scan and supply figures, unless a section
 names another release. Releases 1.1 and 1.2 recovered standard-cell area in synthesis and kept both outlines, so utilization
 fell from the 42.1% and 47.0% placed of release 1.0.
 
@@ -86,20 +86,20 @@ that of the clk tree. The table below gives the mean arrival at the registers, m
 as sign-off reports it. The chip tree is balanced to these figures, which the Liberty views also carry in
 their arcs.
 
-.. table:: Clock arrival at the registers (run 18, sign-off's figures)
+.. table:: Clock arrival at the registers (run 19, sign-off's figures)
 
    ========  ======  ==============  ==============  ==============================
    Clock     Corner  Base (ps)       Reduced (ps)    Registers
    ========  ======  ==============  ==============  ==============================
-   clk       SS      256.0           277.7           19,361
-   clk       FF      154.7           171.2
-   axi_clk   SS      256.5           297.3           106
-   axi_clk   FF      147.6           167.2
+   clk       SS      256.8           260.8           19,361
+   clk       FF      155.4           160.7
+   axi_clk   SS      256.4           260.5           106
+   axi_clk   FF      147.5           147.2
    ========  ======  ==============  ==============  ==============================
 
 Most registers are clocked through a clock gate, which the tree counts as part of itself, so these figures
-include the gates' delays. The arrival at the registers spreads by 28 ps in the base outline and 32 ps in the
-reduced one, and the registers at the ports lie within 10 ps and 15 ps of the mean.
+include the gates' delays. The arrival at the registers spreads by 30 ps in the base outline and 31 ps in the
+reduced one, and the registers at the ports lie within 9 ps and 14 ps of the mean.
 
 The AXI4-Lite ports are timed against axi_clk itself. The management block must therefore launch and capture
 them on axi_clk, not on clk. Port budgets count from the mean clock arrival at the block's registers.
@@ -159,27 +159,29 @@ shift mode. The link layer's register, pin and wire must fit in its 320 ps on ea
 
 The table below gives the worst slack of each port group under these budgets, from the Liberty views in a
 one-instance wrapper, at SS for setup and at FF for hold. Flat timing of the routed netlist with its parasitics
-agrees with the views within 5 ps on every port (``make check-views``) but scan_in[15] of the base outline,
-where the views read 5.41 ps less setup slack at FF and 5.75 ps more hold slack than flat timing. Each slack is what is left inside the
+agrees with the views within 3.82 ps on every port of both outlines (``make check-views``, whose limit is
+5 ps). The largest differences are at the scan inputs above the macro row, whose port wires run 80 to 90 um
+on M6 and M7 to their first cells; there the views read up to 3.82 ps less setup slack and 3.33 ps more hold
+slack than flat timing. Each slack is what is left inside the
 block once the outside has used its whole budget, so a chip path that uses less of its budget gains the
 difference.
 
-.. table:: Port slack under the budgets (run 18, Liberty views)
+.. table:: Port slack under the budgets (run 19, Liberty views)
 
    ====================  ========  ==================  ==================  ==================  ==================
    Ports                 Clock     Setup SS, base      Setup SS, reduced   Hold FF, base       Hold FF, reduced
                                    (ps)                (ps)                (ps)                (ps)
    ====================  ========  ==================  ==================  ==================  ==================
-   rx_*                  clk       182.2               139.8               25.3                21.7
-   tx_*                  clk       144.2               99.0                40.6                38.9
-   s_axi_* inputs        axi_clk   604.5               559.6               18.4                15.7
-   s_axi_* outputs       axi_clk   583.5               547.7               39.9                35.6
-   rst_n                 clk       322.1               305.0               36.4                31.5
-   axi_rst_n             axi_clk   1231.3              1214.1              30.6                31.6
-   cell_sync_in          clk       269.4               174.3               57.5                96.7
-   cell_sync_out         clk       306.0               293.4               50.8                60.0
-   scan_in               clk       275.3               259.1               30.2                11.4
-   scan_out              clk       210.5               177.9               39.8                37.8
+   rx_*                  clk       172.0               182.2               23.4                11.5
+   tx_*                  clk       149.5               129.1               42.3                31.3
+   s_axi_* inputs        axi_clk   604.6               589.7               18.4                13.5
+   s_axi_* outputs       axi_clk   584.2               533.4               39.9                38.6
+   rst_n                 clk       323.9               316.8               35.3                35.8
+   axi_rst_n             axi_clk   1231.3              1256.0              30.6                19.6
+   cell_sync_in          clk       277.4               196.8               53.2                93.9
+   cell_sync_out         clk       303.3               319.2               52.6                41.6
+   scan_in               clk       284.2               264.0               27.5                18.5
+   scan_out              clk       199.3               180.9               38.5                31.1
    ====================  ========  ==================  ==================  ==================  ==================
 
 Hold at FF is met at every port with the minimum delays of 0 ps outside. scan_en and test_mode are held by
@@ -258,13 +260,13 @@ own drop, measured by sign-off with the supply held at its M9 pins on the worklo
 the specification's 3% per rail for the chip grid down to those pins. The plan's allocation was 2% for the
 block and 1% for the chip.
 
-.. table:: Static IR drop per rail (run 18, sign-off)
+.. table:: Static IR drop per rail (run 19, sign-off)
 
    ======  ==============  ==============  ==========================================
    Rail    Base            Reduced         Left to the chip grid, of 3%
    ======  ==============  ==============  ==========================================
-   VDD     1.12%           1.09%           1.88% (base), 1.91% (reduced)
-   VSS     0.34%           0.56%           2.66% (base), 2.44% (reduced)
+   VDD     1.11%           1.01%           1.89% (base), 1.99% (reduced)
+   VSS     0.35%           0.34%           2.65% (base), 2.66% (reduced)
    ======  ==============  ==============  ==========================================
 
 The block draws 139.7 mW in the base outline and 139.5 mW in the reduced one on the workload at TT, the
@@ -317,7 +319,7 @@ have, so the chip takes the budgets of section 7 into its own constraints instea
 - The SRAM views are typical only. The constraints derate the SRAMs' delays by 10% early and late at both
   corners, and paths through the SRAMs, the macros' power and the drop near them remain estimates.
 - The Liberty views model the functional mode. Shift mode is timed flat at 100 MHz and has no view of its
-  own. With test_mode timed as in section 8, run 18 found 6.51 ns of setup slack in both outlines.
+  own. With test_mode timed as in section 8, run 19 found 6.51 ns of setup slack in the base outline and 6.52 ns in the reduced one.
 - The timing views take no credit for the clock path that a port's reference register shares with the
   register behind an output. In run 10 flat timing with that credit was up to 38 ps better on outputs at SS,
   so the views are pessimistic there; runs 12 and 14 did not measure it again.

@@ -334,7 +334,10 @@ positions in both outlines. North pins keep their order and move down with the n
 7.4 Routing layers
 ------------------
 
-Signals route on M1 to M7. M8 and M9 carry only the supply straps.
+Signals route on M1 to M7. M8 and M9 carry only the supply straps. The port nets of the north pins that
+stand over the macro row keep to M6 and M7 with three times those layers' spacing, since their first cells
+lie 80 to 90 um away and the Liberty views part from flat timing the more resistance and capacitance such a
+port wire has.
 
 8 Power grid and IR drop
 ========================

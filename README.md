@@ -10,7 +10,7 @@ height to a grown neighbor.
 
 ![Routed base outline](doc/images/base_7_final.png)
 
-The picture is the routed base outline of release 1.4 (run 18): the macro row of cell buffers, descriptor
+The picture is the routed base outline of release 1.4 (run 19): the macro row of cell buffers, descriptor
 SRAMs and route tables along the north edge, the link logic below it, and the link pins on the south edge.
 Congestion maps and the reduced outline are in [doc/images](doc/images/).
 
@@ -24,10 +24,10 @@ Each release is named by its commit. The release table gives the sign-off run of
 | 1.1 | 9eb71f0 | `SIGNOFF PASS` with `--release` for both outlines (run 13, [runs/13_release_1_1.rst](runs/13_release_1_1.rst)) | area recovery: registers may store the complement, and the placement keeps cells off the macro row |
 | 1.2 | c42163f | `SIGNOFF PASS` with `--release` for both outlines (run 15, [runs/15_release_1_2.rst](runs/15_release_1_2.rst)), figures recorded in run 14 ([runs/14_power_recovery.rst](runs/14_power_recovery.rst)) | power recovery: clock gating, spare cells |
 | 1.3 | not released | ECO layouts on release 1.2: `SIGNOFF PASS` with `--record` (run 16, [runs/16_link_off_eco.rst](runs/16_link_off_eco.rst)) and with `--release` at commit 4ae643d; release 1.2's own configurations were not run with `--release` at that commit | LINK_OFF, a per-link disable, in metal only from the release 1.2 spare cells; set aside while release 1.2's faults were mended |
-| 1.4 | not yet released | `SIGNOFF PASS` with `--record` for both outlines laid out from commit 4faa58a (run 18, [runs/18_short_edge_gaps.rst](runs/18_short_edge_gaps.rst)), after run 17's layouts ([runs/17_release_1_4.rst](runs/17_release_1_4.rst)); the `--release` runs are still to be made | mends three faults of release 1.2: the credit window, cells toward DQUEUE 12 to 15, and an AXI access right after a short clk-domain reset |
+| 1.4 | not yet released | `SIGNOFF PASS` with `--record` for both outlines laid out from commit 12e02cd (run 19, [runs/19_north_port_layers.rst](runs/19_north_port_layers.rst)), after the layouts of runs 17 and 18 ([runs/17_release_1_4.rst](runs/17_release_1_4.rst), [runs/18_short_edge_gaps.rst](runs/18_short_edge_gaps.rst)); the `--release` runs are still to be made | mends three faults of release 1.2: the credit window, cells toward DQUEUE 12 to 15, and an AXI access right after a short clk-domain reset |
 
 **Release 1.4** mends three faults of release 1.2 in the RTL and lays both outlines out again from it
-(runs 17 and 18).
+(runs 17 to 19).
 
 - The credit window is counted for the matcher's first request step that uses a report (interface, section
   6.2). One flow per link at W = 6 and QUEUE_CAP 15 lost one cell time in 16 at 8 of the 16 phase
@@ -47,25 +47,26 @@ The core M8 straps end 160 nm short of each SRAM, so that they keep the kit's sp
 stacks at the SRAMs' edges (run 18, [runs/18_short_edge_gaps.rst](runs/18_short_edge_gaps.rst)). An own check
 measures every gap at an M8 or M9 edge under 120 nm over the whole die, from corner to corner as well
 (`make check-short-edges`), where sign-off's drc reads a fifth of the die's windows along the edges' common
-projection. Both outlines, laid out from commit 4faa58a, gave `SIGNOFF PASS` with `--record`, 28 checks
-passed for `sandbar_fe` and 29 for `sandbar_fe-reduced` with its frozen check, and the short-edge check passes
-both. Of the project's other checks, the view check fails on one port of the base outline (below), and the
-rest pass. Release 1.4 is not signed off with `--release` yet.
+projection.
+
+The port nets of the 13 scan pin pairs above the macro row run on M6 and M7 alone, with three times those
+layers' spacing (`flow/north_ports.tcl`; run 19, [runs/19_north_port_layers.rst](runs/19_north_port_layers.rst)).
+Their first cells lie 80 to 90 um away, south of the row or in the gap, and the Liberty views part from flat
+timing the more resistance and capacitance such a wire has. With these layers every port of both outlines is
+within 3.82 ps of flat timing, against the view check's 5 ps.
+
+Both outlines, laid out from commit 12e02cd, gave `SIGNOFF PASS` with `--record`, 28 checks passed for
+`sandbar_fe` and 29 for `sandbar_fe-reduced` with its frozen check, and every other check of `make signoff`
+passes: the view check, the short-edge check and the rest of the own checks, and the pin and spare
+comparisons. Release 1.4 is not signed off with `--release` yet.
 
 LINK_OFF (release 1.3) was built in metal alone on the release 1.2 layouts and is not part of release 1.4,
 which has no LINK_OFF bit. Its ECO configurations and make targets start from the release 1.2 final DEFs,
 which this tree no longer builds, so they run only at release 1.3's commit (a5819c6, which holds run 16).
 
-A check of the project that fails on the layouts of run 18:
-
-- The view check fails in the base outline on scan_in[15], whose Liberty views read 5.41 ps (setup, FF) and
-  5.75 ps (hold, FF) off flat timing, against the check's 5 ps, so the views are 5.75 ps optimistic for hold
-  at that port. Its port net runs 89 um on M5 over a cell buffer to its first cell south of the macro row.
-  Every other port of both outlines is within 5 ps (run 18, section 5).
-
 Open points, none of which fails a check:
 
-- Of the mutants that sign-off drew on release 1.4's RTL, three survived the bench of run 18's record. Two
+- Of the mutants that sign-off drew on release 1.4's RTL, three survived the bench of run 19's record. Two
   change when the report bank of an rx link loads (its clock gate held open, or its low half loaded at beat
   1 of every cell). The bank is read only in the cycle of report_valid, which follows the loads of beats 1
   and 2 of the reporting cell, so no output changes and no test at the ports can catch them. The SRAM
@@ -81,7 +82,13 @@ Open points, none of which fails a check:
 - Sign-off's drc reads a fifth of the die's windows, and does not judge M8.S.6 (120 nm from an M8 edge
   of 120 to 500 nm), which stock blocks break too. The M8 pads of the rail stacks beside each M8 strap have
   282 nm edges 75 nm from the strap (2,446 in the base outline, 2,248 in the reduced one). The own
-  short-edge check measures only edges under 120 nm (run 18, section 5).
+  short-edge check measures only edges under 120 nm (run 18, section 5; the grid is unchanged since, and
+  these pairs were not counted again on run 19's layouts).
+- The view check passes the base outline with 1.18 ps to spare: the port wire of scan_in[3] is 91 um long,
+  since its chain starts in the gap 77 um east of its pin. A chain order that starts nearer the pin was not
+  tried, since it changes the test patterns (run 19, section 5).
+- Hold slack at FF is 4.5 ps (base) and 4.2 ps (reduced) in sign-off, against 10.3 and 5.7 ps in the flow's
+  final stage on the same wires (run 19, section 4).
 - The SRAM views are typical only, so paths through the SRAMs, the macros' power and the IR drop near them
   are estimates. The SRAMs' clocks stay ungated, since their views charge the clock pin on every edge.
 - Sign-off's rtl check cannot pair registers that store the complement, so the modules that hold them are
@@ -94,29 +101,29 @@ Open points, none of which fails a check:
   hand-off SDC refers to register pins inside the block ([integration notes, section
   10](doc/integration.rst)).
 
-Figures below are sign-off's from run 18 (both outlines laid out from commit 4faa58a, with `--record`)
+Figures below are sign-off's from run 19 (both outlines laid out from commit 12e02cd, with `--record`)
 unless the row says otherwise.
 
 | Target (specification) | Base outline | Reduced outline | Run | State |
 |---|---|---|---|---|
-| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack +43.1 ps | +33.1 ps | run 18 | met |
-| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | slack check passes (36 of 36 items) | passes | run 18 | met |
-| Scan shift 100 MHz | setup slack +6.51 ns, every register behind a clock gate timed | +6.51 ns | run 18 | met |
-| Hold 8 ps at SS and FF | hold slack +6.2 ps (FF) | +10.4 ps (FF) | run 18 | met |
-| Link ports 320 ps, AXI ports 900 ps | port budgets in the slack check; port skew 10 ps | port skew 15 ps | run 18 | met |
-| Throughput at full load, at least 11.9 cells per cell time | 12.0 (workload run); 12.0 (circuit run, worst of three rounds with every neighbor's cell time shifted by 0 to 15 cycles at link delays of 0 and 29 cycles) | same RTL | run 18 | met |
-| SLVT at most 32% of cells | 8.8% routed (own check) | 9.2% | run 18 | met |
-| Power at most 144.0 mW on the workload at TT (locked goal) | 139.7 mW | 139.5 mW | run 18 | met |
-| Outline 2.3:1, 42% utilization at freeze | die 353.916 x 155.520 um (55,041 um2); 42.1% placed at release 1.0, 36.7% placed and 39.2% routed at 1.4 | \- | runs 10 and 18 | met at freeze; outline kept |
-| Reduced outline, north 5% removed, 48% utilization | \- | die 353.916 x 147.744 um (52,289 um2); 47.0% placed and 48.5% routed at 1.0, 41.3% placed and 43.2% routed at 1.4 | runs 10 and 18 | met at 1.0; outline kept |
-| Reduced outline, logic frozen | \- | frozen check: 0 changes in logic and pin order against the base layout | run 18 | met |
-| Pins identical on south, east and west edges | south, east and west identical; north in order (final DEFs) | \- | check-pins, run 18 | met |
-| Spare cells for metal-only changes | 900 (750 gates and flops, 0.81% of the cells), 85.3 um2, every cell within 34.1 um of a cluster | the same 900 cells, within 33.3 um | check-spares, run 18 | in place |
-| Routing M1 to M7, supply on M8 and M9 | routing and drc pass, 0 judged markers; 0 short-edge gaps of M8 and M9 under their rule over the whole die (own check) | same; drc also passes with `--seed 5` | run 18 | met |
-| Static IR drop 3% per rail | VDD 1.12%, VSS 0.34% | 1.09%, 0.56% | run 18 | met |
-| Cells at synthesis at most 80,000 (locked goal) | 72,480 | same netlist | run 18 | met |
-| Standard-cell area at most 14,600 um2 (locked goal) | 13,149 um2 routed | 13,184 um2 | run 18 | met |
-| About 47,000 standard cells (estimate) | 72,480 at synthesis, 92,800 placed and routed, BUFFER_CELLS = 48 | 94,805 placed and routed, from the base layout's netlist | run 18 | planned size corrected (runs/01_first_synthesis.rst) |
+| Core clock 1.1 GHz (909 ps) at SS, 5% OCV, 27 ps setup uncertainty | setup slack +43.4 ps | +26.5 ps | run 19 | met |
+| AXI4-Lite clock 550 MHz (1,818 ps), 55 ps uncertainty | slack check passes (36 of 36 items) | passes | run 19 | met |
+| Scan shift 100 MHz | setup slack +6.51 ns, every register behind a clock gate timed | +6.52 ns | run 19 | met |
+| Hold 8 ps at SS and FF | hold slack +4.5 ps (FF) | +4.2 ps (FF) | run 19 | met |
+| Link ports 320 ps, AXI ports 900 ps | port budgets in the slack check; port skew 9 ps | port skew 14 ps | run 19 | met |
+| Throughput at full load, at least 11.9 cells per cell time | 12.0 (workload run); 12.0 (circuit run, worst of three rounds with every neighbor's cell time shifted by 0 to 15 cycles at link delays of 0 and 29 cycles) | same RTL | run 19 | met |
+| SLVT at most 32% of cells | 8.8% routed (own check) | 8.9% | run 19 | met |
+| Power at most 144.0 mW on the workload at TT (locked goal) | 139.7 mW | 139.5 mW | run 19 | met |
+| Outline 2.3:1, 42% utilization at freeze | die 353.916 x 155.520 um (55,041 um2); 42.1% placed at release 1.0, 36.7% placed and 39.2% routed at 1.4 | \- | runs 10 and 19 | met at freeze; outline kept |
+| Reduced outline, north 5% removed, 48% utilization | \- | die 353.916 x 147.744 um (52,289 um2); 47.0% placed and 48.5% routed at 1.0, 41.3% placed and 43.0% routed at 1.4 | runs 10 and 19 | met at 1.0; outline kept |
+| Reduced outline, logic frozen | \- | frozen check: 0 changes in logic and pin order against the base layout | run 19 | met |
+| Pins identical on south, east and west edges | south, east and west identical; north in order (final DEFs) | \- | check-pins, run 19 | met |
+| Spare cells for metal-only changes | 900 (750 gates and flops, 0.81% of the cells), 85.3 um2, every cell within 34.1 um of a cluster | the same 900 cells, within 32.5 um | check-spares, run 19 | in place |
+| Routing M1 to M7, supply on M8 and M9 | routing and drc pass, 0 judged markers; 0 short-edge gaps of M8 and M9 under their rule over the whole die (own check) | same; drc also passes with `--seed 5` | run 19 | met |
+| Static IR drop 3% per rail | VDD 1.11%, VSS 0.35% | 1.01%, 0.34% | run 19 | met |
+| Cells at synthesis at most 80,000 (locked goal) | 72,480 | same netlist | run 19 | met |
+| Standard-cell area at most 14,600 um2 (locked goal) | 13,146 um2 routed | 13,130 um2 | run 19 | met |
+| About 47,000 standard cells (estimate) | 72,480 at synthesis, 92,742 placed and routed, BUFFER_CELLS = 48 | 93,850 placed and routed, from the base layout's netlist | run 19 | planned size corrected (runs/01_first_synthesis.rst) |
 
 ## Use
 
